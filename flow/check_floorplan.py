@@ -1,0 +1,379 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+
+# PORT EDGES
+EDGE_RULES = [
+    ("simd*", "bottom"), ("sclk", "bottom"), ("sclk_rst_n", "bottom"),
+    ("axi_*", "top"), ("ts_gray*", "top"), ("tclk", "top"), ("fclk", "top"), ("fclk_rst_n", "top"),
+    ("apb_*", "right"), ("pclk", "right"), ("pclk_rst_n", "right"),
+    ("scan_*", "left"),
+]
+VERTICAL_LAYERS = {"M1", "M3", "M5", "M7", "M9"}
+HIGHEST_SIGNAL_LAYER = 7
+ORIENTATION = {"lo": "FN", "hi": "N"}   # MY and R0: both pin edges face the bank channel
+PASS_THROUGH = ("BUF", "INV", "HB")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL " + message)
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else 99
+
+
+# SETTINGS
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+)$", line)
+        if match:
+            value = re.sub(r"\s*;#.*$", "", match.group(2)).strip()
+            settings[match.group(1)] = value.strip("{}")
+    return settings
+
+
+# LEF
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                cells[name] = {"size": (0.0, 0.0), "class": "", "outputs": set()}
+            elif name and words[0] == "CLASS" and pin is None:
+                cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                cells[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                cells[name]["outputs"].add(pin)
+            elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return cells
+
+
+# DEF
+def sections(text, name):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    if not match:
+        return []
+    return [item.strip() for item in match.group(1).split(";") if item.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    dbu = design["dbu"]
+    die = [int(v) / dbu for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
+        rows.append((x / dbu, y / dbu, (x + count_x * step_x) / dbu, y / dbu))
+    design["rows"] = rows
+    design["components"] = {}
+    for item in sections(text, "COMPONENTS"):
+        words = item.split()
+        component = {"master": words[2], "location": None, "orient": None, "halo": None}
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
+        if place:
+            component["location"] = (int(place.group(2)) / dbu, int(place.group(3)) / dbu)
+            component["orient"] = place.group(4)
+        halo = re.search(r"\+ HALO (?:SOFT )?(-?\d+) (-?\d+) (-?\d+) (-?\d+)", item)
+        if halo:
+            component["halo"] = [int(v) / dbu for v in halo.groups()]
+        design["components"][words[1]] = component
+    design["pins"] = {}
+    for item in sections(text, "PINS"):
+        words = item.split()
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        direction = re.search(r"\+ DIRECTION (\S+)", item)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", item)
+        design["pins"][words[1]] = {
+            "layer": layer.group(1) if layer else None,
+            "direction": direction.group(1) if direction else None,
+            "location": (int(place.group(2)) / dbu, int(place.group(3)) / dbu) if place else None,
+        }
+    design["nets"] = {}
+    design["routed_layers"] = set()
+    for item in sections(text, "NETS"):
+        name = item.split()[1]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
+        design["routed_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", item))
+    return design
+
+
+def core_box(rows):
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[2] for r in rows), max(r[3] for r in rows))
+
+
+def component_box(component, cells):
+    width, height = cells[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["location"]
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# FLOORPLAN
+def check_floorplan(floorplan, cells, settings):
+    row_height = min((r2[1] - r1[1] for r1, r2 in zip(sorted(floorplan["rows"], key=lambda r: r[1]),
+                                                     sorted(floorplan["rows"], key=lambda r: r[1])[1:])
+                      if r2[1] > r1[1]), default=0.27)
+    left, bottom, right, top = core_box(floorplan["rows"])
+    top += row_height
+    core_area = (right - left) * (top - bottom)
+    used = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
+               for c in floorplan["components"].values()
+               if "WELLTAP" not in cells[c["master"]]["class"])
+    utilization = 100.0 * used / core_area
+    target = 100.0 * float(settings["core_utilization"])
+    print("utilization at floorplan %.2f %% (target %.0f +/- 1)" % (utilization, target))
+    if abs(utilization - target) > 1.0:
+        fail("utilization %.2f %% is off %.0f %%" % (utilization, target))
+    for label, box in (("core", (left, bottom, right, top)), ("die", floorplan["die"])):
+        aspect = (box[2] - box[0]) / (box[3] - box[1])
+        print("%s %.3f x %.3f um, aspect %.3f" % (label, box[2] - box[0], box[3] - box[1], aspect))
+        if abs(aspect - 1.5) > 0.02:
+            fail("%s aspect ratio %.3f is not 1.5" % (label, aspect))
+    return (left, bottom, right, top)
+
+
+# PINS
+def check_pins(placed):
+    x0, y0, x1, y1 = placed["die"]
+    simd_x = defaultdict(list)
+    for name, pin in sorted(placed["pins"].items()):
+        if name in ("VDD", "VSS"):
+            continue
+        expected = next((edge for pattern, edge in EDGE_RULES if fnmatch.fnmatchcase(name, pattern)), None)
+        if expected is None:
+            fail("port %s has no edge rule" % name)
+            continue
+        if pin["location"] is None:
+            fail("port %s is not placed" % name)
+            continue
+        x, y = pin["location"]
+        distances = {"left": x - x0, "right": x1 - x, "bottom": y - y0, "top": y1 - y}
+        edge = min(distances, key=distances.get)
+        if edge != expected:
+            fail("port %s is on the %s edge, not the %s" % (name, edge, expected))
+        vertical = edge in ("top", "bottom")
+        if layer_number(pin["layer"]) > HIGHEST_SIGNAL_LAYER or (pin["layer"] in VERTICAL_LAYERS) != vertical:
+            fail("port %s is on layer %s, which does not suit the %s edge" % (name, pin["layer"], edge))
+        match = re.match(r"simd(\d)_", name)
+        if match:
+            simd_x[int(match.group(1))].append(x)
+    for simd in range(3):
+        if simd_x[simd] and simd_x[simd + 1] and max(simd_x[simd]) >= min(simd_x[simd + 1]):
+            fail("SIMD %d ports reach past SIMD %d ports" % (simd, simd + 1))
+    print("ports checked: %d" % len(placed["pins"]))
+
+
+# MACROS
+def check_macros(placed, cells, settings, core):
+    master = settings["macro_master"]
+    halo = float(settings["macro_halo"])
+    macros = {name: c for name, c in placed["components"].items() if c["master"] == master}
+    if len(macros) != 8:
+        fail("%d %s macros, not 8" % (len(macros), master))
+    boxes = {}
+    banks = defaultdict(dict)
+    for name, macro in sorted(macros.items()):
+        if macro["location"] is None:
+            fail("macro %s is not placed" % name)
+            continue
+        boxes[name] = component_box(macro, cells)
+        bank = re.search(r"bank\D*(\d+)", name)
+        index = re.search(r"half\D*([01])", name)
+        half = ("lo", "hi")[int(index.group(1))] if index else None
+        if half is None and re.search(r"(lo|hi)", name):
+            half = re.search(r"(lo|hi)", name).group(1)
+        if not bank or not half:
+            fail("macro %s names no bank or half" % name)
+            continue
+        banks[int(bank.group(1))][half] = boxes[name]
+        if macro["orient"] != ORIENTATION[half]:
+            fail("macro %s is placed %s, not %s" % (name, macro["orient"], ORIENTATION[half]))
+        if macro["halo"] is None or min(macro["halo"]) < halo - 1e-6:
+            fail("macro %s has no halo of %.2f um" % (name, halo))
+    names = sorted(boxes)
+    for i, a in enumerate(names):
+        for b in names[i + 1:]:
+            if overlap(boxes[a], boxes[b]):
+                fail("macros %s and %s overlap" % (a, b))
+    bottoms = {round(box[1], 3) for box in boxes.values()}
+    if len(bottoms) > 1:
+        fail("macros are not in one row (bottom edges %s)" % sorted(bottoms))
+    for name, box in boxes.items():
+        if box[3] > core[3] + 1e-6 or core[3] - box[3] > halo:
+            fail("macro %s is off the north row (top %.3f, core top %.3f)" % (name, box[3], core[3]))
+    for bank, halves in sorted(banks.items()):
+        if "lo" in halves and "hi" in halves and halves["lo"][2] > halves["hi"][0]:
+            fail("bank %d: the lo macro is not west of the hi macro, so the pins do not share a channel" % bank)
+    keep_out = {name: (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for name, b in boxes.items()}
+    intruders = 0
+    for name, component in placed["components"].items():
+        if component["master"] == master or component["location"] is None:
+            continue
+        box = component_box(component, cells)
+        for macro, area in keep_out.items():
+            if overlap(box, area):
+                intruders += 1
+                if intruders <= 5:
+                    fail("cell %s lies in the halo of %s" % (name, macro))
+    print("macros checked: %d, cells inside halos: %d" % (len(boxes), intruders))
+
+
+# SCAN CHAINS
+def check_chains(placed, cells, settings):
+    loads = defaultdict(list)
+    driver = {}
+    net_of = {}
+    for net, terminals in placed["nets"].items():
+        for inst, pin in terminals:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                if placed["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                    loads[net].append((inst, pin))
+                else:
+                    driver[net] = (inst, pin)
+                continue
+            master = placed["components"][inst]["master"]
+            if pin in cells[master]["outputs"]:
+                driver[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+
+    def master_of(inst):
+        return placed["components"][inst]["master"]
+
+    def output_net(inst):
+        for pin in cells[master_of(inst)]["outputs"]:
+            if (inst, pin) in net_of:
+                return net_of[(inst, pin)]
+        return None
+
+    def next_stops(net, depth=0):
+        stops = []
+        for inst, pin in loads[net]:
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    stops.append(("port", pin))
+            elif master_of(inst).startswith("SDFH") and pin == "SI":
+                stops.append(("flop", inst))
+            elif master_of(inst).startswith("DLL") and pin == "D":
+                stops.append(("latch", inst))
+            elif master_of(inst).startswith(PASS_THROUGH) and depth < 4 and output_net(inst):
+                stops.extend(next_stops(output_net(inst), depth + 1))
+        return stops
+
+    flops = {name for name, c in placed["components"].items() if c["master"].startswith("SDFH")}
+    visited = set()
+    count = int(settings["scan_chain_count"])
+    first_stage = settings["synchronizer_first_stage"]
+    for k in range(count):
+        net = net_of.get(("PIN", "scan_in[%d]" % k))
+        length = 0
+        last = None
+        while True:
+            stops = next_stops(net) if net else []
+            if len(stops) != 1:
+                fail("chain %d breaks after %d flops (%d next stops)" % (k, length, len(stops)))
+                break
+            kind, item = stops[0]
+            if kind == "port":
+                if item != "scan_out[%d]" % k:
+                    fail("chain %d ends at %s" % (k, item))
+                break
+            if item in visited:
+                fail("chain %d passes %s twice" % (k, item))
+                break
+            visited.add(item)
+            if kind == "flop":
+                length += 1
+                last = item
+            net = output_net(item)
+        if last and fnmatch.fnmatchcase(last, first_stage):
+            fail("chain %d ends on synchronizer stage %s" % (k, last))
+        print("chain %d: %d flops" % (k, length))
+    missing = flops - visited
+    if missing:
+        fail("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    unreached = 0
+    for inst in flops:
+        net = net_of.get((inst, "SE"))
+        inversions = 0
+        for _ in range(16):
+            if net is None or net not in driver or driver[net][0] == "PIN":
+                break
+            source = driver[net][0]
+            if not master_of(source).startswith(PASS_THROUGH):
+                net = None
+                break
+            inversions += master_of(source).startswith("INV")
+            net = net_of.get((source, "A"))
+        if net is None or driver.get(net) != ("PIN", "scan_en") or inversions % 2:
+            unreached += 1
+    if unreached:
+        fail("%d scan enables are not driven from scan_en through buffers or inverter pairs" % unreached)
+    print("scan flops: %d, on chains: %d" % (len(flops), len(visited & flops)))
+
+
+# ROUTING LAYERS
+def check_layers(placed, settings):
+    for key in ("signal_layers", "clock_layers"):
+        top = settings[key].split("-")[-1]
+        if layer_number(top) > HIGHEST_SIGNAL_LAYER:
+            fail("%s reach %s, above M7" % (key, top))
+    above = sorted(layer for layer in placed["routed_layers"] if layer_number(layer) > HIGHEST_SIGNAL_LAYER)
+    if above:
+        fail("signal wires on %s" % ", ".join(above))
+    print("routing layers: signals %s, clocks %s" % (settings["signal_layers"], settings["clock_layers"]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    args = parser.parse_args()
+    settings = read_settings(args.settings)
+    cells = read_lef(args.lef)
+    core = check_floorplan(read_def(args.floorplan), cells, settings)
+    placed = read_def(args.placed)
+    check_pins(placed)
+    check_macros(placed, cells, settings, core)
+    check_chains(placed, cells, settings)
+    check_layers(placed, settings)
+    if failures:
+        print("FLOORPLAN CHECK FAILED: %d findings" % len(failures))
+        return 1
+    print("FLOORPLAN CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,310 @@
+source flow/setup.tcl
+open_stage 7_global_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set functional_clocks {sclk fclk tclk pclk}
+
+# CLOCK DOMAIN OF A FLOP
+# Walks back from a clock net through buffers, clock gates and the test muxes to the
+# functional clock port behind it.
+set clock_of_net {}
+proc clock_domain {net {depth 0}} {
+  global clock_of_net functional_clocks
+  if {$net eq "NULL" || $depth > 32} {
+    return ""
+  }
+  set name [$net getName]
+  if {[dict exists $clock_of_net $name]} {
+    return [dict get $clock_of_net $name]
+  }
+  set domain ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $functional_clocks} {
+      set domain [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$domain ne "" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set domain [clock_domain [[$driver findITerm CLK] getNet] [expr {$depth + 1}]]
+      continue
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && $domain eq ""} {
+        set domain [clock_domain [$input getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  dict set clock_of_net $name $domain
+  return $domain
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SERPENTINE ORDER
+# Flops are taken in bands of 5 um, west to east and back, so that a slice of the order
+# is a compact stripe of the die.
+proc serpentine {insts} {
+  global dbu
+  set band [expr {5 * $dbu}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# FLOPS BY DOMAIN
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set domain [clock_domain [[$inst findITerm CLK] getNet]]
+    if {$domain eq ""} {
+      set domain unclocked
+    }
+    dict lappend flops $domain $inst
+  }
+}
+set flop_count 0
+dict for {domain insts} $flops {
+  incr flop_count [llength $insts]
+  puts "Scan: [llength $insts] flops on $domain"
+}
+
+# CHAINS PER DOMAIN
+# Chains are shared out by flop count (largest remainder). A domain too small for a
+# chain of its own joins the shortest chain behind a lockup latch.
+set shares {}
+set remainders {}
+set given 0
+dict for {domain insts} $flops {
+  set exact [expr {double($scan_chain_count) * [llength $insts] / $flop_count}]
+  dict set shares $domain [expr {int($exact)}]
+  lappend remainders [list [expr {$exact - int($exact)}] $domain]
+  incr given [expr {int($exact)}]
+}
+foreach item [lsort -real -decreasing -index 0 $remainders] {
+  if {$given >= $scan_chain_count} {
+    break
+  }
+  dict incr shares [lindex $item 1]
+  incr given
+}
+
+set chains {}
+set guests {}
+dict for {domain insts} $flops {
+  set count [dict get $shares $domain]
+  if {$count == 0} {
+    lappend guests $domain
+    continue
+  }
+  set ordered [serpentine $insts]
+  set size [expr {double([llength $ordered]) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {round($i * $size)}]
+    set last [expr {round(($i + 1) * $size) - 1}]
+    lappend chains [list [list $domain [lrange $ordered $first $last]]]
+  }
+}
+foreach domain $guests {
+  set shortest 0
+  set shortest_length inf
+  for {set i 0} {$i < [llength $chains]} {incr i} {
+    set length 0
+    foreach segment [lindex $chains $i] {
+      incr length [llength [lindex $segment 1]]
+    }
+    if {$length < $shortest_length} {
+      set shortest $i
+      set shortest_length $length
+    }
+  }
+  set chain [lindex $chains $shortest]
+  lappend chain [list $domain [serpentine [dict get $flops $domain]]]
+  lset chains $shortest $chain
+}
+
+# PORT ORDER
+# Chain 0 is the southmost, to match the order of the scan ports on the west edge.
+set keyed {}
+foreach chain $chains {
+  set sum 0
+  set count 0
+  foreach segment $chain {
+    foreach inst [lindex $segment 1] {
+      incr sum [lindex [location $inst] 1]
+      incr count
+    }
+  }
+  lappend keyed [list [expr {$sum / $count}] $chain]
+}
+set chains {}
+foreach item [lsort -integer -index 0 $keyed] {
+  lappend chains [lindex $item 1]
+}
+
+# RELEASE THE TIE
+set tie_net [$block findNet scan_tie_lo]
+$tie_net setDoNotTouch 0
+foreach iterm [$tie_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+  }
+}
+
+# STITCH
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set latch_master [$db findMaster $scan_lockup_latch]
+set buffer_master [$db findMaster $scan_out_buffer]
+set lockups 0
+set released_nets {}
+for {set k 0} {$k < [llength $chains]} {incr k} {
+  set chain [lindex $chains $k]
+  set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+  set previous ""
+  set length 0
+  set domains {}
+  foreach segment $chain {
+    lassign $segment domain insts
+    lappend domains $domain
+    # The chain must not end on the first stage of a synchronizer, so such a flop
+    # trades places with the nearest one before it that is not.
+    if {$segment eq [lindex $chain end]} {
+      set last [expr {[llength $insts] - 1}]
+      for {set i $last} {$i > 0 && [string match $synchronizer_first_stage [[lindex $insts $i] getName]]} {incr i -1} {}
+      if {$i != $last} {
+        set end [lindex $insts $i]
+        set insts [lreplace $insts $i $i]
+        lappend insts $end
+      }
+    }
+    if {$previous ne ""} {
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_$k\_$lockups]
+      lassign [location $previous] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [output_net $latch Q]
+      incr lockups
+    }
+    foreach inst $insts {
+      [$inst findITerm SI] connect $net
+      set net [output_net $inst QN]
+      set previous $inst
+      incr length
+    }
+  }
+
+  set port [$block findBTerm "scan_out\[$k\]"]
+  set old_net [$port getNet]
+  $port disconnect
+  if {$old_net ne "NULL"} {
+    lappend released_nets $old_net
+  }
+  set out_net [odb::dbNet_create $block scan_chain_out_$k]
+  $port connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$k]
+  lassign [location $previous] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  puts "Scan: chain $k has $length flops on [join $domains {, }], ending at [$previous getName]"
+}
+puts "Scan: $lockups lockup latches"
+
+# OLD TIES
+# The scan outputs were tied low in the netlist. Ties and nets left without a load go.
+lappend released_nets $tie_net
+foreach net [lsort -unique $released_nets] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+
+# SCAN ENABLE TREE
+# Each buffer drives a local group of scan enables, and groups of buffers are buffered
+# again until the port drives few enough.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_master [$db findMaster $scan_enable_buffer]
+set enable_flops {}
+dict for {domain insts} $flops {
+  lappend enable_flops {*}$insts
+}
+set loads {}
+foreach inst [serpentine $enable_flops] {
+  lappend loads [list [$inst findITerm SE] {*}[location $inst]]
+}
+set level 0
+set buffers 0
+while {[llength $loads] > $scan_enable_fanout} {
+  set next_loads {}
+  for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_fanout} {
+    set group [lrange $loads $first [expr {$first + $scan_enable_fanout - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set buffer [odb::dbInst_create $block $enable_master scan_en_buffer_${level}_$buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block scan_en_net_${level}_$buffers]
+    [$buffer findITerm Y] connect $group_net
+    foreach load $group {
+      [lindex $load 0] connect $group_net
+    }
+    lappend next_loads [list [$buffer findITerm A] $x $y]
+    incr buffers
+  }
+  set loads $next_loads
+  incr level
+}
+foreach load $loads {
+  [lindex $load 0] connect $enable_net
+}
+puts "Scan: scan_en drives [llength $loads] buffers of a $level-level tree ($buffers buffers)"
+
+global_connect
+save_stage 8_scan_stitch
