@@ -1,0 +1,6 @@
+# PLACE AND ROUTE
+PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+
+# PICTURES AND CHECKS
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+PYTHON = python3
