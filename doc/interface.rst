@@ -1,0 +1,1056 @@
+=================================
+TTU interface specification
+=================================
+
+The thread-trace unit (``ttu``) watches the four SIMDs of one workgroup
+processor. Every SIMD presents at most one event per sclk cycle. Each event
+passes its own filter and tokenizer, and the tokenizer turns it into a token of
+1 to 8 bytes that carries the time since the previous token of the same SIMD.
+Tokens wait with their absolute time in a per-SIMD window, a merge pops the two
+oldest window heads each cycle, a packer joins the tokens into 128-bit words,
+and the words pass through an 8 KB two-clock trace buffer to a drain that
+writes them to a linear memory buffer over a 128-bit AXI4 write-only master.
+Software controls the unit over a 32-bit APB slave.
+
+A cycle number in this specification counts sclk cycles unless it names
+another clock.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - ``sclk``
+     - 1.06 GHz
+     - 0.943 ns
+     - SIMD ports, filters to trace buffer write side, timestamp conversion
+   * - ``fclk``
+     - 1.1 GHz
+     - 0.909 ns
+     - trace buffer read side, drain, AXI
+   * - ``tclk``
+     - 100 MHz
+     - 10 ns
+     - capture register of ``ts_gray``
+   * - ``pclk``
+     - 100 MHz
+     - 10 ns
+     - APB registers
+   * - ``scan_clk``
+     - 100 MHz
+     - 10 ns
+     - every flop in shift mode
+
+The four functional clocks are asynchronous to each other. The unit has two
+modes. In func mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
+1, ``scan_clk`` replaces every functional clock at its root, every reset
+synchronizer is bypassed and the eight scan chains shift. ``scan_mode`` is
+static in each mode.
+
+Ports
+=====
+
+Every port is a single wire or a vector of the width given. Reset behaviour
+refers to the internal reset of the port's domain (section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 6 9 56
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - While its domain is in reset
+   * - ``simdN_valid`` (N = 0..3)
+     - 1
+     - in
+     - sclk
+     - ignored
+   * - ``simdN_event`` (N = 0..3)
+     - 48
+     - in
+     - sclk
+     - ignored
+   * - ``axi_awvalid``
+     - 1
+     - out
+     - fclk
+     - 0
+   * - ``axi_awready``
+     - 1
+     - in
+     - fclk
+     - ignored
+   * - ``axi_awaddr``
+     - 48
+     - out
+     - fclk
+     - any value
+   * - ``axi_awlen``
+     - 8
+     - out
+     - fclk
+     - any value
+   * - ``axi_awcache``
+     - 4
+     - out
+     - fclk
+     - any value
+   * - ``axi_awprot``
+     - 3
+     - out
+     - fclk
+     - any value
+   * - ``axi_wvalid``
+     - 1
+     - out
+     - fclk
+     - 0
+   * - ``axi_wready``
+     - 1
+     - in
+     - fclk
+     - ignored
+   * - ``axi_wdata``
+     - 128
+     - out
+     - fclk
+     - any value
+   * - ``axi_wlast``
+     - 1
+     - out
+     - fclk
+     - 0
+   * - ``axi_bvalid``
+     - 1
+     - in
+     - fclk
+     - ignored
+   * - ``axi_bready``
+     - 1
+     - out
+     - fclk
+     - 0
+   * - ``axi_bresp``
+     - 2
+     - in
+     - fclk
+     - ignored
+   * - ``ts_gray``
+     - 48
+     - in
+     - tclk
+     - captured on every tclk edge (no reset in this domain)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - pclk
+     - ignored
+   * - ``apb_paddr``
+     - 12
+     - in
+     - pclk
+     - ignored
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - pclk
+     - ignored
+   * - ``apb_prdata``
+     - 32
+     - out
+     - pclk
+     - 0
+   * - ``apb_pready``
+     - 1
+     - out
+     - pclk
+     - 0
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - pclk
+     - 0
+   * - ``sclk``, ``fclk``, ``tclk``, ``pclk``
+     - 1 each
+     - in
+     - 
+     - 
+   * - ``sclk_rst_n``, ``fclk_rst_n``, ``pclk_rst_n``
+     - 1 each
+     - in
+     - async
+     - active low, asserted asynchronously, both edges synchronized
+   * - ``scan_clk``
+     - 1
+     - in
+     - 
+     - 
+   * - ``scan_mode``, ``scan_en``
+     - 1 each
+     - in
+     - static, scan_clk
+     - 
+   * - ``scan_in``
+     - 8
+     - in
+     - scan_clk
+     - 
+   * - ``scan_out``
+     - 8
+     - out
+     - scan_clk
+     - tied low in the RTL, chain outputs after scan insertion
+
+AWSIZE is 16 bytes, AWBURST is INCR and WSTRB is all ones. None of them is a
+port. Every burst uses AXI ID 0, so B responses return in issue order.
+
+Event port and filter
+=====================
+
+A SIMD drives ``simdN_valid`` high for one cycle per event, with the event on
+``simdN_event``. There is no back-pressure. The port register captures both in
+the cycle they are presented (cycle 1), and the filter decides in cycle 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - type (0 issue, 1 wait, 2 export, 3 reserved)
+   * - 6:2
+     - wave slot
+   * - 10:7
+     - class
+   * - 15:11
+     - detail
+   * - 47:16
+     - instruction offset in dwords
+
+An event is kept when all of the following hold in cycle 2:
+
+- ``run`` is 1 (the trace control is in RUN),
+- type is not 3,
+- bit ``wave`` of WAVE_MASKn is 1,
+- bit ``4*type + class[3:2]`` of EVENT_MASKn is 1 (bits 0 to 3 select the
+  class groups of issue events, 4 to 7 those of wait events, 8 to 11 those of
+  export events).
+
+Masks take effect in the cycle after their shadow in sclk is loaded
+(section Configuration and status crossings). An event that is not kept is not
+counted anywhere.
+
+Time
+====
+
+The local time base is a 48-bit sclk counter that counts up by one every sclk
+cycle and wraps modulo 2^48. In the start cycle of a trace it reads TIMEBASE,
+so the start ANCHOR of every SIMD carries exactly TIMEBASE, and it reads
+TIMEBASE + k in the k-th cycle after it.
+
+The time of a token is the time base in the cycle in which the tokenizer
+decides it (stage T1, cycle 3). A kept event presented at its port in cycle c
+therefore has the time of cycle c + 2. The time of a LOSS token is the time of
+the last event that it counts.
+
+The delta of a token is its time minus the time of the previous token of the
+same SIMD, whatever its kind, modulo 2^48. The delta of the first token after a
+LOSS is taken from the time carried by the LOSS. Deltas are at least 1 because
+a tokenizer decides one token per cycle.
+
+Tokens
+======
+
+A token is 1 to 8 bytes and its first byte gives its length. Byte 0 is
+``{simd[1:0], form[2:0], low[2:0]}`` (simd in bits 7:6, form in bits 5:3).
+Multi-byte fields are little-endian (value bits 7:0 in the lowest byte).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 7 14 63
+
+   * - Form
+     - Name
+     - Bytes
+     - low
+     - Other bytes
+   * - 0
+     - SYS
+     - 1 or 8
+     - kind
+     - kind 0 PAD (1 byte, the whole byte is 0x00), kind 1 ANCHOR (8),
+       kind 2 LOSS (8), kinds 3 to 7 reserved
+   * - 1
+     - REPEAT
+     - 1
+     - delta[2:0]
+     - none
+   * - 2
+     - STEP
+     - 2
+     - delta[2:0]
+     - byte 1 = ``{step[3:0], delta[6:3]}``
+   * - 3
+     - MED3
+     - 3
+     - delta[2:0]
+     - bytes 1-2 = event[15:0]
+   * - 4
+     - MED4
+     - 4
+     - delta[2:0]
+     - bytes 1-2 = event[15:0], byte 3 = event[23:16]
+   * - 5
+     - MED5
+     - 5
+     - delta[2:0]
+     - bytes 1-2 = event[15:0], bytes 3-4 = event[31:16]
+   * - 6
+     - LONG
+     - 8
+     - delta[2:0]
+     - byte 1 = delta[10:3], bytes 2-7 = event[47:0]
+   * - 7
+     - TIME
+     - 8
+     - delta[2:0]
+     - byte 1 = delta[10:3], bytes 2-7 = global timestamp (binary)
+
+.. list-table:: System tokens
+   :header-rows: 1
+
+   * - Token
+     - Byte 0
+     - Byte 1
+     - Bytes 2-7
+   * - PAD
+     - 0x00
+     - 
+     - 
+   * - ANCHOR
+     - ``{simd, 3'd0, 3'd1}``
+     - 0x00
+     - absolute 48-bit time of the token
+   * - LOSS
+     - ``{simd, 3'd0, 3'd2}``
+     - lost count, 1 to 255
+     - absolute 48-bit time of the last lost event
+
+The offset of an event is event[47:16]. In a STEP token the offset is the
+previous offset plus ``step`` modulo 2^32. MED4 carries offset[7:0] and MED5
+offset[15:0], and the remaining high offset bits are those of the previous
+event.
+
+Form choice
+-----------
+
+The previous event of a SIMD is the last event that it wrote as a token since
+the trace start. ``long_next`` is set at the trace start and by every LOSS, and
+the next event token clears it. A kept event that is written takes the first
+form in this table that fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Condition
+     - Form
+   * - 1
+     - ``long_next`` is set
+     - LONG
+   * - 2
+     - delta <= 7 and event equal to the previous event (48 bits)
+     - REPEAT
+   * - 3
+     - delta <= 127, event[15:0] equal and (offset - previous offset) mod 2^32
+       in 0..15
+     - STEP
+   * - 4
+     - delta <= 7 and offset equal
+     - MED3
+   * - 5
+     - delta <= 7 and offset[31:8] equal
+     - MED4
+   * - 6
+     - delta <= 7 and offset[31:16] equal
+     - MED5
+   * - 7
+     - delta <= 2047
+     - LONG
+
+An event with a delta above 2047 cannot be encoded and is lost (section
+Tokenizer). Re-anchoring keeps the delta below that limit except during a long
+stall.
+
+Tokenizer
+=========
+
+Each SIMD has a tokenizer with two stages. T1 (cycle 3) decides at most one
+token per cycle, and T2 (cycle 4) lays it out. The window stores it in cycle 5.
+T1 keeps this state per SIMD:
+
+- ``credit``, the free window entries less the tokens in its own pipeline. It
+  is WINDOW_DEPTH after a clear, falls by one for each token that T1 sends,
+  and rises by one for each ``credit_return`` pulse of its window,
+- ``since``, a 12-bit counter of the cycles since the previous token (the
+  delta that a token decided now would carry), saturating at 4095,
+- the previous event, ``long_next``, and the loss state (lost count and the
+  time of the last lost event).
+
+Decisions
+---------
+
+T1 decides in this priority order, one token per cycle.
+
+1. LOSS. In loss state, when ``credit >= WINDOW_DEPTH/2`` (rounded down) holds
+   for the first time, the LOSS token is written at once, with no arrival
+   needed. While stopping, the LOSS is written as soon as ``credit >= 1``. An
+   event that reaches T1 in that cycle is counted into this LOSS, so its
+   count and time include it.
+2. Event. A kept event is written when the tokenizer is not in loss state,
+   ``credit >= 1`` and ``since <= 2047``. Otherwise it is lost. A lost event
+   enters loss state with count 1 and its own time, or, in loss state, adds
+   one to the count (saturating at 255) and becomes the last lost time. Every
+   lost event adds one to LOSS_TOTALn (32 bits, saturating).
+3. ANCHOR. In the start cycle every tokenizer writes an ANCHOR with time
+   TIMEBASE. Later, in RUN, an ANCHOR (a re-anchor) is written when
+   ``since >= 1920``, no event is written or lost in the cycle, the tokenizer
+   is not in loss state and ``credit >= 1``.
+4. TIME. A tokenizer is time-free in a cycle when the control is in RUN, it is
+   not in loss state, it writes, loses or counts nothing else in the cycle,
+   ``credit >= 1`` and ``since <= 2047``. When a TIME request is pending, the
+   lowest-numbered time-free tokenizer writes a TIME token with the global
+   time of that cycle and takes the request.
+
+After a LOSS, the reference for the next delta is the LOSS time and
+``long_next`` is set. After an ANCHOR or TIME, the reference is its own time.
+ANCHOR and TIME tokens leave the previous event and ``long_next`` unchanged.
+Events that reach T1 in the start cycle are discarded and not counted. While
+stopping, T1 still decides every event that passed the filter before ``run``
+fell, and writes no ANCHOR or TIME.
+
+Re-anchors carry a replace flag. When such an ANCHOR is written, the window
+overwrites its newest stored token instead of appending, if that token is an
+ANCHOR that is not popped in the same cycle, and then returns the credit.
+
+TIME requests
+-------------
+
+The global time is ``ts_gray`` captured on tclk, passed to sclk one
+synchronizer per bit, and converted to binary in a register. A request is
+raised in a cycle in which CTRL.TIME_EN is 1 and bit TIME_SEL of the global
+time differs from its value in the previous cycle. TIME_SEL values 48 to 63
+raise no request. A request is skipped, not queued, when a request is already
+pending, or when a TIME token written earlier has not yet been popped by the
+merge. A request raised in cycle k is pending from cycle k + 1 and clears
+in the cycle a tokenizer takes it. A TIME token counts as waiting from the
+cycle after it is taken through the cycle after it is popped.
+
+Windows and merge
+=================
+
+Each window holds at most WINDOW_DEPTH tokens (12, in the range 8 to 14 set
+by ``ttu_pkg``), its head included, in write order. A token is idle when it
+is an ANCHOR or TIME. ``head_more`` is 1 when at least one token that is not
+idle (an event or a LOSS) is stored behind the head. Idle tokens behind the
+head do not count, because a TIME followed by a re-anchor would otherwise
+rank as an event head and take a pop from a busy SIMD every time.
+
+In every cycle without stall, the merge ranks the valid heads and pops the
+first two, at most one per window. Slot 0 takes the first and slot 1 the
+second, and slot 1 is valid only with slot 0. The ranking is:
+
+1. class: a head that is idle with ``head_more`` = 0 ranks after every other
+   head,
+2. age within a class: head a ranks before head b when bit 47 of
+   ``(a.time - b.time) mod 2^48`` is 1,
+3. equal times: the lower SIMD number first.
+
+Tokens of one SIMD leave in their own order. Tokens of different SIMDs leave
+in head order only, so the stream is not globally sorted by time and a decoder
+sorts by rebuilt time.
+
+When the stall input (registered almost-full of the trace buffer) is 1, no
+head is popped.
+
+A token decided at T1 in cycle c is written into its window at the end of
+cycle c + 2 and can be popped from cycle c + 3. A pop in cycle j raises
+``credit_return`` in cycle j + 1, and T1 sees the returned credit from cycle
+j + 2. A replacement returns its credit in the same way, counted from the
+cycle of the window write. The reference model follows this timing exactly
+when the merge does not stall.
+
+Packer and trace buffer
+=======================
+
+The packer appends slot 0 and then slot 1 to the byte stream. Every 16 stream
+bytes form one 128-bit word, word byte k being bits 8k+7 to 8k, and at most one
+word per cycle enters the staging register. A flush pads the partial word with
+PAD bytes (0x00) and writes it if it holds at least one byte.
+
+The trace buffer holds 512 words (four banks of two 128 x 64 SRAMs). Its
+almost-full flag is set when 8 or fewer words are free (the plan derives this
+margin), and it stalls the merge in the next cycle. The buffer counts the words
+that it writes since the trace start (TRACE_WORDS, the flushed word included).
+
+Drain and memory buffer
+=======================
+
+The memory buffer is linear. Its base is BASE_HI:BASE_LO with bits 11:0 zero,
+and its size is SIZE pages of 4 KB. Word j of a trace (counted from 0 at the
+trace start) is written at base + 16j, with stream byte k of the word at
+address base + 16j + k. Base, size and attributes are latched at the end of
+each restart, so a trace uses the buffer that was configured when it started.
+
+The drain issues INCR bursts of 1 to 16 beats. A burst is issued only when all
+its words are in the trace buffer. Its length is the smallest of 16, the words
+that are in the trace buffer and not yet covered by an issued burst, the beats
+to the next 4 KB boundary and the beats to the end of the memory buffer. Up to
+four bursts are outstanding (AW issued, B not yet received). W beats follow
+AW order, one beat per fclk cycle while data waits and ``axi_wready`` is 1,
+with ``axi_wlast`` on the last beat of each burst. ``axi_bready`` is 1 whenever
+the domain is out of reset. ``axi_awcache`` and ``axi_awprot`` come from
+AXI_ATTR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - B response OKAY (``bresp`` = 0)
+     - WRITE_OFFSET advances by 16 times the beats of that burst, unless
+       AXI_ERROR is set
+   * - B response other than OKAY
+     - AXI_ERROR is set, no new AW is issued, the W beats of issued bursts are
+       still sent, WRITE_OFFSET stays at the start of the failed burst
+   * - issue offset reaches 4096 x SIZE
+     - MEM_FULL is set and no new AW is issued. Issued bursts complete.
+
+After MEM_FULL or AXI_ERROR the trace buffer fills, the merge stalls and the
+tokenizers lose events, which LOSS_TOTALn counts. WRITE_OFFSET, MEM_FULL and
+AXI_ERROR clear at every restart.
+
+Registers
+=========
+
+The APB slave has a 12-bit byte address, word accesses and no wait states out
+of reset. ``apb_paddr[1:0]`` is ignored. An access to an offset not in the
+table completes with ``apb_pslverr`` = 1 and read data 0, and a write to it is
+ignored. A write to a read-only register is ignored without error. Bits not
+listed read 0 and ignore writes. A read-write register reads back the last
+value written, whether or not it has reached its domain yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 7 65
+
+   * - Offset
+     - Name
+     - Access
+     - Bits (reset value)
+   * - 0x000
+     - CTRL
+     - rw
+     - [0] ENABLE (0), [1] TIME_EN (0), [13:8] TIME_SEL (0)
+   * - 0x004
+     - STATUS
+     - ro
+     - [0] TRACING, [1] STOPPED, [2] DRAINED, [3] MEM_FULL, [4] AXI_ERROR,
+       [5] RESTARTED, [6] CFG_BUSY
+   * - 0x008
+     - TRACE_WORDS
+     - ro
+     - words written into the trace buffer since the trace start, flushed word
+       included
+   * - 0x00C
+     - WRITE_OFFSET
+     - ro
+     - bytes written to memory with OKAY since the trace start
+   * - 0x010
+     - BASE_LO
+     - rw
+     - [31:12] base address bits 31:12 (0)
+   * - 0x014
+     - BASE_HI
+     - rw
+     - [15:0] base address bits 47:32 (0)
+   * - 0x018
+     - SIZE
+     - rw
+     - [19:0] memory buffer size in 4 KB pages (0)
+   * - 0x01C
+     - AXI_ATTR
+     - rw
+     - [3:0] AWCACHE (0), [6:4] AWPROT (0)
+   * - 0x020
+     - TIMEBASE_LO
+     - rw
+     - [31:0] time base start value bits 31:0 (0)
+   * - 0x024
+     - TIMEBASE_HI
+     - rw
+     - [15:0] time base start value bits 47:32 (0)
+   * - 0x028
+     - MERGE_TOKENS
+     - ro
+     - tokens popped by the merge since the trace start (wraps)
+   * - 0x02C
+     - MERGE_BUSY
+     - ro
+     - sclk cycles since the trace start with a valid head and no stall (wraps)
+   * - 0x030
+     - DRAIN_BEATS
+     - ro
+     - W beats since the trace start (wraps)
+   * - 0x034
+     - DRAIN_READY
+     - ro
+     - fclk cycles since the trace start in which a W beat of an issued burst
+       was due and ``axi_wready`` was 1 (wraps)
+   * - 0x040 + 8n
+     - WAVE_MASKn
+     - rw
+     - [31:0] (0xFFFF_FFFF), n = 0..3
+   * - 0x044 + 8n
+     - EVENT_MASKn
+     - rw
+     - [11:0] (0xFFF), n = 0..3
+   * - 0x060 + 4n
+     - LOSS_TOTALn
+     - ro
+     - events lost by SIMD n since the trace start (saturating)
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+     - Reset
+   * - TRACING
+     - the trace control is in RUN, STOPPING or FLUSH
+     - 0
+   * - STOPPED
+     - set when a stop has flushed, cleared when the next trace start begins
+     - 0
+   * - DRAINED
+     - STOPPED = 1, TRACING = 0, WRITE_OFFSET = 16 x TRACE_WORDS (compared
+       without wrap) and no burst outstanding
+     - 0
+   * - MEM_FULL
+     - the drain reached the end of the memory buffer
+     - 0
+   * - AXI_ERROR
+     - a B response was not OKAY
+     - 0
+   * - RESTARTED
+     - a restart caused by a reset has happened since the last trace start
+     - 1
+   * - CFG_BUSY
+     - a write to a configuration register has not yet been delivered to its
+       domain
+     - 0
+
+Status comes from the sclk and fclk domains (section Configuration and status
+crossings). DRAINED is formed in pclk from the latest copies of both.
+
+Configuration and status crossings
+==================================
+
+Configuration moves from pclk to sclk (CTRL, TIMEBASE, WAVE_MASKn,
+EVENT_MASKn) and from pclk to fclk (BASE_LO, BASE_HI, SIZE, AXI_ATTR) in
+rounds of a 4-phase request and acknowledge. At the start of a round pclk loads
+a snapshot register from the registers and raises the request. The
+destination loads its shadow from the snapshot when it sees the synchronized
+request rise, then raises the acknowledge. pclk lowers the request on seeing
+the acknowledge, the destination lowers the acknowledge, and pclk starts the
+next round when it sees the acknowledge low. Rounds repeat without pause, so a
+destination that was reset is refreshed by the next round.
+
+- A write updates the register at once. A round that is in progress carries
+  the snapshot taken at its start, and the write is delivered by the next
+  round. All fields of a snapshot arrive together, so the last value written
+  always arrives.
+- The sclk snapshot carries a new ENABLE only after an fclk round that started
+  after the last write to BASE_LO, BASE_HI, SIZE or AXI_ATTR has completed.
+  Until then it repeats the ENABLE value it last carried. A trace start
+  therefore always latches the new memory buffer.
+- CFG_BUSY is 1 from a write to a configuration register until a round of its
+  destination that started after the write has completed.
+- Snapshot registers have no reset and change only when their source starts
+  a round, so a destination that loads while the source is being reset still
+  reads stable data. A source that leaves reset waits for the acknowledge to
+  be low before it starts a round. A destination that leaves reset while the request is high
+  acknowledges that round without loading it, because the snapshot may be
+  changing, and loads only a request that it has seen rise after its reset.
+
+Status returns the same way, from sclk to pclk (TRACING, STOPPED, RESTARTED,
+TRACE_WORDS, LOSS_TOTALn, MERGE_TOKENS, MERGE_BUSY) and from fclk to pclk
+(WRITE_OFFSET, MEM_FULL, AXI_ERROR, drain idle, DRAIN_BEATS, DRAIN_READY),
+with the sclk or fclk side as the source. The fields of one status round come
+from one cycle of their domain.
+
+Each synchronized step of a round takes at most 3 cycles of the receiving
+clock, so a round takes at most 6 pclk plus 6 sclk (or fclk) cycles, which is
+less than 7 pclk cycles. The testbench can rely on these bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Bound
+   * - write to a configuration register until its shadow is loaded
+     - 16 pclk cycles
+   * - write until CFG_BUSY is 0 (no later write)
+     - 24 pclk cycles
+   * - write to ENABLE after a write to BASE, SIZE or AXI_ATTR until the sclk
+       shadow of ENABLE is loaded
+     - 32 pclk cycles
+   * - change of a status source until STATUS or a counter shows it
+     - 12 pclk cycles
+   * - end of a pclk reset until every status register is current
+     - 24 pclk cycles, reset values until then
+
+Trace control
+=============
+
+The sclk trace control sequences every trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - State
+     - Action
+     - Leaves to
+   * - RESTART
+     - ``clear`` to tokenizers, windows, merge and packer, restart handshake
+       with the drain
+     - START for a trace start, IDLE for a restart caused by a reset
+   * - IDLE
+     - nothing is traced
+     - RESTART when ``armed`` = 1 and the delivered ENABLE is 1
+   * - START
+     - one cycle: time base reads TIMEBASE, every SIMD writes its ANCHOR,
+       TRACE_WORDS, LOSS_TOTALn and the merge counters clear
+     - RUN
+   * - RUN
+     - ``run`` = 1
+     - STOPPING when the delivered ENABLE is 0
+   * - STOPPING
+     - ``run`` = 0, tokens drain
+     - FLUSH when every tokenizer is idle, every window is empty and the merge
+       slots and packer stage P1 are empty. RESTART when the delivered ENABLE
+       is 1 again
+   * - FLUSH
+     - flush pulse to the packer
+     - IDLE on ``flush_done``, with STOPPED set
+
+``armed`` is 0 after every restart caused by a reset, and becomes 1 when a
+configuration round delivered after that restart carries ENABLE = 0. The reset
+value of the shadow does not count. After any reset, tracing therefore stays
+stopped until software writes ENABLE = 0 and then ENABLE = 1. An fclk reset
+moves the control to RESTART from any state.
+
+Software sequences
+------------------
+
+Trace start:
+
+1. Write BASE_LO, BASE_HI, SIZE, AXI_ATTR, WAVE_MASKn, EVENT_MASKn,
+   TIMEBASE_LO and TIMEBASE_HI as needed.
+2. Write CTRL with ENABLE = 1 and the TIME settings.
+3. Poll STATUS until TRACING = 1, then start the shader workload.
+
+The restart for the trace start discards the trace buffer words, clears the
+write offset, MEM_FULL, AXI_ERROR and the drain counters, and latches base,
+size and attributes. The drain first finishes every burst that it had issued.
+The new trace begins at offset 0 of its memory buffer.
+
+Stop (the driver's stop sequence):
+
+1. Stop the shader workload.
+2. Wait 10 sclk cycles, the event-to-staging bound, so that every event has
+   passed the filter before ``run`` falls.
+3. Write ENABLE = 0.
+4. Poll STATUS until DRAINED = 1, or MEM_FULL = 1 or AXI_ERROR = 1.
+5. Read WRITE_OFFSET. After DRAINED it equals 16 x TRACE_WORDS and the memory
+   image is the WRITE_OFFSET bytes from the base.
+
+With MEM_FULL the image is complete when WRITE_OFFSET reaches 4096 x SIZE,
+and with AXI_ERROR it ends at WRITE_OFFSET. In both cases the stop may never
+flush, because the stalled merge cannot empty the windows, and the next trace
+start ends it.
+
+Restart after a stop or a reset:
+
+1. Write ENABLE = 0 if it is 1, and poll until CFG_BUSY = 0.
+2. Write ENABLE = 1.
+
+Without the wait for CFG_BUSY the 0 may never be delivered, and then the
+trace does not start.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - port register
+   * - 2
+     - filter
+   * - 3
+     - tokenizer T1 (keep or drop, time)
+   * - 4
+     - tokenizer T2 (layout)
+   * - 5
+     - window or head register
+   * - 6
+     - merge slot
+   * - 7
+     - packer P1
+   * - 8
+     - packer accumulator and staging register
+
+A kept event presented in cycle 1 that finds its window empty and no older
+head ahead of it is held in the packer accumulator or the staging register at
+the end of cycle 8. The bound is 10 sclk cycles without contention.
+
+Resets
+======
+
+Each reset port is active low and asserted asynchronously. Both edges pass a
+two-flop synchronizer without asynchronous clear, and every flop that needs a
+reset takes the synchronous reset of its domain. The internal reset therefore
+starts 2 or 3 rising edges after the pin falls and ends 2 or 3 edges after the
+pin rises. tclk has no reset. The synchronizers are bypassed in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 30 16
+
+   * - Reset
+     - Clears
+     - Ports that accept nothing
+     - Minimum length
+   * - ``sclk_rst_n``
+     - filters, tokenizers, windows, merge, packer, trace control,
+       timestamp conversion, sclk shadow, handshake state. The write
+       pointer and the status snapshot are kept.
+     - SIMD events are ignored
+     - 8 sclk cycles
+   * - ``fclk_rst_n``
+     - drain, AXI state, fclk shadow, WRITE_OFFSET, MEM_FULL, AXI_ERROR,
+       drain counters, handshake state. The read pointer and the status
+       snapshot are kept.
+     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0
+     - 8 fclk cycles
+   * - ``pclk_rst_n``
+     - registers to reset values (ENABLE = 0), status copies, handshake
+       state. The configuration snapshots are kept.
+     - ``apb_pready`` is 0
+     - 4 pclk cycles
+
+No reset needs cycles of another clock. Every crossing is a level handshake
+whose partner returns to idle on its own, so the other domains may run or stop
+during any reset.
+
+The lengths are enough for these reasons. A pulse of L cycles at the pin gives
+an internal reset of at least L - 1 cycles. Every flop that needs a reset,
+including the valid flag of every pipeline stage and both stages of every
+synchronizer in the domain, clears at the first edge of the internal reset,
+so no stage waits for the pipeline to drain. Data flops without reset are
+qualified by those flags. A flop that needs a reset and sits behind a clock
+gate has the gate enabled during reset. The length then leaves at least 6
+spare cycles in sclk and fclk and 2 in pclk against that single edge, which
+covers one edge lost to metastability at assertion.
+
+Effect of each reset alone
+--------------------------
+
+- ``sclk_rst_n``: the trace being recorded ends. After the reset the sclk side
+  runs the restart handshake, the drain finishes its issued bursts and
+  discards the rest of the trace buffer, and the control goes to IDLE with
+  RESTARTED = 1 and ``armed`` = 0. The restart clears WRITE_OFFSET, so the cut
+  trace in memory is not decodable and must be discarded.
+- ``fclk_rst_n``: outstanding bursts are abandoned, which is why it is also the
+  AXI interface reset and the L2 port's ARESETn is asserted with it. After the
+  reset the drain requests a restart, which it completes once its first
+  configuration round has arrived. The sclk side goes to RESTART from any state, discards the
+  pipeline and ends in IDLE with RESTARTED = 1 and ``armed`` = 0. The cut trace
+  must be discarded.
+- ``pclk_rst_n``: the registers return to their reset values, so ENABLE = 0
+  reaches sclk and the trace stops and flushes into the memory buffer latched
+  at its start. That trace stays decodable. Status registers read their reset
+  values until the first status round after the reset.
+
+Outputs follow the internal reset, so ``axi_awvalid`` and ``axi_wvalid`` can
+stay high for up to three fclk edges after ``fclk_rst_n`` falls. The L2 port
+is in reset from the same moment and ignores them, and both are low at the
+first fclk edge after ARESETn rises. An APB access that meets the internal
+pclk reset waits with
+``apb_pready`` = 0 and completes once it is 1. The first AXI transfer after an
+fclk reset follows the restart. SIMD events in the first cycles after an sclk
+reset are ignored because the control is not in RUN.
+
+Restart handshake
+-----------------
+
+The trace buffer pointers cross as Gray code, so they must never jump while
+the other side reads them. Pointer flops are cleared only by this handshake.
+The sclk side drives ``restart_s`` and ``cleared_s``, and the fclk side drives
+``restart_f`` and ``cleared_f``, all levels through two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Each side
+   * - 1
+     - Raises its ``restart`` after its own reset, when it sees the partner's
+       ``restart`` high, or (sclk side only) at a trace start. It waits while
+       the partner shows ``restart`` low and ``cleared`` high, which means the
+       partner is still finishing an earlier restart. From this step on it
+       ignores the partner's pointer. The fclk side first finishes every
+       issued burst (all W beats and B responses).
+   * - 2
+     - When its own and the partner's ``restart`` are both high, clears its
+       pointer and then raises ``cleared``. The fclk side does this only after
+       it has received a configuration round since its last reset, and here
+       latches base, size and attributes and clears WRITE_OFFSET, MEM_FULL,
+       AXI_ERROR and the drain counters.
+   * - 3
+     - When it sees the partner's ``cleared`` high, lowers its ``restart``.
+   * - 4
+     - When it sees the partner's ``restart`` low, lowers its ``cleared``.
+   * - 5
+     - When it sees the partner's ``cleared`` low, reads the partner's pointer
+       again. The restart is complete.
+
+A reset clears the handshake flops of its side but not its pointer, which
+holds still during the reset. A side that leaves reset in the middle of a
+restart joins it at step 1 when the partner's ``restart`` is still high, and
+otherwise waits for the partner to finish steps 4 and 5, which need only the
+reset side's low signals. Every restart discards the trace buffer words. The
+sclk side counts a restart as caused by a reset when it was itself reset or
+when the fclk side raised ``restart_f`` first.
+
+Decoder rules
+=============
+
+A memory image is the byte string from the base of the memory buffer, of
+length WRITE_OFFSET. A decoder rebuilds each SIMD's records as follows.
+
+- It reads tokens in order. Byte 0 gives the SIMD, the form and the length.
+  A byte 0x00 is a PAD of one byte. PAD bytes appear only after the last token
+  of a stopped trace, up to the end of its last word.
+- Each SIMD has a time and a previous event. Its first token must be an
+  ANCHOR.
+- ANCHOR: the time becomes the carried time. Byte 1 must be 0.
+- LOSS: the count (1 to 255) is recorded at the carried time, the time becomes
+  the carried time, and the previous event is no longer valid, so the next
+  event must be LONG.
+- Event forms: the time becomes time + delta modulo 2^48, the event is rebuilt
+  from the previous event and the token as in section Tokens, and it becomes
+  the previous event. REPEAT, STEP and MED forms need a valid previous event.
+- TIME: the time becomes time + delta, and the global timestamp is recorded
+  against that local time.
+- SYS kinds 3 to 7 are errors, and so are a token before its SIMD's first
+  ANCHOR, a short form without a valid previous event, a rebuilt event of type
+  3, a LOSS count of 0 and a non-PAD byte after a PAD.
+- A token cut by the end of the image (memory buffer full, or a reset) is
+  reported as cut, not as an error.
+
+Events of different SIMDs are ordered by their rebuilt times, event a before
+event b when bit 47 of ``(a.time - b.time) mod 2^48`` is 1. Equal times are
+ordered by SIMD number. The order holds across the wrap of the time base for
+any trace shorter than 2^47 cycles (36.9 hours at sclk).
+
+Conflicts and ordering
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - equal times at two heads
+     - class first, then the lower SIMD number takes slot 0
+   * - an idle head with ``head_more`` = 0 against an event or LOSS head
+     - the event head ranks first whatever the times, and the idle head is
+       popped when a slot is free
+   * - an event, a TIME request and a due re-anchor in one tokenizer cycle
+     - the event is written. The ANCHOR waits for a cycle with no event
+       (``since`` keeps counting). The TIME request is taken by the
+       lowest-numbered tokenizer that is time-free in that cycle, or stays
+       pending
+   * - a LOSS due and an event in the same cycle
+     - the LOSS is written and the event is counted into it (count and time)
+   * - the drop decision and the low mark
+     - a tokenizer in loss state drops every kept event until the first cycle
+       with ``credit >= WINDOW_DEPTH/2``, then writes the LOSS in that cycle
+       without waiting for an arrival. The event after it is LONG
+   * - lost count above 255
+     - the LOSS count stays 255, LOSS_TOTALn counts every lost event
+   * - a pop and a write in one window in one cycle
+     - both happen. The credit returns for the pop only
+   * - a write to an empty window, or to a window whose only token is popped
+       in the same cycle
+     - the token goes straight into the head register and can be popped in the
+       next cycle
+   * - a re-anchor meeting an ANCHOR still waiting
+     - if the newest stored token is an ANCHOR not popped in that cycle, it is
+       overwritten and the credit returns. Otherwise the ANCHOR is appended
+   * - a TIME request while a TIME token waits, or while one is pending
+     - the request is skipped
+   * - two time-free tokenizers in one cycle
+     - the lower-numbered one takes the TIME
+   * - an APB write during a configuration handshake
+     - the register changes at once and reads back the new value. The round in
+       progress delivers the old snapshot and the next round the new one
+   * - an APB write to ENABLE while a BASE, SIZE or AXI_ATTR write is not yet
+       delivered
+     - ENABLE reaches sclk only after the fclk round
+   * - a disable with tokens in flight
+     - every event kept while ``run`` was 1 is written or counted. The windows
+       drain, a pending LOSS is written once ``credit >= 1``, and then the
+       packer flushes
+   * - ENABLE = 1 delivered during STOPPING
+     - the stop is abandoned and a new trace starts through RESTART
+   * - ENABLE = 0 delivered during RESTART or START
+     - the start completes and the stop follows from RUN
+   * - almost-full with the packer in mid-word
+     - pops stop. Slots and P1 still enter the packer, the residue waits for
+       more bytes or the flush, and no PAD is inserted. The margin of 8 words
+       covers these bytes and the flush word
+   * - an AXI error with bursts outstanding
+     - no new AW. The W beats of issued bursts are sent and their B responses
+       accepted. WRITE_OFFSET stays at the start of the failed burst even when
+       later responses are OKAY
+   * - a full memory buffer
+     - no new AW, issued bursts complete, WRITE_OFFSET reaches 4096 x SIZE.
+       The trace buffer fills, the merge stalls and events are lost and
+       counted. The next trace start discards what is held
+   * - a trace start with bursts outstanding
+     - the drain completes them before it acknowledges the restart
+   * - restart requests from both sides at once
+     - both sides take step 1 together, one restart results, and it counts as
+       caused by a reset
+   * - a reset during a restart
+     - the reset side joins at step 1 or waits for the partner to finish, and
+       then runs its own restart. An fclk reset during a trace-start restart
+       leaves that restart a trace start, with the fclk configuration of the
+       first round after the reset
+   * - a credit return and a token sent in one cycle
+     - both apply, the credit is unchanged

@@ -1,0 +1,675 @@
+==========
+TTU plan
+==========
+
+The ``ttu`` block is one flat ASAP7 block of about 50,000 cells and eight
+128 x 64 SRAM macros, closed at 1.06 GHz on sclk. Four SIMD lanes of filter,
+tokenizer and window run north from their ports and meet at one merge, and the
+packer, the SRAM trace buffer and the AXI drain follow towards the north edge.
+The behaviour at the ports and registers is given in the interface
+specification and is not repeated here.
+
+Data flow and pipeline
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - Cycle
+     - Unit
+     - Copies
+     - Work in the cycle
+   * - 1
+     - ``ttu_filter``
+     - 4
+     - port register (valid and 48-bit event)
+   * - 2
+     - ``ttu_filter``
+     - 4
+     - type, wave mask and event mask, registered kept event
+   * - 3
+     - ``ttu_tokenizer`` T1
+     - 4
+     - keep or drop from the registered credit, ``since`` check, loss state,
+       choice of token kind, TIME chain
+   * - 4
+     - ``ttu_tokenizer`` T2
+     - 4
+     - form choice compare results turned into the byte layout, window
+       interface register
+   * - 5
+     - ``ttu_window``
+     - 4
+     - entry write at the tail or straight into the head register
+   * - 6
+     - ``ttu_merge``
+     - 1
+     - ranking of the four heads, pop, slot registers
+   * - 7
+     - ``ttu_packer`` P1
+     - 1
+     - slot 0 and slot 1 joined into a 16-byte field with its byte count
+   * - 8
+     - ``ttu_packer`` P2
+     - 1
+     - shift into the accumulator by the fill level, staging register
+   * - 9
+     - ``ttu_buffer``
+     - 1
+     - SRAM write, write pointer, Gray pointer to fclk
+   * - fclk
+     - ``ttu_drain``
+     - 1
+     - SRAM read, prefetch FIFO, AXI bursts
+   * - tclk, sclk
+     - ``ttu_timestamp``
+     - 1
+     - capture, synchronizer, Gray to binary, time base, TIME request
+   * - pclk
+     - ``ttu_regs``
+     - 1
+     - APB, configuration and status handshakes
+
+The only path that cannot be pipelined is the merge loop: head registers,
+compare, pop, head mux select and back into the head registers in one cycle.
+Every other stage can move work into one of the two spare cycles of the
+latency bound.
+
+Rates
+-----
+
+- Merge: two tokens per sclk cycle, at most 16 bytes, so at most one word per
+  cycle enters staging. This is 2,000 tokens per thousand cycles when at least
+  two windows hold tokens.
+- Drain: one beat of 16 bytes per fclk cycle. At 1.1 GHz against 1.06 GHz the
+  drain is 3.8% faster than the fastest fill, so the trace buffer only backs
+  up on AXI back-pressure, a memory-full stop or an error.
+- Four bursts of 16 beats in flight cover 64 fclk cycles (58 ns) of write
+  response latency before the drain waits on its outstanding limit.
+- The 512-word trace buffer absorbs 504 sclk cycles (0.48 us) of a stopped
+  drain at the full fill rate before the merge stalls.
+
+Trace buffer margins
+--------------------
+
+The almost-full margin AF_WORDS must hold every word that can still reach the
+SRAM after the flag is computed. The flag is computed in cycle c from the
+registered write pointer, registered, and stalls the merge from cycle c + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held in cycle c and not yet counted
+     - Bytes
+     - Words
+   * - staging register
+     - 16
+     - 1
+   * - merge slots (popped in c - 1)
+     - 16
+     - 
+   * - packer P1
+     - 16
+     - 
+   * - accumulator residue
+     - 15
+     - 
+   * - heads popped in cycle c
+     - 16
+     - 
+   * - sum of the last four rows
+     - 63
+     - 3 full words, 15 bytes left
+   * - flush of the residue at the stop
+     - 
+     - 1
+   * - total
+     - 
+     - 5
+
+We set AF_WORDS = 8, which leaves 3 words of margin for one more register
+stage on the pointer path if timing needs it. The read pointer seen by sclk is
+late by its synchronizer, which only makes the free count smaller, so it is
+safe.
+
+The prefetch FIFO of the drain holds 4 words. Two SRAM reads are in flight
+when ``axi_wready`` falls (address register and SRAM output register), one word
+is on the W channel, and one more entry lets the reads restart without a
+bubble when ``axi_wready`` returns.
+
+Sizes
+=====
+
+Flop groups
+-----------
+
+The counts follow from the widths of the interface specification at
+WINDOW_DEPTH = 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Group
+     - Count
+     - Flops
+   * - window entries
+     - 4 x 12 x 115
+     - 5,520
+   * - window entry idle flags
+     - 4 x 12
+     - 48
+   * - window heads (token, length, time, idle, valid)
+     - 4 x 117
+     - 468
+   * - window pointers, counts, credit return
+     - 4 x 17
+     - 68
+   * - filter port and kept registers
+     - 4 x 2 x 49
+     - 392
+   * - tokenizer state (previous event, since, credit, loss, loss total)
+     - 4 x 154
+     - 616
+   * - tokenizer T1 and T2 registers
+     - 4 x 230
+     - 920
+   * - merge slots and counters
+     - 2 x 68 + 4
+     - 140
+   * - packer P1, residue, staging
+     - 133 + 124 + 129
+     - 386
+   * - trace buffer pointers, control, counters
+     - 
+     - 151
+   * - drain FIFO
+     - 4 x 128
+     - 512
+   * - drain pointers, offsets, burst queue, AW registers, latched settings,
+       counters
+     - 
+     - 326
+   * - timestamp (capture, synchronizer, global time, time base)
+     - 48 + 96 + 48 + 48 + 3
+     - 243
+   * - APB registers and read data
+     - 
+     - 328
+   * - configuration snapshots and shadows
+     - 2 x (232 + 63) + 16
+     - 606
+   * - status snapshots and copies
+     - 2 x (227 + 99) + 16
+     - 668
+   * - reset synchronizers
+     - 3 x 2
+     - 6
+   * - total
+     - 
+     - about 11,400
+
+The windows hold 6,104 of these flops. With their 12:1 read muxes and 48
+entry clock gates they come to about 9,000 cells, a fifth of the estimate.
+
+Window depth
+------------
+
+Each step of WINDOW_DEPTH adds four entries of 116 flops, four clock gates and
+one more input on each of 4 x 116 mux bits, about 700 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - WINDOW_DEPTH
+     - Cells against depth 12
+     - Share of 50,000
+   * - 8
+     - -2,800
+     - -5.6%
+   * - 10
+     - -1,400
+     - -2.8%
+   * - 12
+     - 0
+     - 0
+   * - 14
+     - +1,400
+     - +2.8%
+
+The depth therefore cannot pull a distant cell count to the estimate. The
+first synthesis counts the cells, the depth is set within 8 to 14 to come
+nearest the estimate, and the loss rate of the sustained workload is reported
+beside the count. A shallower window gives its LOSS tokens earlier in a burst
+(after about 2 x WINDOW_DEPTH cycles with four SIMDs issuing every cycle). The
+measured count is recorded in the run records.
+
+Cell area
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Item
+     - Derivation
+     - um2
+   * - flops as scan flops (SDFHx1, 0.365 um2)
+     - 11,400 x 0.3645
+     - 4,155
+   * - clock gates (ICGx1, 0.262 um2)
+     - 66 x 0.262
+     - 17
+   * - other cells, 0.08 um2 on average (assumed)
+     - 38,534 x 0.08
+     - 3,083
+   * - standard cells
+     - 
+     - 7,255
+   * - SRAM macros
+     - 8 x 8.36 x 33.6
+     - 2,247
+   * - cells and macros
+     - 
+     - 9,502
+
+The 0.08 um2 mean of the logic cells is an assumption between INVx1
+(0.044 um2) and the two-input and AOI cells with their buffers. The first
+synthesis replaces it with the netlist's area.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a 1.5:1 rectangle with its long edges north and south, sized for
+54% starting utilization of cells and macros with the flops already counted
+as scan flops.
+
+- Core area: 9,502 / 0.54 = 17,597 um2.
+- Width: sqrt(1.5 x 17,597) = 162.5 um, height 162.5 / 1.5 = 108.3 um.
+- On the placement grid (0.054 um sites, 0.27 um rows): 162.54 by 108.27 um,
+  3,010 sites by 401 rows.
+- The core sits 2 um inside the die on every side, so the die is about 166.5
+  by 112.3 um.
+
+Sized with DFFHQNx1 flops (0.292 um2) instead, the same netlist would need
+8,671 / 0.54 = 16,057 um2, and after scan insertion it would read 59.2%
+against 54%. The outline is fixed at RTL freeze from the area of the first
+synthesis by the same steps, so these figures are estimates until then.
+
+Placement of the units
+----------------------
+
+.. code-block:: text
+
+    north   tclk ts_gray     fclk axi_aw* axi_w* axi_b*
+   +---------------------------------------------------------------+
+   | ts cap | [b0 lo|ch|b0 hi] [b1 lo|ch|b1 hi] [b2 ...] [b3 ...]  |
+   | sync   |                 SRAM row, 34.6 um                    |
+   |        |    drain and W FIFO (fclk)       buffer write side   |
+   |        |                packer                         regs   |
+   | win 0     win 1      [ merge ]      win 2      win 3   (pclk) |
+   | tok 0     tok 1                     tok 2      tok 3          |
+   | filt 0    filt 1                    filt 2     filt 3         |
+   +---------------------------------------------------------------+
+    south   simd0_*     simd1_*     sclk     simd2_*     simd3_*
+
+- The four SIMD lanes run north from their pins in SIMD order, about 30 um
+  apart, so that each filter, tokenizer and window stands over its own port.
+- The merge sits at the die centre between windows 1 and 2. Every head
+  register is placed on the side of its window nearest the merge, because the
+  merge loop goes from each head to the merge and back in one cycle.
+- The packer lies above the merge and drives the 128-bit staging bus north
+  into the SRAM row.
+- The drain lies between the SRAM row and the packer, under the AXI pins.
+- The timestamp capture and synchronizers take the west strip beside the SRAM
+  row, under ``ts_gray``. The APB registers take the east strip.
+
+SRAM row
+--------
+
+The macro is 8.36 um wide and 33.6 um tall, with every signal pin on its west
+edge on M4 and obstructions on M1 to M4 only. Each bank is a pair: the lo
+macro is mirrored (MY), so its pins face east, and the hi macro is unmirrored,
+so its pins face west, across a 6.5 um channel that holds the pin escapes and
+the tie cells of the write masks.
+
+- Bank width: 2 x 8.36 + 6.5 = 23.2 um. Four banks with 2 um between them:
+  4 x 23.2 + 3 x 2 = 98.8 um.
+- The row starts 25 um from the west core edge, after the timestamp strip,
+  and leaves about 38 um for the register strip in the east.
+- Each macro has 146 routed pins (wdata 64, rdata 64, addresses 14, enables 2,
+  clocks 2). A pair needs 292 tracks leaving south. M5 and M7 give
+  1/0.048 + 1/0.064 = 36.5 tracks per um, and the wires may also run over the
+  macros on M5 to M7, so the channel is set by the escapes and tie cells, not
+  by the track count.
+- A 1 um halo keeps cells off the macro edges.
+
+Pin edges
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layers
+   * - south
+     - ``simd0_*`` to ``simd3_*`` from west to east, ``sclk`` and
+       ``sclk_rst_n`` between SIMD 1 and SIMD 2
+     - 198
+     - M5, M7
+   * - north
+     - ``tclk`` and ``ts_gray`` at the west end, then ``fclk``,
+       ``fclk_rst_n`` and the AXI pins in AW, W, B order
+     - 251
+     - M5, M7
+   * - east
+     - APB, ``pclk``, ``pclk_rst_n``
+     - 83
+     - M4, M6
+   * - west
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - M4, M6
+
+At 198 pins the south edge has a mean pitch of 0.82 um, far above the 0.048 um
+track pitch, so each SIMD's 49 pins fit within its own 30 um lane.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Pin
+     - Sinks
+   * - ``sclk``
+     - 0.943 ns
+     - shader tree
+     - south, centre
+     - lanes, merge, packer, buffer write side, SRAM write clocks, timestamp
+       conversion, sclk side of the handshakes
+   * - ``fclk``
+     - 0.909 ns
+     - data fabric
+     - north
+     - drain, SRAM read clocks, fclk side of the handshakes
+   * - ``tclk``
+     - 10 ns
+     - global timestamp reference
+     - north, west end
+     - 48 capture flops
+   * - ``pclk``
+     - 10 ns
+     - APB
+     - east
+     - registers, pclk side of the handshakes
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - west
+     - the four test muxes
+
+- Test muxes: one ``ttu_clock_mux`` at each of the four functional roots
+  selects ``scan_clk`` when ``scan_mode`` is 1, so each tree carries the shift
+  clock of its own domain.
+- Clock gates: ``ttu_clock_gate`` (ICGx1) with ``scan_en`` on its test enable,
+  one per window entry (48), one per head (4), one per drain FIFO entry (4),
+  and one for each wide snapshot, shadow and status copy (about 10). A gated
+  register that needs a reset has its gate enabled while the reset is
+  asserted, so the synchronous reset reaches it.
+- Trees: one per functional clock from its mux, LVT buffers, estimated wires
+  on the upper layers.
+- sclk and fclk: at most 350 ps insertion from pin to sink, at most 80 ps skew.
+  The SRAM clock pins are sinks of both trees and are scheduled early (section
+  SRAM hold budget).
+- Scan: eight chains stitched by location after the first global placement.
+  A chain stays in one domain where it can, with a lockup latch where it
+  crosses.
+
+Logic budgets
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - sclk (ps)
+     - fclk (ps)
+   * - period
+     - 943
+     - 909
+   * - setup uncertainty
+     - -30
+     - -30
+   * - flop clock-to-output and setup at SS
+     - -100
+     - -100
+   * - skew, launch leaf late against capture leaf
+     - -80
+     - -80
+   * - derate on the unshared clock path
+     - -20
+     - -20
+   * - left for data
+     - 713
+     - 679
+   * - logic after the 5% data derate (left / 1.05)
+     - 679
+     - 647
+
+We plan 680 ps of logic per sclk stage and 645 ps per fclk stage. The 100 ps
+for the flop follows from the kit's SS table of SDFHx1 (about 80 ps from clock
+to output into a small load) and about 20 ps of setup.
+
+The merge loop is planned at 340 ps of logic, half the stage. The other half
+covers the wires from windows 0 and 3 to the centre and back (up to about
+120 um with repeaters), the final select of the head mux, and the hold buffers
+that the FF corner adds on the short paths between window entries near the
+loop, each of which costs setup. The loop logic is six 48-bit modular compares
+in parallel, the class bits, a rank count and the pop decode. The trial
+netlist must show it within 340 ps, and the measured value is recorded in the
+run records.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Cumulative
+   * - port register
+     - 1
+     - 1
+   * - filter
+     - 1
+     - 2
+   * - tokenizer T1
+     - 1
+     - 3
+   * - tokenizer T2
+     - 1
+     - 4
+   * - window or head
+     - 1
+     - 5
+   * - merge slot
+     - 1
+     - 6
+   * - packer P1
+     - 1
+     - 7
+   * - accumulator and staging
+     - 1
+     - 8
+   * - spare against the bound
+     - 2
+     - 10
+
+The top level carries an assertion of this bound for an event that finds its
+window empty and no older head. A stage that does not fit 680 ps takes one of
+the two spare cycles, and this table and the interface specification change
+with it.
+
+SRAM hold budget
+================
+
+The staging register drives the write data of all eight macros, one bit to
+four macro pins. The SRAM model gives 50 ps of hold at its pins at one typical
+corner only, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - macro hold at the pins (typical-only model)
+     - 50 ps
+   * - hold uncertainty
+     - 8 ps
+   * - register sinks of sclk
+     - 0 to 30 ps after the earliest register sink
+   * - staging register clocks
+     - 20 to 30 ps (late end of the band)
+   * - SRAM write clock pins
+     - -45 to -15 ps (scheduled early)
+   * - total spread of the sclk tree
+     - 75 ps, within 80
+   * - worst macro clock against staging clock
+     - -35 ps
+   * - data path needed at FF
+     - 50 + 8 - 35 = 23 ps
+   * - SDFHx1 clock to output at FF into a BUFx4 (1.44 fF)
+     - about 40 ps (kit table)
+
+The budget closes without hold buffers on the 128-bit bus. With a balanced
+tree the macro clock could arrive 80 ps after the staging clock and the path
+would need 138 ps, which means several buffers on each of 128 bits. The
+insertion cap leaves little room, because the register band must stay within
+350 ps, so the macros are moved earlier rather than the registers later. The
+early macro clock costs the staging-to-SRAM setup path 45 ps, against a path
+with no logic. The same scheme on the fclk side moves the SRAM read clocks
+early, which only helps the read data into the drain FIFO.
+
+Port drivers and loads
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 48
+
+   * - Interface
+     - Driving cell
+     - Output load
+     - Reason
+   * - SIMD events
+     - BUFx2
+     - none
+     - the SIMDs abut the block, so a small buffer behind a short wire
+   * - AXI
+     - BUFx4
+     - 10 fF
+     - the L2 sits across a channel, about 50 um of wire at 0.17 fF/um and a
+       receiver
+   * - APB
+     - BUFx2
+     - 5 fF
+     - slow interface near the east edge
+   * - ``ts_gray``
+     - BUFx2
+     - 
+     - slow, captured on tclk only
+   * - resets
+     - BUFx2
+     - 
+     - asynchronous, go straight into the synchronizers
+   * - scan
+     - BUFx2
+     - 5 fF
+     - tester pins at 100 MHz
+
+Clock pins get no driving cell, because the insertion limits are counted from
+the pin. These figures are planning values that chip integration should
+confirm.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Purpose
+   * - M1, M2
+     - followpin rails on every row, 0.018 um
+     - cell supply
+   * - M5
+     - vertical straps 0.12 um wide, every 5.4 um over logic and every
+       1.08 um over the SRAM row
+     - rails to M6 and the SRAM M4 supply pins
+   * - M6
+     - horizontal straps 0.288 um wide, every 10.8 um over logic and every
+       2.7 um over the SRAM row
+     - straps to the mesh
+   * - M8, M9
+     - mesh
+     - block supply pins
+
+The limit is 3% of 0.63 V, 18.9 mV per rail. Each SRAM draws 3 mW, 4.8 mA,
+through the straps over it, and the SRAMs draw 38 mA of the block's current.
+
+- Over logic, a VDD rail pair carries about 0.56 uA per um (an estimate of
+  10 mW over 15,300 um2). Fed from straps 5.4 um apart, its drop is
+  i r L^2 / 8 = 0.56 uA/um x 28 ohm/um x 5.4^2 um^2 / 8, under 0.1 mV.
+- Over the SRAMs, the logic pitch would put 2.4 mA on one M5 strap of
+  3.9 ohm/um, about 25 mV over half a strap pitch, which breaks the limit.
+  At 1.08 um pitch (7 straps per macro) and M6 at 2.7 um, each strap carries
+  0.7 mA over 1.35 um, about 3.5 mV.
+- We keep about 6 mV for the M8 and M9 mesh, 8 mV for the straps, 4 mV for the
+  vias and rails, and the rest as margin.
+
+The sign-off analysis measures the drop with the workload's activity, and the
+measured value is recorded in the run records.
+
+Reference model
+===============
+
+The reference model encodes per-SIMD event lists with the configuration and
+gives the tokens of each SIMD, the merge output for a merge that never stalls,
+and the memory image. The decoder rebuilds each SIMD's events and times from a
+memory image. Both follow the interface specification and are exact for the
+token table, the form rules, the credit and loss rules, the window writes and
+replacements, the merge ranking and the TIME request and take.
+
+The model leaves out:
+
+- stalls of the merge, so the trace buffer, drain and AXI are not modelled. A
+  memory-full image is a prefix of the model's image only until the trace
+  buffer backs up,
+- resets, restarts and the configuration and status crossings. Masks stay
+  constant through a trace, and the stop is given as the first cycle with
+  ``run`` = 0,
+- the synchronizer delay of the global time, which it takes as a function of
+  the sclk cycle, and any TIME request pending before the start,
+- the performance counters.
+
+The self-test (``python3 model/selftest.py``) runs random traffic through the
+model and the decoder and checks that every kept event returns with its exact
+time, that lost events match LOSS_TOTALn and the LOSS counts, and that every
+form appears. Its cases are mixed traffic with masks, a start 300 cycles
+before the 2^48 wrap, four SIMDs issuing every cycle (losses), two busy and
+two idle SIMDs for 30,000 cycles (no loss, two pops every cycle), a window
+depth of 8 and an image cut in mid-token. ``--plant`` corrupts one delta in the
+image and must make it fail.
