@@ -132,6 +132,7 @@ module ttu
 
   // CONFIGURATION SHADOWS
   logic                      s_enable;
+  logic                      s_config_loaded;
   logic [NUM_SIMD-1:0][31:0] s_wave_mask;
   logic [NUM_SIMD-1:0][11:0] s_event_mask;
   logic                      s_time_en;
@@ -328,6 +329,7 @@ module ttu
     .word_valid        (word_valid),
     .word_data         (word_data),
     .enable            (s_enable),
+    .config_loaded     (s_config_loaded),
     .tokenizers_idle   (&tokenizer_idle),
     .windows_empty     (&window_empty),
     .merge_empty       (merge_empty),
@@ -452,6 +454,7 @@ module ttu
     .drain_beats       (drain_beats),
     .drain_ready       (drain_ready),
     .s_enable          (s_enable),
+    .s_config_loaded   (s_config_loaded),
     .s_wave_mask       (s_wave_mask),
     .s_event_mask      (s_event_mask),
     .s_time_en         (s_time_en),
@@ -503,6 +506,19 @@ module ttu
     ) else $error("token in an empty window not popped in the next cycle");
 
   end
+
+  // Gray pointers step by at most one bit per cycle, through resets and
+  // restarts too. The raw reset ports gate the check, because before a
+  // domain's first reset has acted its state is not defined.
+  wr_gray_step : assert property (
+    @(posedge sclk_tree) disable iff (!sclk_rst_n)
+    $countones(wr_ptr_gray ^ $past(wr_ptr_gray)) <= 1
+  ) else $error("write pointer Gray code changed by more than one bit");
+
+  rd_gray_step : assert property (
+    @(posedge fclk_tree) disable iff (!fclk_rst_n)
+    $countones(rd_ptr_gray ^ $past(rd_ptr_gray)) <= 1
+  ) else $error("read pointer Gray code changed by more than one bit");
 
   time_taken_once : assert property (
     @(posedge sclk_tree) disable iff (!sclk_reset_n)

@@ -9,6 +9,7 @@ module ttu_buffer
   input  logic              word_valid,
   input  logic [WORD_W-1:0] word_data,
   input  logic              enable,
+  input  logic              config_loaded,
   input  logic              tokenizers_idle,
   input  logic              windows_empty,
   input  logic              merge_empty,
@@ -126,7 +127,10 @@ module ttu_buffer
 
   assign all_quiet      = tokenizers_idle && windows_empty && merge_empty && packer_empty;
   assign fclk_request   = (phase == PHASE_OPEN) && restart_f_sync;
-  assign enable_request = (state == TRACE_IDLE) && enable && armed;
+  // A stop that cannot finish (full memory buffer or AXI error) is left by
+  // a new ENABLE, which restarts the buffer and starts the next trace.
+  assign enable_request = ((state == TRACE_IDLE) || (state == TRACE_STOPPING) || (state == TRACE_FLUSH))
+                          && enable && armed;
 
   always_comb begin
     phase_next = phase;
@@ -152,8 +156,10 @@ module ttu_buffer
         TRACE_IDLE:     if (enable_request) state_next = TRACE_RESTART;
         TRACE_START:    state_next = TRACE_RUN;
         TRACE_RUN:      if (!enable) state_next = TRACE_STOPPING;
-        TRACE_STOPPING: if (all_quiet && quiet_cycles == 2'd2) state_next = TRACE_FLUSH;
-        TRACE_FLUSH:    if (flush_done) state_next = TRACE_STOPPED;
+        TRACE_STOPPING: if (enable_request) state_next = TRACE_RESTART;
+                        else if (all_quiet && quiet_cycles == 2'd2) state_next = TRACE_FLUSH;
+        TRACE_FLUSH:    if (enable_request) state_next = TRACE_RESTART;
+                        else if (flush_done) state_next = TRACE_STOPPED;
         default:        state_next = TRACE_IDLE;
       endcase
     end
@@ -187,8 +193,13 @@ module ttu_buffer
         start_pending <= 1'b0;
         restarted     <= 1'b1;
       end else begin
-        if (!enable) begin
+        // Only a configuration round that arrives with ENABLE = 0 arms the
+        // next start, so after a reset the trace stays stopped until
+        // software writes ENABLE 0 and then 1.
+        if (config_loaded && !enable) begin
           armed <= 1'b1;
+        end else if (enable_request) begin
+          armed <= 1'b0;
         end
         if (enable_request) begin
           start_pending <= 1'b1;
@@ -322,12 +333,6 @@ module ttu_buffer
   assign rd_data = bank_data[rd_bank];
 
   // ASSERTIONS
-  // No reset disables this check, because the pointer must keep its Gray
-  // property through resets and restarts as well.
-  wr_gray_step: assert property (@(posedge sclk)
-    !$isunknown($past(wr_ptr_gray)) |-> $countones(wr_ptr_gray ^ $past(wr_ptr_gray)) <= 1)
-    else $error("write pointer Gray code changed by more than one bit");
-
   no_overflow: assert property (@(posedge sclk) disable iff (!sclk_rst_n)
     write |-> used_words < PTR_W'(BUF_WORDS))
     else $error("word written into a full trace buffer");

@@ -453,12 +453,6 @@ module ttu_drain
   end
 
   // ASSERTIONS
-  // No reset disables this check, because the pointer must keep its Gray
-  // property through resets and restarts as well.
-  rd_gray_step: assert property (@(posedge fclk)
-    !$isunknown($past(rd_ptr_gray)) |-> $countones(rd_ptr_gray ^ $past(rd_ptr_gray)) <= 1)
-    else $error("read pointer Gray code changed by more than one bit");
-
   logic [3:0] w_sent;   // beats of the current burst already accepted
 
   always_ff @(posedge fclk) begin

@@ -37,6 +37,7 @@ module ttu_regs
 
   // sclk configuration
   output logic                       s_enable,
+  output logic                       s_config_loaded,
   output logic [NUM_SIMD-1:0][31:0]  s_wave_mask,
   output logic [NUM_SIMD-1:0][11:0]  s_event_mask,
   output logic                       s_time_en,
@@ -528,9 +529,11 @@ module ttu_regs
 
   always_ff @(posedge sclk) begin
     if (!sclk_rst_n) begin
-      scfg_ack <= 1'b0;
+      scfg_ack        <= 1'b0;
+      s_config_loaded <= 1'b0;
     end else begin
-      scfg_ack <= scfg_req_sync;
+      scfg_ack        <= scfg_req_sync;
+      s_config_loaded <= scfg_load;
     end
   end
 
