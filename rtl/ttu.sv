@@ -489,19 +489,19 @@ module ttu
     // An event token leaves T2 exactly two cycles after the filter kept it,
     // with the time base of the cycle in which T1 saw it.
     event_token_timing : assert property (
-      @(posedge sclk_tree) disable iff (!sclk_reset_n)
+      @(posedge sclk_tree) disable iff (sclk_reset_n !== 1'b1)
       (tok_valid[n] && tok_is_event[n]) |-> ($past(kept_valid[n], 2) && (tok_time[n] == $past(time_base, 2)))
     ) else $error("event token not two cycles behind the filter");
 
     long_token_event : assert property (
-      @(posedge sclk_tree) disable iff (!sclk_reset_n)
+      @(posedge sclk_tree) disable iff (sclk_reset_n !== 1'b1)
       (tok_valid[n] && tok_is_long[n]) |-> (tok_token[n][63:16] == $past(kept_event[n], 2))
     ) else $error("LONG token does not carry the kept event");
 
     // A token that lands in an empty window is popped in the next cycle
     // when the merge is not stalled and fewer than two other heads wait.
     empty_window_pop : assert property (
-      @(posedge sclk_tree) disable iff (!sclk_reset_n)
+      @(posedge sclk_tree) disable iff (sclk_reset_n !== 1'b1)
       (tok_valid[n] && window_empty[n] && !clear) |=> (pop[n] || almost_full || clear || !few_other_heads[n])
     ) else $error("token in an empty window not popped in the next cycle");
 
@@ -511,17 +511,17 @@ module ttu
   // restarts too. The raw reset ports gate the check, because before a
   // domain's first reset has acted its state is not defined.
   wr_gray_step : assert property (
-    @(posedge sclk_tree) disable iff (!sclk_rst_n)
+    @(posedge sclk_tree) disable iff (sclk_rst_n !== 1'b1)
     $countones(wr_ptr_gray ^ $past(wr_ptr_gray)) <= 1
   ) else $error("write pointer Gray code changed by more than one bit");
 
   rd_gray_step : assert property (
-    @(posedge fclk_tree) disable iff (!fclk_rst_n)
+    @(posedge fclk_tree) disable iff (fclk_rst_n !== 1'b1)
     $countones(rd_ptr_gray ^ $past(rd_ptr_gray)) <= 1
   ) else $error("read pointer Gray code changed by more than one bit");
 
   time_taken_once : assert property (
-    @(posedge sclk_tree) disable iff (!sclk_reset_n)
+    @(posedge sclk_tree) disable iff (sclk_reset_n !== 1'b1)
     (time_taken != '0) |-> (time_pending && ((time_taken & (time_taken - 1'b1)) == '0))
   ) else $error("TIME taken by more than one tokenizer or without a request");
 

@@ -333,7 +333,7 @@ module ttu_buffer
   assign rd_data = bank_data[rd_bank];
 
   // ASSERTIONS
-  no_overflow: assert property (@(posedge sclk) disable iff (!sclk_rst_n)
+  no_overflow: assert property (@(posedge sclk) disable iff (sclk_rst_n !== 1'b1)
     write |-> used_words < PTR_W'(BUF_WORDS))
     else $error("word written into a full trace buffer");
 

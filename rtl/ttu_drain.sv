@@ -463,19 +463,19 @@ module ttu_drain
     end
   end
 
-  w_beat_count: assert property (@(posedge fclk) disable iff (!fclk_rst_n)
+  w_beat_count: assert property (@(posedge fclk) disable iff (fclk_rst_n !== 1'b1)
     w_fire |-> (axi_wlast == (w_sent == w_beat_len)))
     else $error("W beat count differs from AWLEN + 1");
 
-  aw_stable: assert property (@(posedge fclk) disable iff (!fclk_rst_n)
+  aw_stable: assert property (@(posedge fclk) disable iff (fclk_rst_n !== 1'b1)
     axi_awvalid && !axi_awready |=> axi_awvalid && $stable(axi_awaddr) && $stable(axi_awlen))
     else $error("AW changed while waiting for AWREADY");
 
-  w_stable: assert property (@(posedge fclk) disable iff (!fclk_rst_n)
+  w_stable: assert property (@(posedge fclk) disable iff (fclk_rst_n !== 1'b1)
     axi_wvalid && !axi_wready |=> axi_wvalid && $stable(axi_wdata) && $stable(axi_wlast))
     else $error("W changed while waiting for WREADY");
 
-  aw_in_page: assert property (@(posedge fclk) disable iff (!fclk_rst_n)
+  aw_in_page: assert property (@(posedge fclk) disable iff (fclk_rst_n !== 1'b1)
     axi_awvalid |-> ({1'b0, axi_awaddr[11:4]} + {5'd0, axi_awlen[3:0]}) < 9'(PAGE_WORDS))
     else $error("burst crosses a 4 KB boundary");
 

@@ -163,12 +163,12 @@ module ttu_packer
   assign empty = !p1_valid;
 
   // ASSERTIONS
-  slot_order: assert property (@(posedge clk) disable iff (!rst_n || clear)
+  slot_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear)
     slot1_valid |-> slot0_valid)
     else $error("slot 1 valid without slot 0");
 
   // Slot bytes reach the staging register or the residue exactly two cycles later.
-  slot_to_staging: assert property (@(posedge clk) disable iff (!rst_n || clear)
+  slot_to_staging: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear)
     $past(slot0_valid, 2) && $past(rst_n, 2) && !$past(clear, 2) && $past(rst_n) && !$past(clear)
       |-> ({word_valid, fill_level} == $past({1'b0, fill_level}) + $past(join_count, 2)))
     else $error("slot bytes missed the staging register");

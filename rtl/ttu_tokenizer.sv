@@ -33,12 +33,12 @@ module ttu_tokenizer
   localparam int SINCE_W  = 12;
   localparam int DELTA_W  = 11;
 
-  localparam logic [CREDIT_W-1:0] CREDIT_FULL = CREDIT_W'(WINDOW_DEPTH);
-  localparam logic [CREDIT_W-1:0] CREDIT_HALF = CREDIT_W'(WINDOW_DEPTH / 2);
-  localparam logic [SINCE_W-1:0]  SINCE_MAX   = '1;
-  localparam logic [SINCE_W-1:0]  SINCE_DELTA = SINCE_W'(DELTA_LONG_MAX);
+  localparam logic [CREDIT_W-1:0] CREDIT_FULL  = CREDIT_W'(WINDOW_DEPTH);
+  localparam logic [CREDIT_W-1:0] CREDIT_HALF  = CREDIT_W'(WINDOW_DEPTH / 2);
+  localparam logic [SINCE_W-1:0]  SINCE_MAX    = '1;
+  localparam logic [SINCE_W-1:0]  SINCE_DELTA  = SINCE_W'(DELTA_LONG_MAX);
   localparam logic [SINCE_W-1:0]  SINCE_ANCHOR = SINCE_W'(ANCHOR_AT);
-  localparam logic [1:0]          SIMD_ID     = 2'(SIMD);
+  localparam logic [1:0]          SIMD_ID      = 2'(SIMD);
 
   typedef enum logic [1:0] {
     KIND_EVENT,
@@ -300,18 +300,18 @@ module ttu_tokenizer
     len   = LEN_W'(7);
     unique case (t2_kind)
       KIND_ANCHOR: begin
-        low           = SYS_ANCHOR;
-        token[63:16]  = t2_payload;
+        low          = SYS_ANCHOR;
+        token[63:16] = t2_payload;
       end
       KIND_LOSS: begin
-        low           = SYS_LOSS;
-        token[15:8]   = t2_count;
-        token[63:16]  = t2_payload;
+        low          = SYS_LOSS;
+        token[15:8]  = t2_count;
+        token[63:16] = t2_payload;
       end
       KIND_TIME: begin
-        form          = FORM_TIME;
-        token[15:8]   = t2_delta[10:3];
-        token[63:16]  = t2_payload;
+        form         = FORM_TIME;
+        token[15:8]  = t2_delta[10:3];
+        token[63:16] = t2_payload;
       end
       default: begin
         form = event_form;
@@ -375,9 +375,9 @@ module ttu_tokenizer
   assign idle = !in_loss && !kept_valid && !t2_valid && !tok_valid;
 
   // CHECKS
-  a_credit_range: assert property (@(posedge clk) disable iff (!rst_n) credit <= CREDIT_FULL);
-  a_credit_spent: assert property (@(posedge clk) disable iff (!rst_n) send_any |-> has_credit);
-  a_one_token:    assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_FULL);
+  a_credit_spent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send_any |-> has_credit);
+  a_one_token:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                    $onehot0({send_loss, send_event, send_anchor, send_time}));
 
 endmodule
