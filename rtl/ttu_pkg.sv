@@ -3,7 +3,7 @@ package ttu_pkg;
 
   // SIZES
   localparam int NUM_SIMD      = 4;
-  localparam int WINDOW_DEPTH  = 12;   // range 8 to 14
+  localparam int WINDOW_DEPTH  = 14;   // range 8 to 14, set from the first synthesis
   localparam int EVENT_W       = 48;
   localparam int TOKEN_W       = 64;
   localparam int TIME_W        = 48;

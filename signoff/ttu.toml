@@ -15,6 +15,20 @@ sdc = ["constraints/ttu_func.sdc"]
 name = "shift"
 sdc = ["constraints/ttu_shift.sdc"]
 
+# PORTS
+# Every input is driven by a BUFx2 and every output carries 10 fF, as the
+# constraints state; shift mode gives the data ports a 4 ns budget on scan_clk.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
