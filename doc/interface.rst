@@ -166,7 +166,7 @@ refers to the internal reset of the port's domain (section Resets).
      - 32
      - out
      - pclk
-     - 0
+     - any value
    * - ``apb_pready``
      - 1
      - out
@@ -176,7 +176,7 @@ refers to the internal reset of the port's domain (section Resets).
      - 1
      - out
      - pclk
-     - 0
+     - follows the address decode, valid only with ``apb_pready``
    * - ``sclk``, ``fclk``, ``tclk``, ``pclk``
      - 1 each
      - in
@@ -257,8 +257,10 @@ TIMEBASE + k in the k-th cycle after it.
 
 The time of a token is the time base in the cycle in which the tokenizer
 decides it (stage T1, cycle 3). A kept event presented at its port in cycle c
-therefore has the time of cycle c + 2. The time of a LOSS token is the time of
-the last event that it counts.
+therefore has the time of cycle c + 2. A LOSS token carries the time of the
+last event that it counts, and that carried time is the reference for the next
+delta. In its window a LOSS is ordered by the cycle in which T1 decided it,
+like every other token.
 
 The delta of a token is its time minus the time of the previous token of the
 same SIMD, whatever its kind, modulo 2^48. The delta of the first token after a
@@ -421,13 +423,21 @@ T1 decides in this priority order, one token per cycle.
    lost event adds one to LOSS_TOTALn (32 bits, saturating).
 3. ANCHOR. In the start cycle every tokenizer writes an ANCHOR with time
    TIMEBASE. Later, in RUN, an ANCHOR (a re-anchor) is written when
-   ``since >= 1920``, no event is written or lost in the cycle, the tokenizer
-   is not in loss state and ``credit >= 1``.
+   ``since >= 1920``, no event is written in the cycle, the tokenizer is not
+   in loss state and ``credit >= 1``. An event lost in the same cycle does not
+   hold the ANCHOR back (see below).
 4. TIME. A tokenizer is time-free in a cycle when the control is in RUN, it is
    not in loss state, it writes, loses or counts nothing else in the cycle,
    ``credit >= 1`` and ``since <= 2047``. When a TIME request is pending, the
    lowest-numbered time-free tokenizer writes a TIME token with the global
    time of that cycle and takes the request.
+
+An event that is lost because ``since`` is above 2047, while credit is left,
+starts loss state in a cycle in which a re-anchor is also due. Both happen.
+The ANCHOR and the lost event have the same time, and the LOSS written later
+carries an absolute time and sets ``long_next``, so decoding stays exact. This
+case needs a window that was full for more than 127 cycles after ``since``
+reached 1920, so it only follows a long merge stall.
 
 After a LOSS, the reference for the next delta is the LOSS time and
 ``long_next`` is set. After an ANCHOR or TIME, the reference is its own time.
@@ -456,8 +466,9 @@ cycle after it is taken through the cycle after it is popped.
 Windows and merge
 =================
 
-Each window holds at most WINDOW_DEPTH tokens (12, in the range 8 to 14 set
-by ``ttu_pkg``), its head included, in write order. A token is idle when it
+Each window holds at most WINDOW_DEPTH tokens in write order (14, in the range
+8 to 14 set by ``ttu_pkg``). The head register holds the oldest of them and
+WINDOW_DEPTH - 1 buffer entries hold the rest. A token is idle when it
 is an ANCHOR or TIME. ``head_more`` is 1 when at least one token that is not
 idle (an event or a LOSS) is stored behind the head. Idle tokens behind the
 head do not count, because a TIME followed by a re-anchor would otherwise
@@ -471,7 +482,9 @@ second, and slot 1 is valid only with slot 0. The ranking is:
    head,
 2. age within a class: head a ranks before head b when bit 47 of
    ``(a.time - b.time) mod 2^48`` is 1,
-3. equal times: the lower SIMD number first.
+3. equal times: the lower SIMD number first,
+4. times exactly 2^47 apart, where both differences have bit 47 set: the
+   higher SIMD number first.
 
 Tokens of one SIMD leave in their own order. Tokens of different SIMDs leave
 in head order only, so the stream is not globally sorted by time and a decoder
@@ -484,8 +497,11 @@ A token decided at T1 in cycle c is written into its window at the end of
 cycle c + 2 and can be popped from cycle c + 3. A pop in cycle j raises
 ``credit_return`` in cycle j + 1, and T1 sees the returned credit from cycle
 j + 2. A replacement returns its credit in the same way, counted from the
-cycle of the window write. The reference model follows this timing exactly
-when the merge does not stall.
+cycle of the window write. ``credit_return`` is one pulse per cycle, so a pop
+and a replacement in the same cycle, which free two entries, return one
+credit in the next cycle and hold the other back. A held credit returns in the
+cycle after the first later cycle without a pop of that window. The reference
+model follows this timing exactly when the merge does not stall.
 
 Packer and trace buffer
 =======================
@@ -496,8 +512,9 @@ word per cycle enters the staging register. A flush pads the partial word with
 PAD bytes (0x00) and writes it if it holds at least one byte.
 
 The trace buffer holds 512 words (four banks of two 128 x 64 SRAMs). Its
-almost-full flag is set when 8 or fewer words are free (the plan derives this
-margin), and it stalls the merge in the next cycle. The buffer counts the words
+almost-full flag (AF_WORDS = 5) is set when 5 or fewer words are free, and it
+stalls the merge in the next cycle. The plan derives the margin. The flag is
+also set while a restart is in progress. The buffer counts the words
 that it writes since the trace start (TRACE_WORDS, the flushed word included).
 
 Drain and memory buffer
@@ -513,9 +530,13 @@ The drain issues INCR bursts of 1 to 16 beats. A burst is issued only when all
 its words are in the trace buffer. Its length is the smallest of 16, the words
 that are in the trace buffer and not yet covered by an issued burst, the beats
 to the next 4 KB boundary and the beats to the end of the memory buffer. Up to
-four bursts are outstanding (AW issued, B not yet received). W beats follow
-AW order, one beat per fclk cycle while data waits and ``axi_wready`` is 1,
-with ``axi_wlast`` on the last beat of each burst. ``axi_bready`` is 1 whenever
+four bursts are outstanding (AW issued, B not yet received). A burst is
+counted as outstanding from the cycle its AW is loaded. The drain reads ahead
+into a prefetch FIFO of 8 words, counting reads still on their way from the
+SRAMs. W beats follow AW order, one beat per fclk cycle while data waits and
+``axi_wready`` is 1, with ``axi_wlast`` on the last beat of each burst. The
+first W beat of a burst is loaded in the cycle of its AW handshake, so
+``axi_wvalid`` for a burst never rises before its AW has been accepted. ``axi_bready`` is 1 whenever
 the domain is out of reset. ``axi_awcache`` and ``axi_awprot`` come from
 AXI_ATTR.
 
@@ -531,11 +552,15 @@ AXI_ATTR.
      - AXI_ERROR is set, no new AW is issued, the W beats of issued bursts are
        still sent, WRITE_OFFSET stays at the start of the failed burst
    * - issue offset reaches 4096 x SIZE
-     - MEM_FULL is set and no new AW is issued. Issued bursts complete.
+     - MEM_FULL is set and no new AW is issued. Issued bursts complete. With
+       SIZE = 0, MEM_FULL is set at the end of the restart and nothing is
+       written.
 
 After MEM_FULL or AXI_ERROR the trace buffer fills, the merge stalls and the
-tokenizers lose events, which LOSS_TOTALn counts. WRITE_OFFSET, MEM_FULL and
-AXI_ERROR clear at every restart.
+tokenizers lose events, which LOSS_TOTALn counts. WRITE_OFFSET, AXI_ERROR and
+the drain counters clear at every restart, and MEM_FULL is then set again only
+when the latched SIZE is 0. The drain follows the fclk shadow registers while
+it clears its pointer and keeps the values present when it reopens.
 
 Registers
 =========
@@ -640,8 +665,8 @@ value written, whether or not it has reached its domain yet.
      - set when a stop has flushed, cleared when the next trace start begins
      - 0
    * - DRAINED
-     - STOPPED = 1, TRACING = 0, WRITE_OFFSET = 16 x TRACE_WORDS (compared
-       without wrap) and no burst outstanding
+     - STOPPED = 1, TRACING = 0, WRITE_OFFSET = 16 x TRACE_WORDS modulo 2^32
+       and no burst outstanding, judged on fresh status copies (below)
      - 0
    * - MEM_FULL
      - the drain reached the end of the memory buffer
@@ -654,11 +679,25 @@ value written, whether or not it has reached its domain yet.
      - 1
    * - CFG_BUSY
      - a write to a configuration register has not yet been delivered to its
-       domain
-     - 0
+       domain, or an ENABLE = 1 is held back (section Configuration and status
+       crossings)
+     - 1
 
 Status comes from the sclk and fclk domains (section Configuration and status
-crossings). DRAINED is formed in pclk from the latest copies of both.
+crossings). DRAINED is formed in pclk from the copies of both, and a copy
+counts only from the second status round after the event it must follow,
+because the first may carry a snapshot taken before it.
+
+- The sclk copy is fresh when no sclk configuration is pending and two sclk
+  status rounds have loaded since the last round that delivered a pending
+  sclk change.
+- The fclk copy is fresh when two fclk status rounds have loaded since the
+  fresh sclk copy first showed STOPPED = 1 and TRACING = 0.
+
+A write to an sclk configuration register after a stop therefore clears
+DRAINED until the write has been delivered and both copies are fresh again.
+CFG_BUSY is 1 out of a pclk reset until the first rounds that started after
+the reset have completed.
 
 Configuration and status crossings
 ==================================
@@ -677,18 +716,27 @@ destination that was reset is refreshed by the next round.
   the snapshot taken at its start, and the write is delivered by the next
   round. All fields of a snapshot arrive together, so the last value written
   always arrives.
-- The sclk snapshot carries a new ENABLE only after an fclk round that started
-  after the last write to BASE_LO, BASE_HI, SIZE or AXI_ATTR has completed.
-  Until then it repeats the ENABLE value it last carried. A trace start
-  therefore always latches the new memory buffer.
+- The sclk snapshot carries ENABLE = 1 only once no write to BASE_LO,
+  BASE_HI, SIZE or AXI_ATTR is pending, that is after an fclk round that
+  started after the last such write has completed. Until then it carries 0.
+  ENABLE = 0 is carried at once, and an ENABLE = 1 that a round has already
+  carried stays 1 through later buffer writes. A trace start therefore always
+  latches the new memory buffer. Out of a pclk reset the buffer settings count
+  as pending until the first clean fclk round.
 - CFG_BUSY is 1 from a write to a configuration register until a round of its
-  destination that started after the write has completed.
+  destination that started after the write has completed, and while an
+  ENABLE = 1 is held back.
 - Snapshot registers have no reset and change only when their source starts
-  a round, so a destination that loads while the source is being reset still
-  reads stable data. A source that leaves reset waits for the acknowledge to
-  be low before it starts a round. A destination that leaves reset while the request is high
-  acknowledges that round without loading it, because the snapshot may be
-  changing, and loads only a request that it has seen rise after its reset.
+  a round, which needs both request and acknowledge low. The snapshot is
+  therefore stable while the request is high, even while the source is being
+  reset. A source that leaves reset waits for the acknowledge to be low before
+  it starts a round, because its acknowledge synchronizer resets to 1.
+- A destination that leaves reset while the request is high loads that round
+  and acknowledges it. The load comes from the stable snapshot, and it also
+  refreshes the shadow that the reset has cleared.
+- The sclk trace control sees a pulse (``config_loaded``) in the cycle after
+  each load of the sclk shadow, with the new ENABLE value. A reset of the
+  shadow is not a load.
 
 Status returns the same way, from sclk to pclk (TRACING, STOPPED, RESTARTED,
 TRACE_WORDS, LOSS_TOTALn, MERGE_TOKENS, MERGE_BUSY) and from fclk to pclk
@@ -731,32 +779,52 @@ The sclk trace control sequences every trace.
      - Leaves to
    * - RESTART
      - ``clear`` to tokenizers, windows, merge and packer, restart handshake
-       with the drain
-     - START for a trace start, IDLE for a restart caused by a reset
+       with the drain, merge stalled
+     - START for a trace start, IDLE for a restart caused by a reset, both in
+       the cycle the sclk side of the handshake reopens
    * - IDLE
      - nothing is traced
-     - RESTART when ``armed`` = 1 and the delivered ENABLE is 1
+     - RESTART when ``armed`` = 1 and the shadow ENABLE is 1
    * - START
      - one cycle: time base reads TIMEBASE, every SIMD writes its ANCHOR,
        TRACE_WORDS, LOSS_TOTALn and the merge counters clear
      - RUN
    * - RUN
      - ``run`` = 1
-     - STOPPING when the delivered ENABLE is 0
+     - STOPPING when the shadow ENABLE is 0
    * - STOPPING
-     - ``run`` = 0, tokens drain
-     - FLUSH when every tokenizer is idle, every window is empty and the merge
-       slots and packer stage P1 are empty. RESTART when the delivered ENABLE
-       is 1 again
+     - ``run`` = 0, ``stopping`` = 1, tokens drain
+     - FLUSH after three cycles in a row in which every tokenizer is idle,
+       every window is empty and the merge slots and packer stage P1 are
+       empty. RESTART when ``armed`` = 1 and the shadow ENABLE is 1
    * - FLUSH
-     - flush pulse to the packer
-     - IDLE on ``flush_done``, with STOPPED set
+     - flush pulse to the packer in the first cycle
+     - STOPPED on ``flush_done``. RESTART when ``armed`` = 1 and the shadow
+       ENABLE is 1
+   * - STOPPED
+     - one cycle, STOPPED set
+     - IDLE
 
-``armed`` is 0 after every restart caused by a reset, and becomes 1 when a
-configuration round delivered after that restart carries ENABLE = 0. The reset
-value of the shadow does not count. After any reset, tracing therefore stays
-stopped until software writes ENABLE = 0 and then ENABLE = 1. An fclk reset
-moves the control to RESTART from any state.
+A tokenizer is idle when it is not in loss state and holds no event or token
+in T1, T2 or its window interface register. The three quiet cycles cover the
+registered idle and empty flags, which may trail a token by a cycle.
+
+``armed`` is cleared by an sclk reset, by a restart that the fclk side
+requests and by every trace start. It is set by ``config_loaded`` with the new
+shadow ENABLE at 0, so only a configuration round delivered after the clearing
+event counts, even one that arrives while the restart is still running. The
+reset value of the shadow does not count. After any reset, tracing therefore
+stays stopped until software writes ENABLE = 0 and then ENABLE = 1. The stop
+of a trace is itself delivered by a round with ENABLE = 0, so a stop that
+cannot finish (MEM_FULL or AXI_ERROR) is armed and is left by the next
+ENABLE = 1.
+
+The fclk side requests a restart by raising ``restart_f`` while the sclk side
+of the handshake is open. This moves the control to RESTART from any state,
+clears ``armed`` and the pending start and sets RESTARTED. A ``restart_f``
+that rises while the sclk side is already in a restart joins that restart, so
+a trace-start restart stays a trace start. STOPPED is cleared on entry to
+RESTART, and RESTARTED is cleared in START.
 
 Software sequences
 ------------------
@@ -864,15 +932,25 @@ No reset needs cycles of another clock. Every crossing is a level handshake
 whose partner returns to idle on its own, so the other domains may run or stop
 during any reset.
 
-The lengths are enough for these reasons. A pulse of L cycles at the pin gives
-an internal reset of at least L - 1 cycles. Every flop that needs a reset,
-including the valid flag of every pipeline stage and both stages of every
-synchronizer in the domain, clears at the first edge of the internal reset,
-so no stage waits for the pipeline to drain. Data flops without reset are
-qualified by those flags. A flop that needs a reset and sits behind a clock
-gate has the gate enabled during reset. The length then leaves at least 6
-spare cycles in sclk and fclk and 2 in pclk against that single edge, which
-covers one edge lost to metastability at assertion.
+The lengths are enough for these reasons.
+
+- A pulse of L cycles at the pin gives an internal reset of at least L - 1
+  cycles, because each edge passes the same two flops and metastability can
+  move either edge by one cycle.
+- Every flop that needs a reset clears at the first edge of the internal
+  reset, including the valid flag of every pipeline stage and both stages of
+  every synchronizer in the domain. No flop that takes a reset sits behind a
+  clock gate. Gated registers hold data only, qualified by ungated flags.
+- The only value that needs a second edge is the sclk global time, which
+  follows its synchronizers to zero one cycle later and is not used while
+  TIME_EN is at its reset value.
+- Every crossing is a level handshake, so the partner needs no minimum pulse
+  to see a reset. A side that leaves reset starts from fixed levels and waits
+  for the partner's levels.
+
+A pin pulse of 2 cycles would therefore be enough in each domain. The
+specified 8 sclk, 8 fclk and 4 pclk cycles leave at least 5 sclk and fclk
+cycles and 1 pclk cycle beyond that.
 
 Effect of each reset alone
 --------------------------
@@ -884,10 +962,12 @@ Effect of each reset alone
   trace in memory is not decodable and must be discarded.
 - ``fclk_rst_n``: outstanding bursts are abandoned, which is why it is also the
   AXI interface reset and the L2 port's ARESETn is asserted with it. After the
-  reset the drain requests a restart, which it completes once its first
-  configuration round has arrived. The sclk side goes to RESTART from any state, discards the
-  pipeline and ends in IDLE with RESTARTED = 1 and ``armed`` = 0. The cut trace
-  must be discarded.
+  reset the drain requests a restart. The sclk side goes to RESTART from any
+  state, discards the pipeline and ends in IDLE with RESTARTED = 1 and
+  ``armed`` = 0. The cut trace must be discarded. The drain latches whatever
+  its shadow holds when it reopens, which can be the reset values if no fclk
+  configuration round has arrived yet, so MEM_FULL can read 1 until the next
+  trace start latches the settings again.
 - ``pclk_rst_n``: the registers return to their reset values, so ENABLE = 0
   reaches sclk and the trace stops and flushes into the memory buffer latched
   at its start. That trace stays decodable. Status registers read their reset
@@ -906,44 +986,96 @@ Restart handshake
 -----------------
 
 The trace buffer pointers cross as Gray code, so they must never jump while
-the other side reads them. Pointer flops are cleared only by this handshake.
-The sclk side drives ``restart_s`` and ``cleared_s``, and the fclk side drives
-``restart_f`` and ``cleared_f``, all levels through two-flop synchronizers.
+the other side reads them. The sclk side drives ``restart_s`` and
+``cleared_s``, and the fclk side drives ``restart_f`` and ``cleared_f``. All
+four are registered levels that cross through two-flop synchronizers. Each
+side reads the partner's pointer only in its OPEN phase, and each side walks
+its own Gray pointer to zero one bit per cycle (10 cycles) in its CLEAR
+phase. The pointer flops have no reset and hold still through a domain reset.
 
-.. list-table::
+.. list-table:: sclk side (``ttu_buffer``)
    :header-rows: 1
-   :widths: 8 92
+   :widths: 14 10 10 66
 
-   * - Step
-     - Each side
-   * - 1
-     - Raises its ``restart`` after its own reset, when it sees the partner's
-       ``restart`` high, or (sclk side only) at a trace start. It waits while
-       the partner shows ``restart`` low and ``cleared`` high, which means the
-       partner is still finishing an earlier restart. From this step on it
-       ignores the partner's pointer. The fclk side first finishes every
-       issued burst (all W beats and B responses).
-   * - 2
-     - When its own and the partner's ``restart`` are both high, clears its
-       pointer and then raises ``cleared``. The fclk side does this only after
-       it has received a configuration round since its last reset, and here
-       latches base, size and attributes and clears WRITE_OFFSET, MEM_FULL,
-       AXI_ERROR and the drain counters.
-   * - 3
-     - When it sees the partner's ``cleared`` high, lowers its ``restart``.
-   * - 4
-     - When it sees the partner's ``restart`` low, lowers its ``cleared``.
-   * - 5
-     - When it sees the partner's ``cleared`` low, reads the partner's pointer
-       again. The restart is complete.
+   * - Phase
+     - ``restart_s``
+     - ``cleared_s``
+     - Leaves when
+   * - OPEN
+     - 0
+     - 0
+     - to STOP on a trace start or when ``restart_f`` is seen high
+   * - STOP
+     - 1
+     - 0
+     - to CLEAR when ``restart_f`` is seen high
+   * - CLEAR
+     - 1
+     - 0
+     - to CLEARED after the write pointer is zero
+   * - CLEARED
+     - 1
+     - 1
+     - to RELEASE when ``cleared_f`` is seen high
+   * - RELEASE
+     - 0
+     - 1
+     - to FINISH when ``restart_f`` is seen low
+   * - FINISH
+     - 0
+     - 0
+     - to OPEN when ``cleared_f`` is seen low
 
-A reset clears the handshake flops of its side but not its pointer, which
-holds still during the reset. A side that leaves reset in the middle of a
-restart joins it at step 1 when the partner's ``restart`` is still high, and
-otherwise waits for the partner to finish steps 4 and 5, which need only the
-reset side's low signals. Every restart discards the trace buffer words. The
-sclk side counts a restart as caused by a reset when it was itself reset or
-when the fclk side raised ``restart_f`` first.
+.. list-table:: fclk side (``ttu_drain``)
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - Phase
+     - ``restart_f``
+     - ``cleared_f``
+     - Leaves when
+   * - OPEN
+     - 0
+     - 0
+     - to DRAIN when ``restart_s`` is seen high
+   * - DRAIN
+     - 0
+     - 0
+     - to STOP when no burst is outstanding (all W beats sent and all B
+       responses received). No new AW is issued
+   * - STOP
+     - 1
+     - 0
+     - to CLEAR when ``cleared_s`` is seen high
+   * - CLEAR
+     - 1
+     - 0
+     - to CLEARED after the read pointer is zero
+   * - CLEARED
+     - 1
+     - 1
+     - to RELEASE when ``restart_s`` is seen low
+   * - RELEASE
+     - 0
+     - 1
+     - to OPEN when ``cleared_s`` is seen low
+
+A restart therefore runs in a fixed order. The fclk side stops reading and
+finishes its bursts, the sclk side clears its pointer, the fclk side clears
+its pointer, and both reopen, fclk first. Each side clears its pointer only
+after the partner has stopped reading it, and reopens only after both
+pointers are zero. From CLEAR to RELEASE the fclk side discards the prefetch
+FIFO and the burst queue, clears WRITE_OFFSET, AXI_ERROR and the drain
+counters, and copies base, size and attributes from its shadow. While the
+sclk side is not OPEN it writes no word, and its almost-full flag is set.
+Every restart discards the trace buffer words.
+
+A domain reset puts its side into STOP with ``restart`` = 1 and
+``cleared`` = 0. Every phase of the partner has an exit from these levels, so
+a side that is reset in the middle of a restart joins it or starts the next
+one, and the handshake cannot deadlock. A restart counts as caused by a reset
+when the sclk side was itself reset or when it saw ``restart_f`` high while
+open.
 
 Decoder rules
 =============
@@ -987,6 +1119,8 @@ Conflicts and ordering
      - Outcome
    * - equal times at two heads
      - class first, then the lower SIMD number takes slot 0
+   * - two heads exactly 2^47 apart
+     - class first, then the higher SIMD number takes slot 0
    * - an idle head with ``head_more`` = 0 against an event or LOSS head
      - the event head ranks first whatever the times, and the idle head is
        popped when a slot is free
@@ -1001,10 +1135,16 @@ Conflicts and ordering
      - a tokenizer in loss state drops every kept event until the first cycle
        with ``credit >= WINDOW_DEPTH/2``, then writes the LOSS in that cycle
        without waiting for an arrival. The event after it is LONG
+   * - a due re-anchor and an event lost because ``since`` is above 2047
+     - both happen in the same cycle. The ANCHOR is written and loss state
+       starts with the same time
    * - lost count above 255
      - the LOSS count stays 255, LOSS_TOTALn counts every lost event
    * - a pop and a write in one window in one cycle
      - both happen. The credit returns for the pop only
+   * - a pop and a replacement in one window in one cycle
+     - two entries are freed. One credit returns in the next cycle and the
+       other after the first later cycle without a pop
    * - a write to an empty window, or to a window whose only token is popped
        in the same cycle
      - the token goes straight into the head register and can be popped in the
@@ -1026,13 +1166,13 @@ Conflicts and ordering
      - every event kept while ``run`` was 1 is written or counted. The windows
        drain, a pending LOSS is written once ``credit >= 1``, and then the
        packer flushes
-   * - ENABLE = 1 delivered during STOPPING
+   * - ENABLE = 1 delivered during STOPPING or FLUSH
      - the stop is abandoned and a new trace starts through RESTART
    * - ENABLE = 0 delivered during RESTART or START
      - the start completes and the stop follows from RUN
    * - almost-full with the packer in mid-word
      - pops stop. Slots and P1 still enter the packer, the residue waits for
-       more bytes or the flush, and no PAD is inserted. The margin of 8 words
+       more bytes or the flush, and no PAD is inserted. The margin of 5 words
        covers these bytes and the flush word
    * - an AXI error with bursts outstanding
      - no new AW. The W beats of issued bursts are sent and their B responses
@@ -1044,13 +1184,13 @@ Conflicts and ordering
        counted. The next trace start discards what is held
    * - a trace start with bursts outstanding
      - the drain completes them before it acknowledges the restart
-   * - restart requests from both sides at once
-     - both sides take step 1 together, one restart results, and it counts as
-       caused by a reset
+   * - a trace start and ``restart_f`` seen in the same cycle
+     - one restart results, it counts as caused by a reset, and the start is
+       dropped
    * - a reset during a restart
-     - the reset side joins at step 1 or waits for the partner to finish, and
-       then runs its own restart. An fclk reset during a trace-start restart
-       leaves that restart a trace start, with the fclk configuration of the
-       first round after the reset
+     - the reset side restarts at STOP and joins the restart in progress or
+       runs the next one. An fclk reset during a trace-start restart leaves
+       that restart a trace start, and the drain must then latch the fclk
+       configuration of the first round after the reset
    * - a credit return and a token sent in one cycle
      - both apply, the credit is unchanged

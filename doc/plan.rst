@@ -2,7 +2,8 @@
 TTU plan
 ==========
 
-The ``ttu`` block is one flat ASAP7 block of about 50,000 cells and eight
+The ``ttu`` block is one flat ASAP7 block of about 32,000 synthesized cells
+(32,066 at WINDOW_DEPTH = 14 in the first synthesis, runs/first_synthesis.rst) and eight
 128 x 64 SRAM macros, closed at 1.06 GHz on sclk. Four SIMD lanes of filter,
 tokenizer and window run north from their ports and meet at one merge, and the
 packer, the SRAM trace buffer and the AXI drain follow towards the north edge.
@@ -87,7 +88,7 @@ Rates
   up on AXI back-pressure, a memory-full stop or an error.
 - Four bursts of 16 beats in flight cover 64 fclk cycles (58 ns) of write
   response latency before the drain waits on its outstanding limit.
-- The 512-word trace buffer absorbs 504 sclk cycles (0.48 us) of a stopped
+- The 512-word trace buffer absorbs 507 sclk cycles (0.48 us) of a stopped
   drain at the full fill rate before the merge stalls.
 
 Trace buffer margins
@@ -128,15 +129,20 @@ registered write pointer, registered, and stalls the merge from cycle c + 1.
      - 
      - 5
 
-We set AF_WORDS = 8, which leaves 3 words of margin for one more register
-stage on the pointer path if timing needs it. The read pointer seen by sclk is
-late by its synchronizer, which only makes the free count smaller, so it is
-safe.
+AF_WORDS is set to exactly this total, 5. The flag was clear in cycle c - 1,
+so at least 6 words were free then and at least 5 are free in cycle c, which
+is enough. The margin leaves no room for another register stage on the
+pointer path. Such a stage would add one word to the total. The read pointer
+seen by sclk is late by its synchronizer and its sample register, which only
+makes the free count smaller, so it is safe. The buffer's no-overflow
+assertion checks the rule in every bench run.
 
-The prefetch FIFO of the drain holds 4 words. Two SRAM reads are in flight
-when ``axi_wready`` falls (address register and SRAM output register), one word
-is on the W channel, and one more entry lets the reads restart without a
-bubble when ``axi_wready`` returns.
+The prefetch FIFO of the drain holds 8 words. Its level counts a read from
+the cycle it is issued, and a read passes the address register and the SRAM
+output register before it is written into the FIFO, so 3 entries are the
+least that keep one beat per fclk cycle. The other 5 entries hold words read
+ahead across a ``axi_wready`` stall or while the next AW waits, so that the W
+channel resumes without waiting for the SRAM.
 
 Sizes
 =====
@@ -145,7 +151,7 @@ Flop groups
 -----------
 
 The counts follow from the widths of the interface specification at
-WINDOW_DEPTH = 12.
+WINDOW_DEPTH = 14, with 13 buffer entries and the head in each window.
 
 .. list-table::
    :header-rows: 1
@@ -155,11 +161,11 @@ WINDOW_DEPTH = 12.
      - Count
      - Flops
    * - window entries
-     - 4 x 12 x 115
-     - 5,520
+     - 4 x 13 x 115
+     - 5,980
    * - window entry idle flags
-     - 4 x 12
-     - 48
+     - 4 x 13
+     - 52
    * - window heads (token, length, time, idle, valid)
      - 4 x 117
      - 468
@@ -185,8 +191,8 @@ WINDOW_DEPTH = 12.
      - 
      - 151
    * - drain FIFO
-     - 4 x 128
-     - 512
+     - 8 x 128
+     - 1,024
    * - drain pointers, offsets, burst queue, AW registers, latched settings,
        counters
      - 
@@ -208,10 +214,12 @@ WINDOW_DEPTH = 12.
      - 6
    * - total
      - 
-     - about 11,400
+     - about 12,400
 
-The windows hold 6,104 of these flops. With their 12:1 read muxes and 48
-entry clock gates they come to about 9,000 cells, a fifth of the estimate.
+The first synthesis counted 12,756 flops at this depth
+(runs/first_synthesis.rst). The windows hold 6,568 of the planned flops, and
+with their 13:1 read muxes and 52 entry clock gates they came to 30% of the
+cells at depth 12.
 
 Window depth
 ------------
@@ -239,11 +247,12 @@ one more input on each of 4 x 116 mux bits, about 700 cells.
      - +2.8%
 
 The depth therefore cannot pull a distant cell count to the estimate. The
-first synthesis counts the cells, the depth is set within 8 to 14 to come
-nearest the estimate, and the loss rate of the sustained workload is reported
-beside the count. A shallower window gives its LOSS tokens earlier in a burst
-(after about 2 x WINDOW_DEPTH cycles with four SIMDs issuing every cycle). The
-measured count is recorded in the run records.
+first synthesis measured about 660 cells a step and 32,066 cells at depth 14,
+far below 50,000 at every depth, so WINDOW_DEPTH was set to 14, the nearest
+(runs/first_synthesis.rst). The workload run lost 41.0% of kept events at
+depth 14 against 41.3% at depth 12, because a shallower window only gives its
+LOSS tokens earlier in a burst (after about 2 x WINDOW_DEPTH cycles with four
+SIMDs issuing every cycle).
 
 Cell area
 ---------
@@ -259,24 +268,25 @@ Cell area
      - 11,400 x 0.3645
      - 4,155
    * - clock gates (ICGx1, 0.262 um2)
-     - 66 x 0.262
-     - 17
+     - 75 x 0.262
+     - 20
    * - other cells, 0.08 um2 on average (assumed)
      - 38,534 x 0.08
      - 3,083
    * - standard cells
      - 
-     - 7,255
+     - 7,258
    * - SRAM macros
      - 8 x 8.36 x 33.6
      - 2,247
    * - cells and macros
      - 
-     - 9,502
+     - 9,505
 
 The 0.08 um2 mean of the logic cells is an assumption between INVx1
 (0.044 um2) and the two-input and AOI cells with their buffers. The first
-synthesis replaces it with the netlist's area.
+synthesis replaced this estimate with the netlist's area, 7,935.9 um2 of
+cells and macros at depth 14 (runs/first_synthesis.rst).
 
 Floorplan
 =========
@@ -288,15 +298,15 @@ The die is a 1.5:1 rectangle with its long edges north and south, sized for
 54% starting utilization of cells and macros with the flops already counted
 as scan flops.
 
-- Core area: 9,502 / 0.54 = 17,597 um2.
-- Width: sqrt(1.5 x 17,597) = 162.5 um, height 162.5 / 1.5 = 108.3 um.
+- Core area: 9,505 / 0.54 = 17,602 um2.
+- Width: sqrt(1.5 x 17,602) = 162.5 um, height 162.5 / 1.5 = 108.3 um.
 - On the placement grid (0.054 um sites, 0.27 um rows): 162.54 by 108.27 um,
   3,010 sites by 401 rows.
 - The core sits 2 um inside the die on every side, so the die is about 166.5
   by 112.3 um.
 
 Sized with DFFHQNx1 flops (0.292 um2) instead, the same netlist would need
-8,671 / 0.54 = 16,057 um2, and after scan insertion it would read 59.2%
+8,679 / 0.54 = 16,072 um2, and after scan insertion it would read 59.2%
 against 54%. The outline is fixed at RTL freeze from the area of the first
 synthesis by the same steps, so these figures are estimates until then.
 
@@ -422,10 +432,11 @@ Clocking
   selects ``scan_clk`` when ``scan_mode`` is 1, so each tree carries the shift
   clock of its own domain.
 - Clock gates: ``ttu_clock_gate`` (ICGx1) with ``scan_en`` on its test enable,
-  one per window entry (48), one per head (4), one per drain FIFO entry (4),
-  and one for each wide snapshot, shadow and status copy (about 10). A gated
-  register that needs a reset has its gate enabled while the reset is
-  asserted, so the synchronous reset reaches it.
+  one per window entry (52), one per head (4), two per filter (8), three in
+  the packer (P1, residue, staging) and one per drain FIFO entry (8), 75 in
+  all. The snapshots, shadows and status copies are plain enabled registers.
+  No register behind a gate takes a reset, so the synchronous resets need no
+  gate override.
 - Trees: one per functional clock from its mux, LVT buffers, estimated wires
   on the upper layers.
 - sclk and fclk: at most 350 ps insertion from pin to sink, at most 80 ps skew.

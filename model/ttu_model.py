@@ -35,7 +35,7 @@ def tclk_time(cycle, start=0):
 class Config:
     wave_mask: list = field(default_factory=lambda: [0xFFFFFFFF] * NUM_SIMD)
     event_mask: list = field(default_factory=lambda: [0xFFF] * NUM_SIMD)
-    depth: int = 12
+    depth: int = 14
     time_en: bool = False
     time_sel: int = 0
     timebase: int = 0
@@ -106,9 +106,10 @@ def anchor_token(simd, time, replace):
     return Token(simd, "ANCHOR", time, data, replace=replace)
 
 
-def loss_token(simd, time, count):
-    data = bytes([byte0(simd, FORM_SYS, SYS_LOSS), count]) + little(time, 6)
-    return Token(simd, "LOSS", time, data, count=count)
+def loss_token(simd, now, lost_time, count):
+    # The window orders a LOSS by its decision cycle, the bytes carry the last lost time.
+    data = bytes([byte0(simd, FORM_SYS, SYS_LOSS), count]) + little(lost_time, 6)
+    return Token(simd, "LOSS", now, data, count=count)
 
 
 def time_token(simd, time, delta, value):
@@ -123,9 +124,12 @@ def ranks_before(a_simd, a_head, a_more, b_simd, b_head, b_more):
     b_low = b_head.idle and not b_more
     if a_low != b_low:
         return b_low
-    if a_head.time == b_head.time:
+    difference = (a_head.time - b_head.time) & TIME_MASK
+    if difference == 0:
         return a_simd < b_simd
-    return bool(((a_head.time - b_head.time) & TIME_MASK) >> 47)
+    if difference == 1 << 47:
+        return a_simd > b_simd
+    return bool(difference >> 47)
 
 
 class Tokenizer:
@@ -170,7 +174,7 @@ class Tokenizer:
         if self.loss and (self.credit >= half or (stopping and self.credit >= 1)):
             if event is not None:
                 self.count_loss(now, event)
-            token = loss_token(self.simd, self.loss_time, self.loss_count)
+            token = loss_token(self.simd, now, self.loss_time, self.loss_count)
             self.reference = self.loss_time
             self.long_next = True
             self.loss = False
@@ -191,6 +195,11 @@ class Tokenizer:
                 self.written.append((now, event))
                 return Token(self.simd, kind, now, data, event=event), False
             self.count_loss(now, event)
+
+            # An event lost to a delta above 2047 does not hold back a due re-anchor.
+            if running and since >= ANCHOR_AT and self.credit >= 1:
+                self.reference = now
+                return anchor_token(self.simd, now, True), False
             return None, False
 
         # RE-ANCHOR
@@ -239,6 +248,7 @@ def run(events, config):
     windows = [[] for _ in range(NUM_SIMD)]
     in_flight = [dict() for _ in range(NUM_SIMD)]   # window write cycle -> token
     pulses = [dict() for _ in range(NUM_SIMD)]      # cycle -> credit_return pulses
+    owed = [0] * NUM_SIMD                           # credits held back after a double free
     stream = bytearray()
     pops_per_cycle = []
     time_pending = False
@@ -267,25 +277,36 @@ def run(events, config):
         for simd in popped:
             token = windows[simd].pop(0)
             stream += token.data
-            pulses[simd][cycle + 1] = pulses[simd].get(cycle + 1, 0) + 1
             if token.kind == "TIME":
                 time_popped_at = cycle + 1
         pops_per_cycle.append(len(popped))
 
-        # WINDOW WRITE
+        # WINDOW WRITE AND CREDIT RETURN
+        # The window returns at most one credit a cycle. A pop together with a
+        # replacement frees two entries, and the second credit waits for the
+        # first later cycle without a pop.
         for simd in range(NUM_SIMD):
             token = in_flight[simd].pop(cycle, None)
-            if token is None:
-                continue
             window = windows[simd]
-            newest_popped = simd in popped and not window
-            if (token.replace and window and not newest_popped
-                    and window[-1].kind == "ANCHOR"):
-                window[-1] = token
+            replaced = False
+            if token is not None:
+                if token.replace and window and window[-1].kind == "ANCHOR":
+                    window[-1] = token
+                    replaced = True
+                else:
+                    window.append(token)
+                assert len(window) <= config.depth, "window overflow"
+
+            pulse = False
+            if simd in popped:
+                pulse = True
+                if replaced:
+                    owed[simd] += 1
+            elif owed[simd] or replaced:
+                pulse = True
+                owed[simd] += int(replaced) - 1
+            if pulse:
                 pulses[simd][cycle + 1] = pulses[simd].get(cycle + 1, 0) + 1
-            else:
-                window.append(token)
-            assert len(window) <= config.depth, "window overflow"
 
         # TOKENIZER T1
         global_now = config.global_time(cycle)
@@ -322,7 +343,7 @@ def run(events, config):
         previous_global = global_now
 
         # STOP
-        busy = any(windows) or any(in_flight) or any(t.loss for t in tokenizers)
+        busy = any(windows) or any(in_flight) or any(t.loss for t in tokenizers) or any(owed)
         if stopping and cycle >= stop + 2 and not busy:
             break
         cycle += 1
