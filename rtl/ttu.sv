@@ -133,6 +133,7 @@ module ttu
   // CONFIGURATION SHADOWS
   logic                      s_enable;
   logic                      s_config_loaded;
+  logic                      f_config_loaded;
   logic [NUM_SIMD-1:0][31:0] s_wave_mask;
   logic [NUM_SIMD-1:0][11:0] s_event_mask;
   logic                      s_time_en;
@@ -379,6 +380,7 @@ module ttu
     .size_pages   (f_size_pages),
     .awcache      (f_awcache),
     .awprot       (f_awprot),
+    .config_loaded (f_config_loaded),
     .rd_data      (rd_data),
     .axi_awready  (axi_awready),
     .axi_wready   (axi_wready),
@@ -455,6 +457,7 @@ module ttu
     .drain_ready       (drain_ready),
     .s_enable          (s_enable),
     .s_config_loaded   (s_config_loaded),
+    .f_config_loaded   (f_config_loaded),
     .s_wave_mask       (s_wave_mask),
     .s_event_mask      (s_event_mask),
     .s_time_en         (s_time_en),

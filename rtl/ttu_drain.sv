@@ -12,6 +12,7 @@ module ttu_drain
   input  logic [19:0]       size_pages,
   input  logic [3:0]        awcache,
   input  logic [2:0]        awprot,
+  input  logic              config_loaded,
   input  logic [WORD_W-1:0] rd_data,
   input  logic              axi_awready,
   input  logic              axi_wready,
@@ -93,6 +94,7 @@ module ttu_drain
   // RESTART HANDSHAKE
   phase_t     phase;
   phase_t     phase_next;
+  logic       config_valid;
   logic [3:0] walk_bit;
   logic [2:0] outstanding;   // AW loaded, B not yet received
   logic       restarting;
@@ -104,11 +106,21 @@ module ttu_drain
     case (phase)
       PHASE_OPEN:    if (restart_s_sync) phase_next = PHASE_DRAIN;
       PHASE_DRAIN:   if (outstanding == '0) phase_next = PHASE_STOP;
-      PHASE_STOP:    if (cleared_s_sync) phase_next = PHASE_CLEAR;
+      PHASE_STOP:    if (cleared_s_sync && config_valid) phase_next = PHASE_CLEAR;
       PHASE_CLEAR:   if (walk_bit == 4'(PTR_W - 1)) phase_next = PHASE_CLEARED;
       PHASE_CLEARED: if (!restart_s_sync) phase_next = PHASE_RELEASE;
       default:       if (!cleared_s_sync) phase_next = PHASE_OPEN;
     endcase
+  end
+
+  // An fclk reset clears the configuration shadow, so the restart waits for
+  // a configuration round before it latches base, size and attributes.
+  always_ff @(posedge fclk) begin
+    if (!fclk_rst_n) begin
+      config_valid <= 1'b0;
+    end else if (config_loaded) begin
+      config_valid <= 1'b1;
+    end
   end
 
   always_ff @(posedge fclk) begin

@@ -38,6 +38,7 @@ module ttu_regs
   // sclk configuration
   output logic                       s_enable,
   output logic                       s_config_loaded,
+  output logic                       f_config_loaded,
   output logic [NUM_SIMD-1:0][31:0]  s_wave_mask,
   output logic [NUM_SIMD-1:0][11:0]  s_event_mask,
   output logic                       s_time_en,
@@ -611,9 +612,11 @@ module ttu_regs
 
   always_ff @(posedge fclk) begin
     if (!fclk_rst_n) begin
-      fcfg_ack <= 1'b0;
+      fcfg_ack        <= 1'b0;
+      f_config_loaded <= 1'b0;
     end else begin
-      fcfg_ack <= fcfg_req_sync;
+      fcfg_ack        <= fcfg_req_sync;
+      f_config_loaded <= fcfg_load;
     end
   end
 
