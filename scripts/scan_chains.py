@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+CHAIN_COUNT = 8
+PASS_THROUGH = ("BUF", "HB", "INV")
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+OUTPUT_PINS = ("Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L")
+
+
+def unescape(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+# NETLIST
+def read_netlist(path):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    loads = defaultdict(list)
+    outputs = {}
+    masters = {}
+    for statement in text.split(";"):
+        statement = statement.strip()
+        assign = re.match(r"assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$", statement)
+        if assign:
+            loads[unescape(assign.group(2))].append(("PORT", unescape(assign.group(1))))
+            continue
+        instance = re.match(r"([A-Za-z]\w*)\s+(\\\S+|\w\S*)\s*\((.*)\)$", statement, re.S)
+        if not instance or instance.group(1) in ("module", "input", "output", "wire", "inout"):
+            continue
+        master, name = instance.group(1), unescape(instance.group(2))
+        masters[name] = master
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", instance.group(3)):
+            net = unescape(net)
+            if not net:
+                continue
+            if pin in OUTPUT_PINS:
+                outputs[(name, pin)] = net
+            else:
+                loads[net].append((name, pin))
+    return masters, loads, outputs
+
+
+# CHAINS
+def trace(port, masters, loads, outputs):
+    """Returns the flop count and the number of inversions from port to its scan output."""
+    def stops(net, inverted, depth):
+        found = []
+        if net.startswith("scan_out["):
+            found.append(("port", net, inverted))
+        for name, pin in loads.get(net, []):
+            if name == "PORT":
+                if pin.startswith("scan_out["):
+                    found.append(("port", pin, inverted))
+                continue
+            master = masters[name]
+            if master.startswith("SDFH") and pin == "SI":
+                found.append(("flop", name, inverted))
+            elif master.startswith("DLL") and pin == "D":
+                found.append(("latch", name, inverted))
+            elif master.startswith(PASS_THROUGH) and pin == "A" and depth < 6:
+                out = outputs.get((name, "Y"))
+                if out:
+                    found.extend(stops(out, inverted + master.startswith("INV"), depth + 1))
+        return found
+
+    net = port
+    flops = 0
+    inversions = 0
+    visited = set()
+    while True:
+        found = stops(net, 0, 0)
+        if len(found) != 1:
+            return None, "breaks after %d flops at net %s (%d next stops)" % (flops, net, len(found))
+        kind, item, inverted = found[0]
+        inversions += inverted
+        if kind == "port":
+            return (flops, inversions, item), None
+        if item in visited:
+            return None, "passes %s twice" % item
+        visited.add(item)
+        if kind == "flop":
+            flops += 1
+            inversions += 1
+            net = outputs.get((item, "QN"))
+        else:
+            net = outputs.get((item, "Q"))
+        if net is None:
+            return None, "%s drives nothing" % item
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--header", required=True)
+    parser.add_argument("--stubs", required=True)
+    args = parser.parse_args()
+    try:
+        masters, loads, outputs = read_netlist(args.netlist)
+    except OSError as error:
+        print("CHECK scan_shift FAIL cannot read the netlist: %s" % error)
+        return 1
+
+    lengths = []
+    inverts = []
+    for k in range(CHAIN_COUNT):
+        result, problem = trace("scan_in[%d]" % k, masters, loads, outputs)
+        if problem:
+            print("CHECK scan_shift FAIL chain %d %s" % (k, problem))
+            return 1
+        flops, inversions, end = result
+        if end != "scan_out[%d]" % k:
+            print("CHECK scan_shift FAIL chain %d ends at %s" % (k, end))
+            return 1
+        print("chain %d: %d flops, %s" % (k, flops, "inverting" if inversions % 2 else "true"))
+        lengths.append(flops)
+        inverts.append(inversions % 2)
+
+    for path in (args.stubs, args.header):
+        os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+
+    # Taps, fillers and decaps have no simulation model, so they get empty modules.
+    with open(args.stubs, "w") as stubs:
+        for master in sorted(set(masters.values())):
+            if master.startswith(PHYSICAL_ONLY):
+                stubs.write("module %s;\nendmodule\n" % master)
+
+    with open(args.header, "w") as header:
+        header.write("localparam int CHAIN_LENGTH [%d] = '{%s};\n" % (CHAIN_COUNT, ", ".join(map(str, lengths))))
+        header.write("localparam bit CHAIN_INVERTS [%d] = '{%s};\n" % (CHAIN_COUNT, ", ".join(map(str, inverts))))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
