@@ -1,0 +1,63 @@
+# SIMULATION CHECKS
+SIM_RUN = poppy sim
+CHECK_DIR ?= build/checks
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+RTL_FILES = rtl/ttu_pkg.sv $(filter-out rtl/ttu_pkg.sv,$(wildcard rtl/*.sv))
+XPROP_VIEWS = views/ICGx1_ASAP7_75t_R.sv views/fakeregfile_128x64.sv
+
+.PHONY: check-xprop check-xprop-bad check-scan-shift check-scan-shift-bad
+
+# FOUR-STATE RESET
+check-xprop:
+	@mkdir -p $(CHECK_DIR)
+	@$(SIM_RUN) $(RTL_FILES) $(XPROP_VIEWS) scripts/xprop_tb.sv --top xprop_tb \
+	  > $(CHECK_DIR)/xprop.log 2>&1; \
+	  $(call check_verdict,xprop,$(CHECK_DIR)/xprop.log)
+
+check-xprop-bad:
+	@mkdir -p $(CHECK_DIR)
+	@$(SIM_RUN) $(filter-out rtl/ttu_reset_sync.sv,$(RTL_FILES)) tests/cases/xprop_reset_sync_stuck.sv \
+	  $(XPROP_VIEWS) scripts/xprop_tb.sv --top xprop_tb > $(CHECK_DIR)/xprop_bad.log 2>&1; \
+	  $(call check_verdict,xprop,$(CHECK_DIR)/xprop_bad.log)
+
+# CELL MODELS
+# The kit models only its RVT cells. The LVT and SLVT copies rename the modules and
+# drop the shared primitives, which the RVT files already define.
+$(CHECK_DIR)/cells/models.stamp:
+	@mkdir -p $(dir $@)
+	@for file in $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v; do \
+	  name=$$(basename $$file .v); \
+	  cp $$file $(dir $@)$$name.v; \
+	  for vt in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(dir $@)$${name}_$$vt.v; \
+	  done; \
+	done
+	@touch $@
+
+# NETLIST UNDER TEST
+# The final netlist once the layout has one, and the placed one until then. Nothing
+# here depends on a layout target, so a check never starts the flow.
+define scan_netlist
+if [ -f $(FLOW_DIR)/final.v ]; then netlist=$(FLOW_DIR)/final.v; \
+  else netlist=$(CHECK_DIR)/ttu_placed.v; mkdir -p $(CHECK_DIR); \
+    CHECK_DEF=$(FLOW_DIR)/10_detail_place.def CHECK_NETLIST=$$netlist \
+      $(VIEWER_RUN) scripts/placed_netlist.tcl > $(CHECK_DIR)/placed_netlist.log 2>&1 \
+      || { echo "CHECK scan_shift FAIL no final or placed netlist"; exit 1; }; fi
+endef
+
+# SCAN SHIFT
+# scan_run: netlist, folder for the chain header and stubs, log
+define scan_run
+mkdir -p $(2); \
+  python3 scripts/scan_chains.py --netlist $(1) --header $(2)/scan_chains.svh --stubs $(2)/physical_cells.v > $(3) 2>&1 \
+  && $(SIM_RUN) -nospecify -I $(2) $(CHECK_DIR)/cells/*.v $(2)/physical_cells.v views/fakeregfile_128x64.sv \
+    $(1) scripts/scan_shift_tb.sv --top scan_shift_tb >> $(3) 2>&1; \
+  $(call check_verdict,scan_shift,$(3))
+endef
+
+check-scan-shift: $(CHECK_DIR)/cells/models.stamp
+	@$(scan_netlist); echo "Scan shift on $$netlist"; \
+	  $(call scan_run,$$netlist,$(CHECK_DIR)/scan,$(CHECK_DIR)/scan_shift.log)
+
+check-scan-shift-bad: $(CHECK_DIR)/cells/models.stamp
+	@$(call scan_run,tests/cases/scan_shift_gated.v,$(CHECK_DIR)/scan_bad,$(CHECK_DIR)/scan_shift_bad.log)
