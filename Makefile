@@ -3,12 +3,13 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow
 NETLIST ?= build/synth/ttu.v
 SDC_FUNC ?= constraints/ttu_func.sdc
+SDC_SHIFT ?= constraints/ttu_shift.sdc
 
 include tools/flow.mk
 
-export THREADS PLATFORM_DIR FLOW_DIR NETLIST SDC_FUNC
+export THREADS PLATFORM_DIR FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT
 
-.PHONY: all floorplan place picture check-floorplan clean FORCE
+.PHONY: all floorplan place cts route eco final gds picture check-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -24,12 +25,12 @@ endef
 include tools/synth.mk
 
 # LAYOUT STAGES
-# stage name, script, previous stage
+# stage name, script, previous stage, further inputs
 LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl
 
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: $(if $(3),$(FLOW_DIR)/$(3).stamp,$(NETLIST) $(SDC_FUNC)) FORCE
-	$$(call write_stamp,$$@,$(LAYOUT_COMMON) flow/$(2).tcl $(if $(3),$(FLOW_DIR)/$(3).stamp,$(NETLIST) $(SDC_FUNC)))
+	$$(call write_stamp,$$@,$(LAYOUT_COMMON) flow/$(2).tcl $(4) $(if $(3),$(FLOW_DIR)/$(3).stamp,$(NETLIST) $(SDC_FUNC)))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp $(if $(3),| $(FLOW_DIR)/$(3).odb)
 	@echo "Layout stage $(1)"
@@ -50,17 +51,62 @@ $(eval $(call layout_stage,8_scan_stitch,scan_stitch,7_global_place))
 $(eval $(call layout_stage,9_repair,repair,8_scan_stitch))
 $(eval $(call layout_stage,10_detail_place,detail_place,9_repair))
 
+# The stages behind the tree time both modes.
+TIMED_COMMON = flow/timing.tcl $(SDC_SHIFT)
+$(eval $(call layout_stage,11_cts,cts,10_detail_place,$(TIMED_COMMON)))
+$(eval $(call layout_stage,12_repair_post_cts,repair_post_cts,11_cts,$(TIMED_COMMON)))
+$(eval $(call layout_stage,13_global_route,global_route,12_repair_post_cts,$(TIMED_COMMON)))
+$(eval $(call layout_stage,14_detail_route,detail_route,13_global_route,$(TIMED_COMMON)))
+$(eval $(call layout_stage,15_fill,fill,14_detail_route,$(TIMED_COMMON)))
+$(eval $(call layout_stage,16_eco,eco,15_fill,$(TIMED_COMMON)))
+
 floorplan: $(FLOW_DIR)/6_pdn.odb
 
 place: $(FLOW_DIR)/10_detail_place.odb
 
-# PICTURE
-$(FLOW_DIR)/ttu_placed.png: $(FLOW_DIR)/10_detail_place.odb flow/picture.tcl
-	$(VIEWER_RUN) -log $(FLOW_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
-	cp $@ doc/ttu_placed.png
+cts: $(FLOW_DIR)/11_cts.odb
 
-picture: $(FLOW_DIR)/ttu_placed.png
+route: $(FLOW_DIR)/14_detail_route.odb
+
+eco: $(FLOW_DIR)/16_eco.odb
+
+# HAND-OFF VIEWS
+FINAL_VIEWS = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/16_eco.odb flow/final.tcl
+	$(PNR_RUN) -log $(FLOW_DIR)/final.log flow/final.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def
+
+final: $(FINAL_VIEWS)
+
+# The fakeregfile has no layout in the kit and stays an empty cell in the GDS.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/final.gds
+
+# PICTURES
+# The placed picture shows the cells, the SRAMs and the M8 and M9 mesh, the routed one
+# the cells and the upper signal layers M5 to M7.
+PICTURE_PLACED_HIDDEN = M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8
+PICTURE_ROUTED_HIDDEN = M1 M2 M3 M4 V1 V2 V3 V4 V5 V6 V7 V8 M8 M9
+
+$(FLOW_DIR)/ttu_placed.png: $(FLOW_DIR)/10_detail_place.odb flow/layout_picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/10_detail_place.def PICTURE_FILE=$@ PICTURE_HIDDEN="$(PICTURE_PLACED_HIDDEN)" \
+	  $(VIEWER_RUN) -log $(FLOW_DIR)/picture_placed.log flow/layout_picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture_placed.log; exit 1; }
+
+$(FLOW_DIR)/ttu_layout.png: $(FLOW_DIR)/final.def flow/layout_picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_HIDDEN="$(PICTURE_ROUTED_HIDDEN)" \
+	  $(VIEWER_RUN) -log $(FLOW_DIR)/picture_routed.log flow/layout_picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+
+picture: $(FLOW_DIR)/ttu_placed.png $(FLOW_DIR)/ttu_layout.png
+	$(PYTHON) flow/shrink_picture.py $^
+	cp $(FLOW_DIR)/ttu_placed.png doc/ttu_placed.png
+	cp $(FLOW_DIR)/ttu_layout.png doc/ttu_layout.png
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_DIR)/10_detail_place.odb
@@ -70,6 +116,30 @@ check-floorplan: $(FLOW_DIR)/10_detail_place.odb
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	  --floorplan $(FLOW_DIR)/2_scan_swap.def --placed $(FLOW_DIR)/10_detail_place.def
+
+# PLACED DESIGN CHECK
+# The placed design must have every endpoint constrained in both modes, no
+# constraint that matches nothing, legal and fixed macros and every supply
+# pin connected. The timer only prints its warnings, so the log is scanned.
+CHECK_STAGE ?= 10_detail_place
+export CHECK_STAGE
+
+define run_check_place
+@$(PNR_RUN) -log $(1) flow/check_place.tcl > /dev/null 2>&1; status=$$?; \
+  grep -E "CHECK_PLACE|Warning: There are|STA-0366" $(1); \
+  [ $$status -eq 0 ] && ! grep -q -E "Warning: There are|STA-0366" $(1)
+endef
+
+check-place: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	$(call run_check_place,$(FLOW_DIR)/check_place.log)
+
+# The bad input must fail. It names no layout target, so it never starts the flow.
+check-place-bad:
+	! SDC_FUNC=tests/cases/unmatched_port.sdc $(MAKE) --no-print-directory run-check-place-bad
+
+.PHONY: run-check-place-bad check-place check-place-bad
+run-check-place-bad:
+	$(call run_check_place,$(FLOW_DIR)/check_place_bad.log)
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -1,0 +1,156 @@
+source flow/setup.tcl
+source flow/timing.tcl
+open_stage 10_detail_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# Clock nets are routed on M4 to M7, so they are estimated with M5 and not with the
+# platform's mixed value, which is more than twice as resistive.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAM clock pins on a macro tree of their own, balanced
+# apart from the registers. They are taken off before the tree is built and hung on the
+# register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# TREES
+# Both modes are loaded, so the builder sees the shift paths between the trees and
+# balances the trees against each other as well as within each clock.
+load_modes
+estimate_parasitics -placement
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40           ;# ps, half the limit, the rest is left to routing and the SRAM pins
+set clock_max_slew 50           ;# ps at SS, the typical-corner limit is 60
+set clock_cluster_size 20
+set clock_cluster_diameter 20   ;# um
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# LEAF NETS
+# Nets of a tree that drive register clock pins, found through the tree's buffers from
+# the root net. Clock gates end the walk, so an SRAM never lands on a gated branch.
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[leaf_nets $output]
+      }
+    } elseif {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set drives_register 1
+    }
+  }
+  if {$drives_register} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "Clock tree: net [$net getName] has no driver"
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin gets a buffer of its own beside it, driven from the net that feeds
+# the nearest leaf buffer, so the pin sits at the depth of the registers. A pin hung on a
+# leaf net directly would add 25 fF to it and arrive late.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set buffer_master [$db findMaster $sram_clock_buffer]
+foreach item $sram_clock_pins {
+  lassign $item iterm root_name
+  set leaves [leaf_nets [$block findNet $root_name]]
+  if {$leaves eq {}} {
+    error "Clock tree: no leaf net below $root_name"
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach net $leaves {
+    lassign [driver_location $net] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed_net [[$leaf_buffer findITerm A] getNet]
+  set sram [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]_$pin
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  puts [format "Clock tree: %s/%s fed from %s beside leaf %s, %.1f um away" \
+    [$sram getName] $pin [$feed_net getName] [$leaf_buffer getName] \
+    [expr {$best_distance / double([$block getDefUnits])}]]
+}
+
+# SMALL CLOCKS
+# A clock with ten registers or fewer can be left without a tree. Its root net then
+# gets one buffer, so that every clock has a tree that can be sized and balanced.
+foreach clock {sclk fclk tclk pclk} {
+  set buffered 0
+  set root_net ""
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set mux_output [[$iterm getInst] findITerm Y]
+    set root_net [$mux_output getNet]
+  }
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $clock_root_buffer \
+      -buffer_name ${clock}_root_buffer -net_name ${clock}_root
+    puts "Clock tree: $clock had no tree, one root buffer added"
+  }
+}
+
+detailed_placement
+global_connect
+
+# TIMING WITH THE TREE
+# Port budgets count from the mean clock arrival at the registers, so the
+# constraints are read again now that the tree is built.
+set ::clock_tree_built 1
+load_modes
+estimate_parasitics -placement
+report_clock_figures 11_cts
+report_slack_table 11_cts
+
+save_stage 11_cts

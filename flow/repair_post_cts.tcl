@@ -1,0 +1,34 @@
+source flow/setup.tcl
+source flow/timing.tcl
+set ::clock_tree_built 1
+open_stage 11_cts
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+load_modes
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Each switching port gets a buffer of its own, so that its load and drive do not
+# depend on the logic behind it.
+buffer_ports -inputs -outputs
+
+# DESIGN RULES
+repair_design
+
+# SETUP AND HOLD
+# Setup at SS, hold at SS and FF, in both modes.
+set hold_margin 4               ;# ps, a 10 ps margin took 8.6 % of the cell area
+repair_timing -setup
+repair_hold_both_modes $hold_margin
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_slack_table 12_repair_post_cts
+report_clock_figures 12_repair_post_cts
+report_hold_cells 12_repair_post_cts
+report_design_area
+
+save_stage 12_repair_post_cts
