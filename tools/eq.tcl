@@ -33,7 +33,9 @@ write_reference -findings $eq_dir/ttu_ref.findings $eq_dir/ttu_ref.v
 set channel [open $out_dir/ttu.v]
 set netlist [read $channel]
 close $channel
-if {![regsub {,\s*scan_out\s*\)\s*;} $netlist ");" netlist] ||
+set port_dropped [expr {[regsub {,\s*scan_out\s*\)\s*;} $netlist ");" netlist] ||
+                         [regsub {\mscan_out\s*,\s*} $netlist "" netlist]}]
+if {!$port_dropped ||
     ![regsub {\moutput\s+(\[7:0\]\s+)?scan_out\s*;} $netlist {wire \1scan_out;} netlist]} {
   error "scan_out not found in $out_dir/ttu.v"
 }
