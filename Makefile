@@ -108,6 +108,86 @@ picture: $(FLOW_DIR)/ttu_placed.png $(FLOW_DIR)/ttu_layout.png
 	cp $(FLOW_DIR)/ttu_placed.png doc/ttu_placed.png
 	cp $(FLOW_DIR)/ttu_layout.png doc/ttu_layout.png
 
+# OWN SIGN-OFF CHECKS
+# Each check prints one line, CHECK name PASS|FAIL figure, and fails unless both that
+# line and the exit status pass.
+CHECK_DIR = build/checks
+CHECK_DEF ?= $(FLOW_DIR)/final.def
+CHECK_RUN = openroad -exit -no_splash -threads $(THREADS)
+CHECK_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export CHECK_DIR
+
+define check_verdict
+status=$$?; grep '^CHECK $(1) ' $(2) || echo "CHECK $(1) FAIL no result, see $(2)"; \
+  grep -q '^CHECK $(1) PASS' $(2) && [ $$status -eq 0 ]
+endef
+
+include tools/checks.mk
+
+LAYOUT_CHECKS = clock-tree clock-slew hold-table gray-skew
+.PHONY: checks check-slvt-share check-outline $(foreach name,$(LAYOUT_CHECKS) slvt-share outline,check-$(name)-bad)
+.PHONY: $(addprefix check-,$(LAYOUT_CHECKS))
+checks: $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-outline check-scan-shift check-xprop
+
+$(addprefix check-,$(LAYOUT_CHECKS)): check-%:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) scripts/$(subst -,_,$*).tcl > $(CHECK_DIR)/$*.log 2>&1; \
+	  $(call check_verdict,$(subst -,_,$*),$(CHECK_DIR)/$*.log)
+
+check-slvt-share:
+	@python3 scripts/slvt_share.py $(CHECK_LEFS) --def $(CHECK_DEF)
+
+check-outline:
+	@python3 scripts/outline.py $(CHECK_LEFS) --floorplan $(FLOW_DIR)/2_scan_swap.def
+
+# BAD INPUTS
+# Every one of these must fail. The placed database has no clock tree yet.
+check-clock-tree-bad check-gray-skew-bad: check-%-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$* CHECK_DEF=$(FLOW_DIR)/10_detail_place.def CHECK_DIR=$(CHECK_DIR)/bad
+
+check-clock-slew-bad:
+	@CHECK_MODES="func tests/cases/clock_slew_limit.sdc" \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-slew CHECK_DEF=$(FLOW_DIR)/10_detail_place.def CHECK_DIR=$(CHECK_DIR)/bad
+
+check-hold-table-bad:
+	@CHECK_SDC=tests/cases/hold_heavy.sdc HOLD_TABLE=$(CHECK_DIR)/bad/hold_table.rst \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-hold-table CHECK_DEF=tests/cases/hold_heavy.def CHECK_DIR=$(CHECK_DIR)/bad
+
+check-slvt-share-bad:
+	@python3 scripts/slvt_share.py $(CHECK_LEFS) --def tests/cases/slvt_heavy.def
+
+check-outline-bad:
+	@python3 scripts/outline.py $(CHECK_LEFS) --floorplan tests/cases/outline_square.def
+
+check-floorplan-bad:
+	! $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	  $(CHECK_LEFS) --floorplan tests/cases/outline_square.def --placed tests/cases/outline_square.def
+
+checks-bad: check-place-bad check-floorplan-bad check-clock-tree-bad check-clock-slew-bad check-hold-table-bad \
+  check-gray-skew-bad check-slvt-share-bad check-outline-bad check-scan-shift-bad check-xprop-bad
+
+# SIGN-OFF
+# The signoff command judges the whole block; the own checks above cover the targets
+# that it does not measure. Every result rebuilds from a clean checkout.
+SIGNOFF = signoff run signoff/ttu.toml
+
+.PHONY: signoff signoff-run ci ci-signoff ci-flow ci-early checks-bad
+signoff: final gds picture
+	$(SIGNOFF) > build/signoff.log 2>&1; status=$$?; tail -40 build/signoff.log; \
+	  $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+# CONTINUOUS INTEGRATION
+ci: ci-signoff ci-flow ci-early
+
+ci-signoff:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+
+ci-flow: place check-place check-place-bad check-floorplan check-floorplan-bad place-equiv
+
+ci-early: place
+	signoff run signoff/ttu.toml --early $(FLOW_DIR)/10_detail_place.def --out build/ci/early
+
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_DIR)/10_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
