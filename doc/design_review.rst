@@ -93,7 +93,7 @@ unless its row calls it open, and the last column names the bench runs
      - The wording was corrected. The depth is still set within its range to
        come nearest the estimate, the workload's loss rate is reported beside
        the count, and nothing is added to reach a size.
-     - first synthesis count (runs/first_synthesis.rst), ``+test=workload``
+     - first synthesis count (run record "First synthesis and the window depth"), ``+test=workload``
    * - R1
      - The stop sequence has no write pointer to read, so the driver cannot
        tell where the trace ends.

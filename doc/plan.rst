@@ -3,7 +3,7 @@ TTU plan
 ==========
 
 The ``ttu`` block is one flat ASAP7 block of about 32,000 synthesized cells
-(32,066 at WINDOW_DEPTH = 14 in the first synthesis, runs/first_synthesis.rst) and eight
+(32,066 at WINDOW_DEPTH = 14 in the first synthesis, run record "First synthesis and the window depth") and eight
 128 x 64 SRAM macros, closed at 1.06 GHz on sclk. Four SIMD lanes of filter,
 tokenizer and window run north from their ports and meet at one merge, and the
 packer, the SRAM trace buffer and the AXI drain follow towards the north edge.
@@ -217,7 +217,7 @@ WINDOW_DEPTH = 14, with 13 buffer entries and the head in each window.
      - about 12,400
 
 The first synthesis counted 12,756 flops at this depth
-(runs/first_synthesis.rst). The windows hold 6,568 of the planned flops, and
+(run record "First synthesis and the window depth"). The windows hold 6,568 of the planned flops, and
 with their 13:1 read muxes and 52 entry clock gates they came to 30% of the
 cells at depth 12.
 
@@ -249,7 +249,7 @@ one more input on each of 4 x 116 mux bits, about 700 cells.
 The depth therefore cannot pull a distant cell count to the estimate. The
 first synthesis measured about 660 cells a step and 32,066 cells at depth 14,
 far below 50,000 at every depth, so WINDOW_DEPTH was set to 14, the nearest
-(runs/first_synthesis.rst). The workload run lost 41.0% of kept events at
+(run record "First synthesis and the window depth"). The workload run lost 41.0% of kept events at
 depth 14 against 41.3% at depth 12, because a shallower window only gives its
 LOSS tokens earlier in a burst (after about 2 x WINDOW_DEPTH cycles with four
 SIMDs issuing every cycle).
@@ -286,7 +286,7 @@ Cell area
 The 0.08 um2 mean of the logic cells is an assumption between INVx1
 (0.044 um2) and the two-input and AOI cells with their buffers. The first
 synthesis replaced this estimate with the netlist's area, 7,935.9 um2 of
-cells and macros at depth 14 (runs/first_synthesis.rst).
+cells and macros at depth 14 (run record "First synthesis and the window depth").
 
 Floorplan
 =========
