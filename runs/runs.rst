@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that decided something. Slack in ps at SS for setup and at the worst of SS and FF
+for hold, both modes, on extracted wires where the stage is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - First synthesis and the window depth
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,935.9 (cells and macros, depth 14)
+   * - Trial placement at SS
+     - detailed placement
+     - +55.9 (fclk)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 6,231 cells with scan flops (depth 12)
+   * - First routed layouts, last of the series
+     - GDS
+     - +18.4 (sclk)
+     - 0
+     - +1.4 (fclk, FF)
+     - 0
+     - 0 router markers
+     - 7,675.5 cells
+   * - First whole sign-off
+     - sign-off
+     - +46.3
+     - 0
+     - -11.8 (sclk, FF, SRAM wen)
+     - 0
+     - 99 deck markers in 2 rules
+     - 7,710.2 cells, die 17,848
