@@ -226,8 +226,11 @@ def check_macros(placed, cells, settings, core):
     bottoms = {round(box[1], 3) for box in boxes.values()}
     if len(bottoms) > 1:
         fail("macros are not in one row (bottom edges %s)" % sorted(bottoms))
+    # The row is snapped to the M4 pitch step, so the strip above it may exceed the halo by
+    # less than one placement row, which no cell can use.
+    row_height = 0.27
     for name, box in boxes.items():
-        if box[3] > core[3] + 1e-6 or core[3] - box[3] > halo:
+        if box[3] > core[3] + 1e-6 or core[3] - box[3] > halo + row_height:
             fail("macro %s is off the north row (top %.3f, core top %.3f)" % (name, box[3], core[3]))
     for bank, halves in sorted(banks.items()):
         if "lo" in halves and "hi" in halves and halves["lo"][2] > halves["hi"][0]:
