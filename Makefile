@@ -173,8 +173,11 @@ checks-bad: check-place-bad check-floorplan-bad check-clock-tree-bad check-clock
 SIGNOFF = signoff run signoff/ttu.toml
 
 .PHONY: signoff signoff-run ci ci-signoff ci-flow ci-early checks-bad
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff: final gds picture
-	$(SIGNOFF) > build/signoff.log 2>&1; status=$$?; tail -40 build/signoff.log; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; status=$$?; tail -40 build/signoff.log; \
 	  $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # CONTINUOUS INTEGRATION
