@@ -191,14 +191,13 @@ unless its row calls it open, and the last column names the bench runs
      - After ``fclk_rst_n`` the restart could complete before the first
        configuration round, and the drain would latch base and size 0.
      - medium
-     - Not built as stated. The drain follows its shadow from CLEAR to
-       RELEASE and keeps the values present when it reopens. After a lone
-       fclk reset this is harmless, because the control stays stopped and
-       the next trace start latches again. An fclk reset during a trace-start
-       restart can still reopen before the first round and start the trace
-       with size 0 (MEM_FULL at once). Open.
-     - ``+test=buffer_reset``, ``+test=resets`` (neither reaches the open
-       case)
+     - Fixed. The drain leaves STOP only after a configuration round has
+       loaded since its own reset, and then follows its shadow from CLEAR to
+       RELEASE. An fclk reset during a trace-start restart therefore can no
+       longer start the trace with base 0 and size 0.
+     - ``+test=resets`` (26 fclk resets between the ENABLE write and the end
+       of the trace-start restart, each followed by a trace into the new
+       buffer)
    * - S7
      - If the time base loads TIMEBASE at the end of the start cycle, the
        start ANCHOR carries the old free-running value and every delta of the
