@@ -81,8 +81,10 @@ proc driver_location {net} {
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside it, driven from the net that feeds
 # the nearest leaf buffer, so the pin sits at the depth of the registers. A pin hung on a
-# leaf net directly would add 25 fF to it and arrive late.
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+# leaf net directly would add 25 fF to it and arrive late. A BUFx8 still left the
+# latest SRAM pin 14 ps behind the latest register and 4 ps over the 350 ps insertion
+# limit at SS, so the buffer is a size larger.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set buffer_master [$db findMaster $sram_clock_buffer]
 foreach item $sram_clock_pins {
   lassign $item iterm root_name
@@ -140,6 +142,152 @@ foreach clock {sclk fclk tclk pclk} {
     puts "Clock tree: $clock had no tree, one root buffer added"
   }
 }
+
+# SCAN ORDER ON THE TREE
+# The chains were stitched by location before the tree existed, so most neighbours in a
+# chain hung on different leaf buffers, and in shift mode each such hop took a hold
+# cell. Within each segment of one domain the flops are now taken leaf by leaf, the
+# nearest leaf group next. The last flop of a segment stays, as its lockup latch or
+# scan output and the synchronizer rule depend on it.
+proc scan_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} $master_name]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+set successor {}
+set heads {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [scan_source [[$inst findITerm SI] getNet]]
+  if {$source eq ""} {
+    lappend heads $inst
+  } elseif {[dict exists $successor [$source getName]]} {
+    error "Scan: two flops follow [$source getName]"
+  } else {
+    dict set successor [$source getName] $inst
+  }
+}
+set flop_count [expr {[llength $heads] + [dict size $successor]}]
+
+set hops_before 0
+set hops_after 0
+set ordered 0
+foreach head $heads {
+  set segment [list $head]
+  set inst $head
+  while {[dict exists $successor [$inst getName]]} {
+    set inst [dict get $successor [$inst getName]]
+    lappend segment $inst
+  }
+  set count [llength $segment]
+  incr ordered $count
+  if {$count < 3} {
+    continue
+  }
+  set first_net [[$head findITerm SI] getNet]
+  set next_net {}
+  for {set i 0} {$i < $count - 1} {incr i} {
+    dict set next_net [[lindex $segment $i] getName] [[[lindex $segment [expr {$i + 1}]] findITerm SI] getNet]
+  }
+  set groups {}
+  foreach inst [lrange $segment 0 end-1] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+
+  set centers {}
+  dict for {leaf members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr sum_x $inst_x
+      incr sum_y $inst_y
+    }
+    dict set centers $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+
+  lassign [$head getLocation] x y
+  set order {}
+  while {[dict size $groups] > 0} {
+    set best ""
+    set best_distance inf
+    dict for {leaf center} $centers {
+      lassign $center center_x center_y
+      set d [expr {abs($center_x - $x) + abs($center_y - $y)}]
+      if {$d < $best_distance} {
+        set best $leaf
+        set best_distance $d
+      }
+    }
+    dict unset centers $best
+    set members [dict get $groups $best]
+    dict unset groups $best
+    while {[llength $members] > 0} {
+      set nearest 0
+      set nearest_distance inf
+      for {set i 0} {$i < [llength $members]} {incr i} {
+        set d [distance [lindex $members $i] $x $y]
+        if {$d < $nearest_distance} {
+          set nearest $i
+          set nearest_distance $d
+        }
+      }
+      set inst [lindex $members $nearest]
+      set members [lreplace $members $nearest $nearest]
+      lappend order $inst
+      lassign [$inst getLocation] x y
+    }
+  }
+  lappend order [lindex $segment end]
+
+  for {set i 1} {$i < $count} {incr i} {
+    set leaf [[[lindex $segment $i] findITerm CLK] getNet]
+    if {$leaf ne [[[lindex $segment [expr {$i - 1}]] findITerm CLK] getNet]} {
+      incr hops_before
+    }
+    set leaf [[[lindex $order $i] findITerm CLK] getNet]
+    if {$leaf ne [[[lindex $order [expr {$i - 1}]] findITerm CLK] getNet]} {
+      incr hops_after
+    }
+  }
+  set net $first_net
+  foreach inst $order {
+    set iterm [$inst findITerm SI]
+    $iterm disconnect
+    $iterm connect $net
+    if {[dict exists $next_net [$inst getName]]} {
+      set net [dict get $next_net [$inst getName]]
+    }
+  }
+}
+if {$ordered != $flop_count} {
+  error "Scan: $ordered of $flop_count flops found in the chains"
+}
+puts "Scan: [llength $heads] segments, hops between leaf buffers $hops_before before and $hops_after after"
 
 detailed_placement
 global_connect

@@ -8,116 +8,233 @@ open_stage 15_fill
 save_stage 16_eco
 
 # ROUTER VIOLATIONS
-set violations 0
-set report [open $flow_dir/14_detail_route.drc.rpt]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
+proc count_violations {file} {
+  set violations 0
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
   }
+  close $report
+  return $violations
 }
-close $report
+set violations [count_violations $flow_dir/14_detail_route.drc.rpt]
 
 # TIMING ON EXTRACTED WIRES
 # The scenes are defined first, because defining them drops the parasitics read before.
 load_modes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/16_eco.spef
-read_spef $flow_dir/16_eco.spef
-set setup_worst inf
-set hold_worst inf
-foreach scene {ss ff ss_shift ff_shift} {
-  set_mode [scene_mode $scene]
-  foreach path_end [find_timing_paths -path_delay max -scenes $scene] {
-    set setup_worst [expr {min($setup_worst, [sta::time_sta_ui [$path_end slack]])}]
-  }
-  foreach path_end [find_timing_paths -path_delay min -scenes $scene] {
-    set hold_worst [expr {min($hold_worst, [sta::time_sta_ui [$path_end slack]])}]
-  }
-}
-set_mode func
-puts [format "ECO: setup %.1f ps, hold %.1f ps, %d router violations" $setup_worst $hold_worst $violations]
-
-if {$setup_worst >= 0 && $hold_worst >= 0 && $violations == 0} {
-  puts "ECO: nothing to repair"
-  report_slack_table 16_eco
-  report_hold_cells 16_eco
-  exit
+proc time_extracted {} {
+  global flow_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/16_eco.spef
+  read_spef $flow_dir/16_eco.spef
 }
 
-# REPAIR
-# Repair on the extracted wires: repair_timing estimates wires from the placement, so a
-# hold miss that only the extraction shows gets a delay cell in front of its endpoint.
-# An incremental global route would drop the extraction as well, so the nets are routed
-# globally afresh after the edits, and the detailed router keeps every sound wire.
-# Cells that stand are locked, so that only new and resized cells move.
-set hold_ends {}
-foreach scene {ss ff ss_shift ff_shift} {
-  set_mode [scene_mode $scene]
-  foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
-                      -group_path_count 10000 -endpoint_path_count 1] {
-    dict set hold_ends [get_full_name [get_property $path_end endpoint]] 1
-  }
-}
-set_mode func
-remove_fillers
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-if {$setup_worst < 0} {
-  repair_timing -setup
-}
-set count 0
-foreach pin [dict keys $hold_ends] {
-  insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_R \
-    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-  incr count
-}
-puts "ECO: $count hold endpoints given a delay cell"
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-
-# NETS TO ROUTE AGAIN
-# Every net on a new, resized or moved cell loses its wires.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+proc worst_slack {side} {
+  set worst inf
+  foreach scene {ss ff ss_shift ff_shift} {
+    set_mode [scene_mode $scene]
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
     }
   }
+  set_mode func
+  return $worst
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Worst hold slack of every endpoint under the margin, over all scenes.
+proc hold_misses {margin} {
+  set misses {}
+  foreach scene {ss ff ss_shift ff_shift} {
+    set_mode [scene_mode $scene]
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path_end endpoint]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+        dict set misses $pin $slack
+      }
+    }
   }
+  set_mode func
+  return $misses
 }
-puts "ECO: [dict size $touched] nets routed again"
-global_route
 
-detailed_route -output_drc $flow_dir/16_eco.drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-save_stage 16_eco
+proc setup_slack {pin} {
+  set worst inf
+  foreach scene {ss ss_shift} {
+    set_mode [scene_mode $scene]
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -to [get_pins $pin]] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+    }
+  }
+  set_mode func
+  return $worst
+}
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/16_eco.spef
-read_spef $flow_dir/16_eco.spef
+# Drivers of the nets over the slew limit at SS, scan enable included.
+proc slew_drivers {} {
+  release_scan_enable
+  with_output_to_variable text [list report_check_types -max_slew -violators -scenes ss]
+  restore_scan_enable
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Next drive strength of a buffer or inverter, in the same threshold voltage.
+proc stronger_master {name} {
+  if {![regexp {^(INV|BUF)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $name -> kind drive suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive inf
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${kind}x(\[0-9\]+)f?_${suffix}\$" [$master getName] -> size]
+          && $size > $drive && $size < $best_drive} {
+        set best $master
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
+time_extracted
+set setup_worst [worst_slack max]
+set hold_worst [worst_slack min]
+puts [format "ECO: setup %.1f ps, hold %.1f ps, %d router violations" $setup_worst $hold_worst $violations]
+
+# REPAIR ROUNDS
+# Each round gives every endpoint under the hold margin a delay cell in front of its
+# pin, sizes up the drivers of nets over the slew limit, routes the changed nets and
+# extracts again. A load taken off a net with several loads speeds up the loads that
+# stay, so a round can make a new hold miss on a neighbour, and only the next
+# extraction shows it. Unchanged cells are locked, so that only new and resized cells
+# move.
+set eco_hold_margin 2           ;# ps
+set eco_rounds 4
+set delay_cells {               ;# delay at FF in ps, cell
+  8  HB1xp67_ASAP7_75t_R
+  22 HB2xp67_ASAP7_75t_R
+  35 HB3xp67_ASAP7_75t_R
+  45 HB4xp67_ASAP7_75t_R
+}
+set block [ord::get_db_block]
+set count 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set misses [hold_misses $eco_hold_margin]
+  set slow_drivers [slew_drivers]
+  if {[dict size $misses] == 0 && [llength $slow_drivers] == 0} {
+    break
+  }
+  puts "ECO: round $round, [dict size $misses] hold endpoints under $eco_hold_margin ps,\
+    [llength $slow_drivers] drivers over the slew limit"
+
+  # Delay cells sized to the miss. The setup slack at SS must stay above twice the
+  # delay added at FF, because the same cell is about twice as slow there.
+  set inserts {}
+  dict for {pin slack} $misses {
+    set need [expr {$eco_hold_margin - $slack}]
+    set cell ""
+    foreach {delay master} $delay_cells {
+      set cell $master
+      if {$delay >= $need} {
+        break
+      }
+    }
+    set room [setup_slack $pin]
+    if {$room < 2 * $need} {
+      puts [format "ECO: %s keeps its hold miss of %.1f ps, setup slack %.1f ps" $pin $slack $room]
+      continue
+    }
+    lappend inserts $pin $cell
+  }
+  if {$inserts eq {} && $slow_drivers eq {}} {
+    break
+  }
+
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach name $slow_drivers {
+    set inst [$block findInst $name]
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master eq ""} {
+      puts "ECO: $name ([[$inst getMaster] getName]) has no stronger size"
+      continue
+    }
+    $inst swapMaster $master
+    $inst setPlacementStatus PLACED
+    puts "ECO: $name sized up to [$master getName]"
+  }
+  foreach {pin cell} $inserts {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    set location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location $location \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    incr count
+  }
+  puts "ECO: round $round, [expr {[llength $inserts] / 2}] delay cells"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # NETS TO ROUTE AGAIN
+  # Every net on a new, resized or moved cell loses its wires.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: round $round, [dict size $touched] nets routed again"
+  global_route
+  detailed_route -output_drc $flow_dir/16_eco.drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set violations [count_violations $flow_dir/16_eco.drc.rpt]
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  save_stage 16_eco
+
+  time_extracted
+}
+
+puts [format "ECO: setup %.1f ps, hold %.1f ps, %d router violations, %d delay cells" \
+  [worst_slack max] [worst_slack min] $violations $count]
 report_slack_table 16_eco
+report_clock_figures 16_eco
 report_hold_cells 16_eco

@@ -45,7 +45,9 @@ report_design_area
 # Hold is left to the repair after the tree and to the ECO on extracted wires. Hold was
 # met in every scene here, and a hold repair at this point still added 2,000 cells.
 global_route -start_incremental
+release_scan_enable
 repair_design
+restore_scan_enable
 repair_timing -setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/13_global_route.congestion.rpt

@@ -13,7 +13,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # DESIGN RULES
+release_scan_enable
 repair_design
+restore_scan_enable
 
 # SETUP AND HOLD
 # Setup at SS, hold at SS and FF, in both modes.

@@ -2,6 +2,7 @@
 # Both modes are timed in one session. The scenes ss and ff carry the functional
 # constraints, and ss_shift and ff_shift the shift constraints on the same libraries.
 proc load_modes {} {
+  set sram_pins [detach_sram_clock_pins]
   read_sdc -mode func $::env(SDC_FUNC)
   read_sdc -mode shift $::env(SDC_SHIFT)
   foreach corner {ss ff} {
@@ -12,11 +13,55 @@ proc load_modes {} {
   # The port delays of shift mode count from the mean arrival of scan_clk, which
   # is only known once the mode has scenes, so its constraints are read twice.
   read_sdc -mode shift $::env(SDC_SHIFT)
+  foreach {iterm net} $sram_pins {
+    $iterm connect $net
+  }
   set_mode func
   set_propagated_clock [all_clocks]
   set_mode shift
   set_propagated_clock [all_clocks]
   set_mode func
+}
+
+# SRAM CLOCK PINS
+# Port delays count from the register nearest the mean clock arrival. This timer does
+# not take the SRAMs for macros, so their clock pins entered that mean and one could be
+# picked as the reference. It was 15 ps later than the registers at FF, and port hold
+# read that much better than in sign-off, which skips macros. The pins are therefore
+# taken off their nets while the constraints are read, and put back afterwards.
+proc detach_sram_clock_pins {} {
+  set detached {}
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return $detached
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend detached $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
+  return $detached
+}
+
+# SCAN ENABLE SLEW
+# scan_en is held by case analysis in both modes, so the timer gives its buffer tree no
+# slew and design rule repair passes it by. Sign-off checks its slew all the same, and
+# one of its nets reached 345 ps at SS against the 320 ps limit. The hold is lifted in
+# func mode while design rules are repaired or checked.
+proc release_scan_enable {} {
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc restore_scan_enable {} {
+  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 proc scene_mode {scene} {
