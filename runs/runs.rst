@@ -47,3 +47,19 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0
      - 99 deck markers in 2 rules
      - 7,710.2 cells, die 17,848
+   * - Hold closure on the routed layout (last run)
+     - GDS, sign-off timing groups
+     - +64.5
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 router markers
+     - hold cells 2.91% of cell area
+   * - Power grid rebuilt for DRC and static drop
+     - GDS, sign-off drc, power, ir
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 deck markers judged
+     - drop VDD 1.59%, VSS 1.73%
