@@ -125,7 +125,8 @@ puts [format "ECO: setup %.1f ps, hold %.1f ps, %d router violations" $setup_wor
 # move.
 set eco_hold_margin 2           ;# ps
 set eco_rounds 4
-set delay_cells {               ;# delay at FF in ps, cell
+# Delay at FF in ps, then the cell.
+set delay_cells {
   8  HB1xp67_ASAP7_75t_R
   22 HB2xp67_ASAP7_75t_R
   35 HB3xp67_ASAP7_75t_R
