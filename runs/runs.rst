@@ -63,3 +63,11 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0
      - 0 deck markers judged
      - drop VDD 1.59%, VSS 1.73%
+   * - Whole sign-off after the grid and hold fixes
+     - sign-off (SIGNOFF OPEN, mutants)
+     - +64.5
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 deck markers judged
+     - 7,410.4 cells, die 17,848
