@@ -12,7 +12,7 @@ half's enable, and -0.7 ps became -11.9 ps. It now repairs in up to four rounds 
 the slew limit, and re-extracts and times after each round. The last run needed one round.
 
 Port reference and scan-enable slew. The flow's timer does not treat the register file as a
-macro, so the helper that sets the port budgets from the mean clock arrival could pick an SRAM
+macro, so the procedure that sets the port budgets from the mean clock arrival could pick an SRAM
 clock pin as its reference pin, which the sign-off never does. The flow then read ``scan_in[0]``
 hold at -0.1 ps where the sign-off read -14.8 ps. The SRAM clock pins are now taken off their nets
 while the constraints are read. ``scan_en`` is held constant in both modes, so repair never saw
