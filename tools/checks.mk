@@ -41,7 +41,7 @@ define scan_netlist
 if [ -f $(FLOW_DIR)/final.v ]; then netlist=$(FLOW_DIR)/final.v; \
   else netlist=$(CHECK_DIR)/ttu_placed.v; mkdir -p $(CHECK_DIR); \
     CHECK_DEF=$(FLOW_DIR)/10_detail_place.def CHECK_NETLIST=$$netlist \
-      $(VIEWER_RUN) scripts/placed_netlist.tcl > $(CHECK_DIR)/placed_netlist.log 2>&1 \
+      $(PNR_RUN) scripts/placed_netlist.tcl > $(CHECK_DIR)/placed_netlist.log 2>&1 \
       || { echo "CHECK scan_shift FAIL no final or placed netlist"; exit 1; }; fi
 endef
 

@@ -1,5 +1,5 @@
 # SYNTHESIS
-THREADS ?= 4
+THREADS ?= 8
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/ttu.v
 SYNTH_LOG = $(SYNTH_DIR)/synth.log
@@ -32,7 +32,7 @@ PLACE_EQ_DIR = build/place_equiv
 place-equiv: $(FLOW_DIR)/10_detail_place.odb
 	rm -rf $(PLACE_EQ_DIR) && mkdir -p $(PLACE_EQ_DIR)
 	CHECK_DEF=$(FLOW_DIR)/10_detail_place.def CHECK_NETLIST=$(PLACE_EQ_DIR)/ttu_layout.v \
-	  $(VIEWER_RUN) scripts/placed_netlist.tcl > $(PLACE_EQ_DIR)/netlist.log 2>&1
+	  $(PNR_RUN) scripts/placed_netlist.tcl > $(PLACE_EQ_DIR)/netlist.log 2>&1
 	grep -v 'TAPCELL_ASAP7_75t_R' $(PLACE_EQ_DIR)/ttu_layout.v > $(PLACE_EQ_DIR)/ttu.v
 	cp -r $(SYNTH_DIR)/stages $(PLACE_EQ_DIR)/stages
 	gatesyn tools/eq.tcl $(THREADS) rtl $(PLACE_EQ_DIR) > $(PLACE_EQ_DIR)/equiv.log 2>&1 || { tail -20 $(PLACE_EQ_DIR)/equiv.log; exit 1; }
