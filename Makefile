@@ -1,4 +1,5 @@
-THREADS ?= 4
+# Layouts repeat exactly only at one thread count, and the recorded runs use 8.
+THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow
 NETLIST ?= build/synth/ttu.v
@@ -113,7 +114,6 @@ picture: $(FLOW_DIR)/ttu_placed.png $(FLOW_DIR)/ttu_layout.png
 # line and the exit status pass.
 CHECK_DIR = build/checks
 CHECK_DEF ?= $(FLOW_DIR)/final.def
-CHECK_RUN = openroad -exit -no_splash -threads $(THREADS)
 CHECK_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export CHECK_DIR
