@@ -147,6 +147,13 @@ channel resumes without waiting for the SRAM.
 Sizes
 =====
 
+The planned size of the block is this plan's own figure, about 32,000
+synthesized cells at WINDOW_DEPTH = 14 (run record "First synthesis and the
+window depth"), against the requirements' estimate of about 50,000 instances.
+The cell limit of the sign-off limits (100,000) is a size ceiling and not the
+plan. It is set at twice the estimate, because synthesis settings alone move
+the cell count of one RTL by half.
+
 Flop groups
 -----------
 
