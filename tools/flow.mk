@@ -4,6 +4,5 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 # OWN LAYOUT CHECKS
 CHECK_RUN = $(PNR_RUN)
 
-# PICTURES
-VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+# GDS MERGE
 PYTHON = python3
