@@ -1,5 +1,6 @@
 # Layouts repeat exactly only at one thread count, and the recorded runs use 8.
 THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow
 NETLIST ?= build/synth/ttu.v
@@ -89,23 +90,23 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 gds: $(FLOW_DIR)/final.gds
 
 # PICTURES
-# The placed picture shows the cells, the SRAMs and the M8 and M9 mesh, the routed one
-# the cells and the upper signal layers M5 to M7.
-PICTURE_PLACED_HIDDEN = M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8
-PICTURE_ROUTED_HIDDEN = M1 M2 M3 M4 V1 V2 V3 V4 V5 V6 V7 V8 M8 M9
+# The placed picture colours every cell by its unit, the routed one shows the cells
+# and the signal wires on M5 to M7. Both are drawn by the layout viewer's Python module.
+PYTHON_EXE ?= /opt/eda/bin/python3
+PICTURE_LEFS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
+PICTURE_WIDTH = 1600
 
-$(FLOW_DIR)/ttu_placed.png: $(FLOW_DIR)/10_detail_place.odb flow/layout_picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/10_detail_place.def PICTURE_FILE=$@ PICTURE_HIDDEN="$(PICTURE_PLACED_HIDDEN)" \
-	  $(VIEWER_RUN) -log $(FLOW_DIR)/picture_placed.log flow/layout_picture.tcl > /dev/null 2>&1 \
+$(FLOW_DIR)/ttu_placed.png: $(FLOW_DIR)/10_detail_place.odb flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --kind placed --def $(FLOW_DIR)/10_detail_place.def \
+	  $(PICTURE_LEFS) --width $(PICTURE_WIDTH) --out $@ > $(FLOW_DIR)/picture_placed.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture_placed.log; exit 1; }
 
-$(FLOW_DIR)/ttu_layout.png: $(FLOW_DIR)/final.def flow/layout_picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_HIDDEN="$(PICTURE_ROUTED_HIDDEN)" \
-	  $(VIEWER_RUN) -log $(FLOW_DIR)/picture_routed.log flow/layout_picture.tcl > /dev/null 2>&1 \
+$(FLOW_DIR)/ttu_layout.png: $(FLOW_DIR)/final.def flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --kind routed --def $(FLOW_DIR)/final.def \
+	  $(PICTURE_LEFS) --width $(PICTURE_WIDTH) --out $@ > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
 picture: $(FLOW_DIR)/ttu_placed.png $(FLOW_DIR)/ttu_layout.png
-	$(PYTHON) flow/shrink_picture.py $^
 	cp $(FLOW_DIR)/ttu_placed.png doc/ttu_placed.png
 	cp $(FLOW_DIR)/ttu_layout.png doc/ttu_layout.png
 
