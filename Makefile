@@ -110,6 +110,9 @@ picture: $(FLOW_DIR)/ttu_placed.png $(FLOW_DIR)/ttu_layout.png
 	cp $(FLOW_DIR)/ttu_placed.png doc/ttu_placed.png
 	cp $(FLOW_DIR)/ttu_layout.png doc/ttu_layout.png
 
+# HAND-OFF VIEWS FOR CHIP INTEGRATION
+include tools/views.mk
+
 # OWN SIGN-OFF CHECKS
 # Each check prints one line, CHECK name PASS|FAIL figure, and fails unless both that
 # line and the exit status pass.
