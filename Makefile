@@ -164,9 +164,20 @@ check-slvt-share-bad:
 check-outline-bad:
 	@python3 scripts/outline.py $(CHECK_LEFS) --floorplan tests/cases/outline_square.def
 
+# Each bad floorplan must fail for its own fault.
+FLOORPLAN_BAD_CASES = outline_square:frozen outline_first_estimate:frozen \
+  scan_unbalanced:outside.10 scan_out_ungated:without.an.AND2
+
 check-floorplan-bad:
-	! $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
-	  $(CHECK_LEFS) --floorplan tests/cases/outline_square.def --placed tests/cases/outline_square.def
+	@for item in $(FLOORPLAN_BAD_CASES); do \
+	  case=$${item%%:*}; fault=$$(echo $${item#*:} | tr . ' '); \
+	  if $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl $(CHECK_LEFS) \
+	       --floorplan tests/cases/$$case.def --placed tests/cases/$$case.def > $(CHECK_DIR)/floorplan_$$case.log 2>&1; then \
+	    echo "check-floorplan passed the bad input $$case"; exit 1; fi; \
+	  grep -q "$$fault" $(CHECK_DIR)/floorplan_$$case.log \
+	    || { echo "check-floorplan failed $$case without naming: $$fault"; cat $(CHECK_DIR)/floorplan_$$case.log; exit 1; }; \
+	  echo "check-floorplan fails on $$case: $$(grep -m1 "$$fault" $(CHECK_DIR)/floorplan_$$case.log)"; \
+	done
 
 checks-bad: check-place-bad check-floorplan-bad check-clock-tree-bad check-clock-slew-bad check-hold-table-bad \
   check-gray-skew-bad check-slvt-share-bad check-outline-bad check-scan-shift-bad check-xprop-bad

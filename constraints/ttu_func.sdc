@@ -109,11 +109,3 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks pclk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks pclk]
-
-# SCAN OUTPUTS
-# After stitching, each scan output follows the last flop of its chain in
-# functional mode too. Chip integration reads the scan outputs only in test
-# mode, so their functional paths carry no requirement: they get a reference
-# clock for completeness and a false path.
-set_output_delay 0 -clock sclk [get_ports scan_out*]
-set_false_path -to [get_ports scan_out*]

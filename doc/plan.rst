@@ -301,21 +301,51 @@ Floorplan
 Outline
 -------
 
-The die is a 1.5:1 rectangle with its long edges north and south, sized for
-54% starting utilization of cells and macros with the flops already counted
-as scan flops.
+The die is a 1.5:1 rectangle with its long edges north and south. It was
+sized once, at RTL freeze, for 54% starting utilization of cells and macros
+with the flops already counted as scan flops. Its figures are now fixed in the
+floorplan settings, so a later netlist moves the utilization and not the
+outline.
 
-- Core area: 9,505 / 0.54 = 17,602 um2.
-- Width: sqrt(1.5 x 17,602) = 162.5 um, height 162.5 / 1.5 = 108.3 um.
-- On the placement grid (0.054 um sites, 0.27 um rows): 162.54 by 108.27 um,
-  3,010 sites by 401 rows.
-- The core sits 2 um inside the die on every side, so the die is about 166.5
-  by 112.3 um.
+- Area at freeze: 6,662.7 um2 of standard cells with scan flops and
+  2,247.2 um2 of SRAM macros, 8,909.9 um2 in all (``make place
+  FLOW_DIR=build/h4/flow``, ``1_floorplan.log``).
+- Core area: 8,909.9 / 0.54 = 16,500 um2.
+- Height: sqrt(16,500 / 1.5) = 104.88 um, rounded to 388 rows of 0.27 um,
+  104.76 um.
+- Width: 1.5 x 104.76 = 157.14 um, which is exactly 2,910 sites of 0.054 um.
+- Margins: eight rows (2.16 um) north and south, and 1.5 times that (3.24 um,
+  60 sites) east and west, so that the die keeps the core's aspect.
 
-Sized with DFFHQNx1 flops (0.292 um2) instead, the same netlist would need
-8,679 / 0.54 = 16,072 um2, and after scan insertion it would read 59.2%
-against 54%. The outline is fixed at RTL freeze from the area of the first
-synthesis by the same steps, so these figures are estimates until then.
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - core
+     - 3.24, 2.16
+     - 157.14
+     - 104.76
+     - 16,462
+   * - die
+     - 0, 0
+     - 163.62
+     - 109.08
+     - 17,848
+
+The die meets the area goal of 17,848 um2 (17,847.7 um2), and the netlist at
+freeze fills 54.12% of the core. The floorplan check fails when the built die
+or core differs from these figures by more than half a database unit
+(0.5 nm).
+
+The first estimate from the cell area table (9,505 um2) gave a die of about
+166.5 by 112.3 um, and the synthesized area replaced it. Sized with the plain
+flops instead (0.0729 um2 less for each of the 12,758), the same netlist would
+need 7,979.8 / 0.54 = 14,777 um2, and after scan insertion it would read
+60.3% against 54%.
 
 Placement of the units
 ----------------------
@@ -449,9 +479,77 @@ Clocking
 - sclk and fclk: at most 350 ps insertion from pin to sink, at most 80 ps skew.
   The SRAM clock pins are sinks of both trees and are scheduled early (section
   SRAM hold budget).
-- Scan: eight chains stitched by location after the first global placement.
-  A chain stays in one domain where it can, with a lockup latch where it
-  crosses.
+- Scan: eight chains of equal length, stitched by location after the first
+  global placement (section Scan chains).
+
+Scan chains
+-----------
+
+We stitch the 12,758 scan flops (sclk 9,976, fclk 1,795, pclk 939, tclk 48)
+into eight chains. The longest chain sets the shift time, so every chain must
+hold within 10% of the mean of 1,594.75 flops, that is 1,436 to 1,754 flops.
+The floorplan check prints every chain's length and fails on a chain outside
+that range.
+
+The flops of each domain are ordered in a serpentine of 5 um bands, west to
+east and back, from south to north. The domains follow one another in the
+order tclk, sclk, pclk, fclk, and each one after the first is taken forwards
+or backwards, whichever starts nearer the end of the one before. The whole
+order is then cut into eight equal slices, so that most chains are stripes of
+one domain across the die. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, and the chains are numbered from the south by the mean
+height of their flops, in the order of the scan ports on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Segments (flops)
+     - Flops
+   * - 0
+     - tclk 48, sclk 1,547
+     - 1,595
+   * - 1, 3, 4, 6
+     - sclk
+     - 1,595
+   * - 2
+     - sclk
+     - 1,594
+   * - 5
+     - sclk 455, pclk 939, fclk 200
+     - 1,594
+   * - 7
+     - fclk
+     - 1,595
+
+The lengths are those of ``make place FLOW_DIR=build/h4/flow``
+(``8_scan_stitch.log``).
+
+- Lockup latches: a DLLx1 (``scan_lockup_*``) joins two segments of a chain.
+  It is clocked by the clock of the segment before it, so it holds that
+  segment's last bit for half a period, which covers the skew between the two
+  trees while ``scan_clk`` drives both.
+- In functional mode the path through a latch runs from one clock into
+  another. In the order above each one is a crossing that the functional
+  constraints already bound (tclk to sclk, sclk to pclk, pclk to fclk), so the
+  latches need no exception. Placing tclk after fclk, for example, would time
+  fclk into tclk as a synchronous path.
+- No segment ends on the first stage of a synchronizer (``*stage1*``). Such a
+  flop trades places with the nearest flop before it, so that a first stage
+  never drives a lockup latch or a scan output.
+- Scan outputs: each chain end drives an AND2 with ``scan_mode`` in place of
+  an output buffer. Under the functional case analysis (``scan_mode`` = 0)
+  every ``scan_out`` is constant 0, so functional mode gives it neither an
+  output delay nor a false path. In shift mode the gate passes the chain, and
+  the scan outputs keep the tester's 4 ns budget.
+- The gates are placed at their ``scan_out`` pins, beside the ``scan_mode``
+  pin, and take ``scan_mode`` through a buffer placed there. ``scan_mode`` is
+  held in both modes, so the timer gives its nets no slew and repair cannot see
+  a slew violation on them. With the gates at the chain ends, the ``scan_mode`` tree spread
+  over the die, and the sign-off found 7 pins on one of its nets over the
+  320 ps slew limit at SS (``signoff run`` with ``--only
+  slack,electrical,clocks,constrained`` on the routed layout of
+  ``build/h4/flow``).
 
 Logic budgets
 =============

@@ -16,6 +16,7 @@ VERTICAL_LAYERS = {"M1", "M3", "M5", "M7", "M9"}
 HIGHEST_SIGNAL_LAYER = 7
 ORIENTATION = {"lo": "FN", "hi": "N"}   # MY and R0: both pin edges face the bank channel
 PASS_THROUGH = ("BUF", "INV", "HB")
+GATE = "AND2"
 
 failures = []
 
@@ -136,13 +137,38 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def row_pitch(rows):
+    heights = sorted({r[1] for r in rows})
+    return min((b - a for a, b in zip(heights, heights[1:])), default=0.27)
+
+
+# FROZEN OUTLINE
+# Die and core must be exactly the figures in the settings, to the database unit.
+def check_outline(design, settings, label):
+    width = float(settings["die_width"])
+    height = float(settings["die_height"])
+    margin_x = float(settings["core_margin_x"])
+    margin_y = float(settings["core_margin_y"])
+    tolerance = 0.5 / design["dbu"]
+    expected = {"die": (0.0, 0.0, width, height),
+                "core": (margin_x, margin_y, width - margin_x, height - margin_y)}
+    left, bottom, right, top = core_box(design["rows"])
+    built = {"die": tuple(design["die"]), "core": (left, bottom, right, top + row_pitch(design["rows"]))}
+    for name in ("die", "core"):
+        if any(abs(a - b) > tolerance for a, b in zip(built[name], expected[name])):
+            fail("%s %s is (%s), not the frozen (%s)" % (
+                label, name, " ".join("%.3f" % v for v in built[name]),
+                " ".join("%.3f" % v for v in expected[name])))
+    print("%s outline: die %.3f x %.3f um, core at (%.3f %.3f), frozen at die %.3f x %.3f um, core at (%.3f %.3f)" % (
+        label, built["die"][2] - built["die"][0], built["die"][3] - built["die"][1], built["core"][0], built["core"][1],
+        width, height, margin_x, margin_y))
+
+
 # FLOORPLAN
 def check_floorplan(floorplan, cells, settings):
-    row_height = min((r2[1] - r1[1] for r1, r2 in zip(sorted(floorplan["rows"], key=lambda r: r[1]),
-                                                     sorted(floorplan["rows"], key=lambda r: r[1])[1:])
-                      if r2[1] > r1[1]), default=0.27)
+    check_outline(floorplan, settings, "floorplan")
     left, bottom, right, top = core_box(floorplan["rows"])
-    top += row_height
+    top += row_pitch(floorplan["rows"])
     core_area = (right - left) * (top - bottom)
     used = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
                for c in floorplan["components"].values()
@@ -278,24 +304,44 @@ def check_chains(placed, cells, settings):
                 return net_of[(inst, pin)]
         return None
 
-    def next_stops(net, depth=0):
+    def traces_to_port(net, port):
+        invert_count = 0
+        for _ in range(32):
+            if net is None or net not in driver:
+                return False
+            source = driver[net][0]
+            if source == "PIN":
+                return driver[net] == ("PIN", port) and invert_count % 2 == 0
+            if not master_of(source).startswith(PASS_THROUGH):
+                return False
+            invert_count += master_of(source).startswith("INV")
+            net = net_of.get((source, "A"))
+        return False
+
+    # A chain reaches its scan output through one AND2 whose other input is scan_mode.
+    # Timing repair may swap the two inputs, so either one can carry the chain.
+    def next_stops(net, depth=0, gates=()):
         stops = []
         for inst, pin in loads[net]:
             if inst == "PIN":
                 if pin.startswith("scan_out"):
-                    stops.append(("port", pin))
+                    stops.append(("port", pin, gates))
             elif master_of(inst).startswith("SDFH") and pin == "SI":
-                stops.append(("flop", inst))
+                stops.append(("flop", inst, gates))
             elif master_of(inst).startswith("DLL") and pin == "D":
-                stops.append(("latch", inst))
+                stops.append(("latch", inst, gates))
             elif master_of(inst).startswith(PASS_THROUGH) and depth < 4 and output_net(inst):
-                stops.extend(next_stops(output_net(inst), depth + 1))
+                stops.extend(next_stops(output_net(inst), depth + 1, gates))
+            elif master_of(inst).startswith(GATE) and pin in ("A", "B") and depth < 4 and output_net(inst):
+                other = "B" if pin == "A" else "A"
+                stops.extend(next_stops(output_net(inst), depth + 1, gates + ((inst, other),)))
         return stops
 
     flops = {name for name, c in placed["components"].items() if c["master"].startswith("SDFH")}
     visited = set()
     count = int(settings["scan_chain_count"])
     first_stage = settings["synchronizer_first_stage"]
+    lengths = []
     for k in range(count):
         net = net_of.get(("PIN", "scan_in[%d]" % k))
         length = 0
@@ -305,10 +351,15 @@ def check_chains(placed, cells, settings):
             if len(stops) != 1:
                 fail("chain %d breaks after %d flops (%d next stops)" % (k, length, len(stops)))
                 break
-            kind, item = stops[0]
+            kind, item, gates = stops[0]
+            if gates and kind != "port":
+                fail("chain %d passes the gate %s before its end" % (k, gates[0][0]))
             if kind == "port":
                 if item != "scan_out[%d]" % k:
                     fail("chain %d ends at %s" % (k, item))
+                gated = len(gates) == 1 and traces_to_port(net_of.get(gates[0]), "scan_mode")
+                if not gated:
+                    fail("chain %d reaches %s without an AND2 gate on scan_mode" % (k, item))
                 break
             if item in visited:
                 fail("chain %d passes %s twice" % (k, item))
@@ -317,28 +368,30 @@ def check_chains(placed, cells, settings):
             if kind == "flop":
                 length += 1
                 last = item
+            elif last and fnmatch.fnmatchcase(last, first_stage):
+                fail("chain %d enters a lockup latch from synchronizer stage %s" % (k, last))
             net = output_net(item)
         if last and fnmatch.fnmatchcase(last, first_stage):
             fail("chain %d ends on synchronizer stage %s" % (k, last))
-        print("chain %d: %d flops" % (k, length))
+        lengths.append(length)
+
+    # CHAIN BALANCE
+    # The longest chain sets the shift time, so every chain must be within the
+    # tolerance of the mean.
+    tolerance = float(settings["scan_chain_tolerance"])
+    mean = sum(lengths) / len(lengths) if lengths else 0.0
+    for k, length in enumerate(lengths):
+        deviation = (length - mean) / mean if mean else 0.0
+        print("chain %d: %d flops, %+.1f %% of the mean" % (k, length, 100.0 * deviation))
+        if abs(deviation) > tolerance:
+            fail("chain %d has %d flops, outside %.0f %% of the mean of %.1f" % (
+                k, length, 100.0 * tolerance, mean))
+    print("chain lengths %d to %d, mean %.1f, tolerance %.0f %%" % (
+        min(lengths, default=0), max(lengths, default=0), mean, 100.0 * tolerance))
     missing = flops - visited
     if missing:
         fail("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))
-    unreached = 0
-    for inst in flops:
-        net = net_of.get((inst, "SE"))
-        inversions = 0
-        for _ in range(16):
-            if net is None or net not in driver or driver[net][0] == "PIN":
-                break
-            source = driver[net][0]
-            if not master_of(source).startswith(PASS_THROUGH):
-                net = None
-                break
-            inversions += master_of(source).startswith("INV")
-            net = net_of.get((source, "A"))
-        if net is None or driver.get(net) != ("PIN", "scan_en") or inversions % 2:
-            unreached += 1
+    unreached = sum(not traces_to_port(net_of.get((inst, "SE")), "scan_en") for inst in flops)
     if unreached:
         fail("%d scan enables are not driven from scan_en through buffers or inverter pairs" % unreached)
     print("scan flops: %d, on chains: %d" % (len(flops), len(visited & flops)))
@@ -367,6 +420,7 @@ def main():
     cells = read_lef(args.lef)
     core = check_floorplan(read_def(args.floorplan), cells, settings)
     placed = read_def(args.placed)
+    check_outline(placed, settings, "placed")
     check_pins(placed)
     check_macros(placed, cells, settings, core)
     check_chains(placed, cells, settings)

@@ -22,28 +22,31 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
+# The core must fall on whole sites and rows, because the floorplan would otherwise
+# round it and the outline would no longer be the frozen one.
 foreach lib [$db getLibs] {
   set site [$lib findSite $place_site]
   if {$site ne "NULL"} break
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_height * $core_aspect / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($sites * $site_width - $core_width) > 0.5 / $dbu || abs($rows * $row_height - $core_height) > 0.5 / $dbu} {
+  error [format "Floorplan: core %.3f x %.3f um is not on the %.3f x %.3f um site grid" \
+    $core_width $core_height $site_width $row_height]
+}
 puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
-puts [format "Floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, utilization %.2f %%" \
-  $core_width $core_height $rows $die_width $die_height \
+puts [format "Floorplan: core %.3f x %.3f um (%d sites, %d rows), die %.3f x %.3f um, utilization %.2f %%" \
+  $core_width $core_height $sites $rows $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $place_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y \
-    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # SUPPLY NETS

@@ -86,58 +86,54 @@ dict for {domain insts} $flops {
   puts "Scan: [llength $insts] flops on $domain"
 }
 
-# CHAINS PER DOMAIN
-# Chains are shared out by flop count (largest remainder). A domain too small for a
-# chain of its own joins the shortest chain behind a lockup latch.
-set shares {}
-set remainders {}
-set given 0
-dict for {domain insts} $flops {
-  set exact [expr {double($scan_chain_count) * [llength $insts] / $flop_count}]
-  dict set shares $domain [expr {int($exact)}]
-  lappend remainders [list [expr {$exact - int($exact)}] $domain]
-  incr given [expr {int($exact)}]
-}
-foreach item [lsort -real -decreasing -index 0 $remainders] {
-  if {$given >= $scan_chain_count} {
-    break
-  }
-  dict incr shares [lindex $item 1]
-  incr given
+# DOMAIN ORDER
+# The domains are laid end to end in the order of the settings, each serpentine taken
+# forwards or backwards, whichever starts nearer the last flop so far. The order then
+# leaves each domain once, and every slice of it stays a compact stripe.
+proc manhattan_distance {first second} {
+  lassign [location $first] x1 y1
+  lassign [location $second] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-set chains {}
-set guests {}
-dict for {domain insts} $flops {
-  set count [dict get $shares $domain]
-  if {$count == 0} {
-    lappend guests $domain
-    continue
-  }
-  set ordered [serpentine $insts]
-  set size [expr {double([llength $ordered]) / $count}]
-  for {set i 0} {$i < $count} {incr i} {
-    set first [expr {round($i * $size)}]
-    set last [expr {round(($i + 1) * $size) - 1}]
-    lappend chains [list [list $domain [lrange $ordered $first $last]]]
+set domain_order {}
+foreach domain [concat $scan_domain_order [dict keys $flops]] {
+  if {[dict exists $flops $domain] && $domain ni $domain_order} {
+    lappend domain_order $domain
   }
 }
-foreach domain $guests {
-  set shortest 0
-  set shortest_length inf
-  for {set i 0} {$i < [llength $chains]} {incr i} {
-    set length 0
-    foreach segment [lindex $chains $i] {
-      incr length [llength [lindex $segment 1]]
-    }
-    if {$length < $shortest_length} {
-      set shortest $i
-      set shortest_length $length
+set sequence {}
+foreach domain $domain_order {
+  set ordered [serpentine [dict get $flops $domain]]
+  if {$sequence ne {}} {
+    set tail [lindex $sequence end 1]
+    if {[manhattan_distance $tail [lindex $ordered end]] < [manhattan_distance $tail [lindex $ordered 0]]} {
+      set ordered [lreverse $ordered]
     }
   }
-  set chain [lindex $chains $shortest]
-  lappend chain [list $domain [serpentine [dict get $flops $domain]]]
-  lset chains $shortest $chain
+  lappend sequence {*}[lmap inst $ordered {list $domain $inst}]
+}
+
+# BALANCED CHAINS
+# The order is cut into chains of equal length, whatever their domains. A chain that
+# spans domains holds one segment for each, joined by lockup latches.
+set chains {}
+set size [expr {double($flop_count) / $scan_chain_count}]
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+  set chain {}
+  set segment {}
+  set segment_domain ""
+  foreach item [lrange $sequence [expr {round($k * $size)}] [expr {round(($k + 1) * $size) - 1}]] {
+    lassign $item domain inst
+    if {$domain ne $segment_domain && $segment ne {}} {
+      lappend chain [list $segment_domain $segment]
+      set segment {}
+    }
+    set segment_domain $domain
+    lappend segment $inst
+  }
+  lappend chain [list $segment_domain $segment]
+  lappend chains $chain
 }
 
 # PORT ORDER
@@ -179,9 +175,34 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Port pin centre, moved onto the core edge.
+proc port_location {name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  return [list $x $y]
+}
+
+# SCAN OUTPUT GATES
+# Each chain end is ANDed with scan_mode, so that the scan output is constant 0 in
+# functional mode and needs no timing exception there. scan_mode is held in both modes,
+# so the timer gives its nets no slew and repair passes them by. The gates therefore
+# sit at their ports, beside the scan_mode port, and take scan_mode through a buffer
+# placed there, so that the constant nets to them stay short. Gates at the chain ends
+# spread the scan_mode tree over the die, and one of its nets broke the slew limit.
+set gate_master [$db findMaster $scan_out_gate]
+set mode_buffer [odb::dbInst_create $block [$db findMaster $scan_out_mode_buffer] scan_out_mode_buffer]
+$mode_buffer setLocation {*}[port_location scan_mode]
+$mode_buffer setPlacementStatus PLACED
+[$mode_buffer findITerm A] connect [[$block findBTerm scan_mode] getNet]
+set mode_net [odb::dbNet_create $block scan_out_mode]
+[$mode_buffer findITerm Y] connect $mode_net
+
 set latch_master [$db findMaster $scan_lockup_latch]
-set buffer_master [$db findMaster $scan_out_buffer]
 set lockups 0
+set lengths {}
 set released_nets {}
 for {set k 0} {$k < [llength $chains]} {incr k} {
   set chain [lindex $chains $k]
@@ -192,16 +213,15 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   foreach segment $chain {
     lassign $segment domain insts
     lappend domains $domain
-    # The chain must not end on the first stage of a synchronizer, so such a flop
-    # trades places with the nearest one before it that is not.
-    if {$segment eq [lindex $chain end]} {
-      set last [expr {[llength $insts] - 1}]
-      for {set i $last} {$i > 0 && [string match $synchronizer_first_stage [[lindex $insts $i] getName]]} {incr i -1} {}
-      if {$i != $last} {
-        set end [lindex $insts $i]
-        set insts [lreplace $insts $i $i]
-        lappend insts $end
-      }
+    # No segment may end on the first stage of a synchronizer, because that stage would
+    # then also feed a lockup latch or the scan output. Such a flop trades places with
+    # the nearest one before it that is not.
+    set last [expr {[llength $insts] - 1}]
+    for {set i $last} {$i > 0 && [string match $synchronizer_first_stage [[lindex $insts $i] getName]]} {incr i -1} {}
+    if {$i != $last} {
+      set end [lindex $insts $i]
+      set insts [lreplace $insts $i $i]
+      lappend insts $end
     }
     if {$previous ne ""} {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$k\_$lockups]
@@ -229,15 +249,18 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   }
   set out_net [odb::dbNet_create $block scan_chain_out_$k]
   $port connect $out_net
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$k]
-  lassign [location $previous] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out_net
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$k]
+  $gate setLocation {*}[port_location "scan_out\[$k\]"]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $mode_net
+  [$gate findITerm Y] connect $out_net
+  lappend lengths $length
   puts "Scan: chain $k has $length flops on [join $domains {, }], ending at [$previous getName]"
 }
 puts "Scan: $lockups lockup latches"
+puts [format "Scan: chains of %d to %d flops, mean %.1f" \
+  [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [expr {double($flop_count) / $scan_chain_count}]]
 
 # OLD TIES
 # The scan outputs were tied low in the netlist. Ties and nets left without a load go.

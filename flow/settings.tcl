@@ -1,19 +1,28 @@
 # FLOORPLAN
-set core_utilization 0.54
+# The outline is frozen. It was sized once from the synthesized area at 54%
+# utilization and aspect 1.5, so a new netlist only changes the utilization.
+set core_utilization 0.54           ;# at the outline freeze
 set core_aspect 1.5                 ;# width over height, long edges north and south
+set die_width 163.62
+set die_height 109.08
+set core_margin_x 3.24              ;# 60 sites
 set core_margin_y 2.16              ;# eight rows
-set core_margin_x [expr {$core_margin_y * $core_aspect}]
 set place_site asap7sc7p5t
 
 # SCAN FLOPS
 set scan_flop_pattern {^DFFHQN?(x[0-9])_(ASAP7_75t_[A-Z]+)$}   ;# any flavour of DFFHQN and DFFHQx4
 set scan_flop_replacement {SDFH\1_\2}
 set scan_chain_count 8
+set scan_chain_tolerance 0.10       ;# of the mean chain length
+# In this order every lockup path from one domain to the next is a bounded
+# crossing of the functional constraints, and the hops between domains are short.
+set scan_domain_order {tclk sclk pclk fclk}
 set scan_lockup_latch DLLx1_ASAP7_75t_R
 set scan_tie_cell TIELOx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_fanout 24
-set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R  ;# chain end AND scan_mode
+set scan_out_mode_buffer BUFx4f_ASAP7_75t_R
 set scan_inverter INVx2_ASAP7_75t_R
 set synchronizer_first_stage {*stage1*}
 

@@ -62,7 +62,8 @@ def trace(port, masters, loads, outputs):
                 found.append(("flop", name, inverted))
             elif master.startswith("DLL") and pin == "D":
                 found.append(("latch", name, inverted))
-            elif master.startswith(PASS_THROUGH) and pin == "A" and depth < 6:
+            elif (master.startswith(PASS_THROUGH) and pin == "A" or master.startswith("AND2") and pin in ("A", "B")) \
+                    and depth < 6:
                 out = outputs.get((name, "Y"))
                 if out:
                     found.extend(stops(out, inverted + master.startswith("INV"), depth + 1))

@@ -55,15 +55,6 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register access is a whole word, so the byte address bits are ignored"
 
 # CROSSINGS
-# Scan outputs carry test data only. In func mode they follow the last flop of a
-# chain and have a false path, so the clock named for their output delay means nothing.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan outputs are read only in shift mode; functional false path"
-
 [[crossing]]
 scheme = "reset"
 from = ["sclk_rst_n"]
