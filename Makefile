@@ -145,6 +145,15 @@ check-slvt-share:
 check-outline:
 	@python3 scripts/outline.py $(CHECK_LEFS) --floorplan $(FLOW_DIR)/2_scan_swap.def
 
+# EXCEPTION ENDPOINTS
+# The plan's table of timing exceptions counts the endpoints that each one covers.
+.PHONY: exception-endpoints
+exception-endpoints:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_RUN) scripts/exception_endpoints.tcl > $(CHECK_DIR)/exception_endpoints.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/exception_endpoints.log; exit 1; }
+	@grep '^EXCEPTION' $(CHECK_DIR)/exception_endpoints.log
+
 # BAD INPUTS
 # Every one of these must fail. The placed database has no clock tree yet.
 check-clock-tree-bad check-gray-skew-bad: check-%-bad:

@@ -551,6 +551,87 @@ The lengths are those of ``make place FLOW_DIR=build/h4/flow``
   slack,electrical,clocks,constrained`` on the routed layout of
   ``build/h4/flow``).
 
+Timing exceptions
+-----------------
+
+Every exception of the constraints sits between asynchronous clocks or on an
+asynchronous reset input. None lies inside one clock, so none needs a
+multicycle proof. Each crossing is bounded to 909 ps without clock latency,
+within one destination period, so that the bits of a Gray word or of a held
+word arrive in the same destination cycle, and its hold check is dropped. The
+endpoints are counted at SS by ``make exception-endpoints`` on the routed
+layout (figures of the run named in the README), and every lockup latch of a
+scan chain adds one endpoint to the crossing it joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Exception (mode)
+     - Endpoints
+     - Reason
+     - Scheme, proof or assertion
+   * - reset inputs, max delay and no hold (func, shift)
+     - 3
+     - asynchronous reset pins meet only the first flop of their synchronizer
+     - two-flop reset synchronizer (sign-off crossing scheme reset), reset runs
+       of the testbench
+   * - sclk to fclk, max delay and no hold (func)
+     - 12
+     - write pointer and restart handshake levels into the drain
+     - Gray pointer with one synchronizer per bit, assertion ``wr_gray_step``,
+       own check gray_skew, and level handshake (crossing scheme synchroniser)
+   * - fclk to sclk, max delay and no hold (func)
+     - 12
+     - read pointer and restart handshake levels into the trace control
+     - Gray pointer, assertion ``rd_gray_step``, own check gray_skew, level
+       handshake
+   * - tclk to sclk, max delay and no hold (func)
+     - 49
+     - Gray capture of the global timestamp into its synchronizer
+     - one synchronizer per bit of a Gray word, own check gray_skew, run
+       ``config``
+   * - pclk to sclk, max delay and no hold (func)
+     - 234
+     - sclk configuration snapshot and its request
+     - held data loaded on a synchronized request (crossing scheme qualified),
+       runs ``config`` and ``resets``
+   * - pclk to fclk, max delay and no hold (func)
+     - 66
+     - fclk configuration snapshot and its request
+     - held data on a synchronized request, runs ``config`` and ``memfull``
+   * - sclk to pclk, max delay and no hold (func)
+     - 230
+     - sclk status snapshot and its request
+     - held data on a synchronized request, runs ``stop`` and ``resets``
+   * - fclk to pclk, max delay and no hold (func)
+     - 101
+     - fclk status snapshot and its request
+     - held data on a synchronized request, runs ``stop`` and ``axi_errors``
+   * - case analysis ``scan_mode`` = 0, ``scan_en`` = 0 (func)
+     - mode
+     - defines func mode at every root mux, clock gate and scan flop
+     - the mode's definition in the interface specification, section Clocks
+       and modes
+   * - case analysis ``scan_clk`` = 0 and ``scan_in`` = 0 (func)
+     - mode
+     - the scan clock and scan inputs stand still in func mode. The clock is
+       held as well because the root mux keeps a redundant consensus term
+     - equivalence with ``scan_en`` held at 0, runs with ``scan_clk`` idle
+   * - case analysis ``scan_mode`` = 1, ``scan_en`` = 1 (shift)
+     - mode
+     - defines shift mode
+     - own check scan_shift through every chain
+   * - case analysis of the four functional clocks at 0 (shift)
+     - mode
+     - the functional clocks are stopped while the chains shift
+     - own check scan_shift, which holds them at 0
+
+The constraints hold 25 exception commands, 16 timing exceptions and 4 case
+analyses in func and 2 and 3 in shift, which is also the sign-off's count
+(``exceptions`` figure). Every one carries its reason in a comment above it.
+The scan outputs need none, because their gate holds them at 0 in func mode.
+
 Logic budgets
 =============
 
