@@ -477,8 +477,10 @@ Clocking
 - Trees: one per functional clock from its mux, LVT buffers, estimated wires
   on the upper layers.
 - sclk and fclk: at most 350 ps insertion from pin to sink, at most 80 ps skew.
-  The SRAM clock pins are sinks of both trees and are scheduled early (section
-  SRAM hold budget).
+  The SRAM clock pins are sinks of both trees. The write clocks are taken
+  from the sclk tree two levels above the leaves, so that they lead the
+  registers (section SRAM hold budget), and the read clocks sit at register
+  depth.
 - Scan: eight chains of equal length, stitched by location after the first
   global placement (section Scan chains).
 
@@ -725,39 +727,57 @@ The staging register drives the write data of all eight macros, one bit to
 four macro pins. The SRAM model gives 50 ps of hold at its pins at one typical
 corner only, so every figure here is an estimate.
 
+We schedule the SRAM write clocks early rather than the registers late,
+because the register band must stay within the 350 ps insertion limit. Each
+write clock pin has a BUFx12f of its own, fed from the sclk tree two levels
+above the leaf nets, so the pin arrives about one buffer stage ahead of the
+registers. The figures are those of the routed layout at FF, where hold is
+tightest, with the sign-off parasitics (run record "Timing paths and margins
+on the routed layout").
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Value
+     - Value at FF
    * - macro hold at the pins (typical-only model)
      - 50 ps
    * - hold uncertainty
      - 8 ps
    * - register sinks of sclk
-     - 0 to 30 ps after the earliest register sink
+     - 0 to 19 ps after the earliest register sink
    * - staging register clocks
-     - 20 to 30 ps (late end of the band)
+     - 8 to 11 ps
    * - SRAM write clock pins
-     - -45 to -15 ps (scheduled early)
-   * - total spread of the sclk tree
-     - 75 ps, within 80
+     - -14 to -5 ps
    * - worst macro clock against staging clock
-     - -35 ps
-   * - data path needed at FF
-     - 50 + 8 - 35 = 23 ps
-   * - SDFHx1 clock to output at FF into a BUFx4 (1.44 fF)
+     - -13 ps
+   * - data path needed
+     - 50 + 8 - 13 = 45 ps
+   * - SDFHx1 clock to output into a BUFx4 (1.44 fF)
      - about 40 ps (kit table)
 
-The budget closes without hold buffers on the 128-bit bus. With a balanced
-tree the macro clock could arrive 80 ps after the staging clock and the path
-would need 138 ps, which means several buffers on each of 128 bits. The
-insertion cap leaves little room, because the register band must stay within
-350 ps, so the macros are moved earlier rather than the registers later. The
-early macro clock costs the staging-to-SRAM setup path 45 ps, against a path
-with no logic. The same scheme on the fclk side moves the SRAM read clocks
-early, which only helps the read data into the drain FIFO.
+Without hold buffers the bus would need a lead of 28 ps over the staging
+clock (50 + 8 ps, plus the repair's 10 ps margin, less the 40 ps clock to
+output). The tree nets two levels up stand 45 to 90 um from the SRAM pins,
+and the wire into the 25 fF clock pin takes back part of the buffer stage, so
+the worst lead is 13 ps. The hold repair therefore adds about one small delay cell
+per bit, 128 cells and 7.7 um2 in all, against 587 cells and 49.7 um2 when the
+SRAM clocks hung at register depth. The worst hold at the write pins is then
++14 ps.
+
+At SS the write clocks lead the earliest register by 30 to 41 ps, and the
+sclk tree spreads over 66 ps with the SRAM pins, within 80. The latest
+register sets the insertion at 340 ps. The early capture clock costs the
+staging-to-SRAM setup path nothing that matters. That path keeps +469 ps at
+SS, more than before, because the bus lost most of its hold cells.
+
+The read clocks stay at register depth, with their buffer at the pin. The
+fclk tree has no net above its leaves near the SRAM row, so an early tap would
+bring a long wire into the clock pin and make the read clock later, not
+earlier. The read paths need no early clock, because the read data keep 208 ps
+of hold margin and 319 ps of setup margin into the drain FIFO.
 
 Port drivers and loads
 ======================

@@ -79,13 +79,33 @@ proc driver_location {net} {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own beside it, driven from the net that feeds
-# the nearest leaf buffer, so the pin sits at the depth of the registers. A pin hung on a
-# leaf net directly would add 25 fF to it and arrive late. A BUFx8 still left the
-# latest SRAM pin 14 ps behind the latest register and 4 ps over the 350 ps insertion
-# limit at SS, so the buffer is a size larger.
+# Each SRAM clock pin gets a BUFx12f of its own, because the pin alone loads a tree net
+# with 25 fF. The write clock is fed from the nearest tree net two levels above the leaf
+# nets, so that it arrives about one buffer stage ahead of the registers and the staging
+# bus needs few hold cells. Those taps stand 45 to 90 um from the pins, and the buffer
+# goes halfway. At the pin, five long wires loaded one BUFx8 tap, and beside the tap, the
+# long wire into 25 fF made the pins late again. The read clock stays at register depth
+# with the buffer at the pin, because the fclk tree has no early net near the SRAM row.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_taps {wclk {2 0.5} rclk {1 1.0}}   ;# levels above the leaves, buffer from tap (0) to pin (1)
 set buffer_master [$db findMaster $sram_clock_buffer]
+set tap_drivers {}
+
+proc tap_nets {leaves levels} {
+  set taps {}
+  foreach net $leaves {
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    dict set taps [$net getName] $net
+  }
+  return [dict values $taps]
+}
+
 foreach item $sram_clock_pins {
   lassign $item iterm root_name
   set leaves [leaf_nets [$block findNet $root_name]]
@@ -93,32 +113,46 @@ foreach item $sram_clock_pins {
     error "Clock tree: no leaf net below $root_name"
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance inf
-  foreach net $leaves {
-    lassign [driver_location $net] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set feed_net [[$leaf_buffer findITerm A] getNet]
+  set tap_net ""
+  set tap_distance inf
   set sram [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
+  lassign [dict get $sram_taps $pin] levels position
+  foreach net [tap_nets $leaves $levels] {
+    lassign [driver_location $net] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $tap_distance} {
+      set tap_net $net
+      set tap_distance $distance
+    }
+  }
   set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]_$pin
   set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-  $buffer setLocation $pin_x $pin_y
+  lassign [driver_location $tap_net] tap_x tap_y
+  $buffer setLocation [expr {round($tap_x + $position * ($pin_x - $tap_x))}] \
+    [expr {round($tap_y + $position * ($pin_y - $tap_y))}]
   $buffer setPlacementStatus PLACED
   set pin_net [odb::dbNet_create $block ${name}_net]
   $pin_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $pin_net
   $iterm connect $pin_net
-  puts [format "Clock tree: %s/%s fed from %s beside leaf %s, %.1f um away" \
-    [$sram getName] $pin [$feed_net getName] [$leaf_buffer getName] \
-    [expr {$best_distance / double([$block getDefUnits])}]]
+  puts [format "Clock tree: %s/%s fed from %s, %.1f um away" [$sram getName] $pin \
+    [$tap_net getName] [expr {$tap_distance / double([$block getDefUnits])}]]
+  if {$levels > 1} {
+    dict set tap_drivers [[$tap_net getFirstOutput] getInst] 1
+  }
+}
+
+# TAP DRIVERS
+# Each early tap's driver is sized up to the root buffer. A BUFx8 that took five SRAM
+# buffers also fed the residue clock gate, the latest sclk branch, and made it 14 ps
+# later at SS, 3 ps over the insertion limit.
+foreach driver [dict keys $tap_drivers] {
+  if {[[$driver getMaster] getName] ne $clock_root_buffer} {
+    puts "Clock tree: [$driver getName] sized up from [[$driver getMaster] getName]"
+    $driver swapMaster [$db findMaster $clock_root_buffer]
+  }
 }
 
 # SMALL CLOCKS

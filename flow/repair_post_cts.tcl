@@ -18,8 +18,9 @@ repair_design
 restore_scan_enable
 
 # SETUP AND HOLD
-# Setup at SS, hold at SS and FF, in both modes.
-set hold_margin 4               ;# ps, a 10 ps margin took 8.6 % of the cell area
+# Setup at SS, hold at SS and FF, in both modes. The margin covers what routing takes
+# from the placement estimate, up to 6 ps on scan hops between gated branches.
+set hold_margin 10              ;# ps
 repair_timing -setup
 repair_hold_both_modes $hold_margin
 
