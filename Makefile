@@ -145,6 +145,12 @@ check-slvt-share:
 check-outline:
 	@python3 scripts/outline.py $(CHECK_LEFS) --floorplan $(FLOW_DIR)/2_scan_swap.def
 
+# HOLD TABLE
+# The committed copy in doc comes from the final layout, with the line that names its run.
+.PHONY: hold-table
+hold-table: check-hold-table
+	cp $(CHECK_DIR)/hold_table.rst doc/hold_table.rst
+
 # EXCEPTION ENDPOINTS
 # The plan's table of timing exceptions counts the endpoints that each one covers.
 .PHONY: exception-endpoints
