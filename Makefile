@@ -184,6 +184,7 @@ FLOORPLAN_BAD_CASES = outline_square:frozen outline_first_estimate:frozen \
   scan_unbalanced:outside.10 scan_out_ungated:without.an.AND2
 
 check-floorplan-bad:
+	@mkdir -p $(CHECK_DIR)
 	@for item in $(FLOORPLAN_BAD_CASES); do \
 	  case=$${item%%:*}; fault=$$(echo $${item#*:} | tr . ' '); \
 	  if $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl $(CHECK_LEFS) \
