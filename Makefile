@@ -132,7 +132,7 @@ include tools/checks.mk
 LAYOUT_CHECKS = clock-tree clock-slew hold-table gray-skew
 .PHONY: checks check-slvt-share check-outline $(foreach name,$(LAYOUT_CHECKS) slvt-share outline,check-$(name)-bad)
 .PHONY: $(addprefix check-,$(LAYOUT_CHECKS))
-checks: $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-outline check-scan-shift check-xprop
+checks: $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-outline check-floorplan check-scan-shift check-xprop
 
 $(addprefix check-,$(LAYOUT_CHECKS)): check-%:
 	@mkdir -p $(CHECK_DIR)
