@@ -320,6 +320,7 @@ module ttu
   logic [31:0]         merge_busy_cycles;
   logic                tracing;
   logic                stopped;
+  logic                started;
   logic                restarted;
 
   ttu_buffer u_buffer (
@@ -358,11 +359,14 @@ module ttu
     .merge_busy_cycles (merge_busy_cycles),
     .tracing           (tracing),
     .stopped           (stopped),
+    .started           (started),
     .restarted         (restarted)
   );
 
   // DRAIN
   logic [31:0] write_offset;
+  logic        drain_awvalid;
+  logic        drain_wvalid;
   logic        mem_full;
   logic        axi_error;
   logic        drain_idle;
@@ -391,12 +395,12 @@ module ttu
     .cleared_f    (cleared_f),
     .rd_en        (rd_en),
     .rd_addr      (rd_addr),
-    .axi_awvalid  (axi_awvalid),
+    .axi_awvalid  (drain_awvalid),
     .axi_awaddr   (axi_awaddr),
     .axi_awlen    (axi_awlen),
     .axi_awcache  (axi_awcache),
     .axi_awprot   (axi_awprot),
-    .axi_wvalid   (axi_wvalid),
+    .axi_wvalid   (drain_wvalid),
     .axi_wdata    (axi_wdata),
     .axi_wlast    (axi_wlast),
     .axi_bready   (axi_bready),
@@ -407,6 +411,12 @@ module ttu
     .drain_beats  (drain_beats),
     .drain_ready  (drain_ready)
   );
+
+  // The L2 port takes fclk_rst_n as its ARESETn, so both valids fall with the
+  // pin itself. The synchronized reset reaches the drain only two or three
+  // fclk edges later, or never while fclk is stopped.
+  assign axi_awvalid = drain_awvalid && fclk_rst_n;
+  assign axi_wvalid  = drain_wvalid && fclk_rst_n;
 
   // TIMESTAMP
   ttu_timestamp u_timestamp (
@@ -444,6 +454,7 @@ module ttu
     .fclk_rst_n        (fclk_reset_n),
     .tracing           (tracing),
     .stopped           (stopped),
+    .started           (started),
     .restarted         (restarted),
     .trace_words       (trace_words),
     .loss_total        (loss_total),

@@ -37,6 +37,7 @@ module ttu_buffer
   output logic [31:0]       merge_busy_cycles,
   output logic              tracing,
   output logic              stopped,
+  output logic              started,
   output logic              restarted
 );
 
@@ -183,6 +184,7 @@ module ttu_buffer
       flush         <= 1'b0;
       tracing       <= 1'b0;
       stopped       <= 1'b0;
+      started       <= 1'b0;
     end else begin
       phase    <= phase_next;
       state    <= state_next;
@@ -201,11 +203,15 @@ module ttu_buffer
         end else if (enable_request) begin
           armed <= 1'b0;
         end
+        // RESTARTED and STARTED are cleared as the trace-start restart
+        // begins, so a start that a reset defeats leaves RESTARTED set.
         if (enable_request) begin
           start_pending <= 1'b1;
+          restarted     <= 1'b0;
+          started       <= 1'b0;
         end else if (state == TRACE_START) begin
           start_pending <= 1'b0;
-          restarted     <= 1'b0;
+          started       <= 1'b1;
         end
       end
 

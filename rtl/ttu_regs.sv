@@ -21,6 +21,7 @@ module ttu_regs
   // sclk status
   input  logic                       tracing,
   input  logic                       stopped,
+  input  logic                       started,
   input  logic                       restarted,
   input  logic [31:0]                trace_words,
   input  logic [NUM_SIMD-1:0][31:0]  loss_total,
@@ -337,6 +338,7 @@ module ttu_regs
   logic                      sstat_tracing_hold;
   logic                      sstat_stopped_hold;
   logic                      sstat_restarted_hold;
+  logic                      sstat_started_hold;
   logic [31:0]               sstat_trace_words_hold;
   logic [NUM_SIMD-1:0][31:0] sstat_loss_total_hold;
   logic [31:0]               sstat_merge_tokens_hold;
@@ -344,6 +346,7 @@ module ttu_regs
   logic                      status_tracing;
   logic                      status_stopped;
   logic                      status_restarted;
+  logic                      status_started;
   logic [31:0]               status_trace_words;
   logic [NUM_SIMD-1:0][31:0] status_loss_total;
   logic [31:0]               status_merge_tokens;
@@ -371,6 +374,7 @@ module ttu_regs
       status_tracing      <= 1'b0;
       status_stopped      <= 1'b0;
       status_restarted    <= 1'b1;
+      status_started      <= 1'b0;
       status_trace_words  <= '0;
       status_loss_total   <= '0;
       status_merge_tokens <= '0;
@@ -379,6 +383,7 @@ module ttu_regs
       status_tracing      <= sstat_tracing_hold;
       status_stopped      <= sstat_stopped_hold;
       status_restarted    <= sstat_restarted_hold;
+      status_started      <= sstat_started_hold;
       status_trace_words  <= sstat_trace_words_hold;
       status_loss_total   <= sstat_loss_total_hold;
       status_merge_tokens <= sstat_merge_tokens_hold;
@@ -475,9 +480,16 @@ module ttu_regs
   // STATUS WORD
   logic drained;
   logic cfg_busy;
+  logic start_view;
+  logic restart_view;
 
   assign drained  = stop_view && (fstat_age == 2'd2) && status_drain_idle && (status_write_offset == {status_trace_words[27:0], 4'h0});
   assign cfg_busy = sclk_pending || buffer_pending;
+
+  // STARTED and RESTARTED read 0 until the sclk view postdates the last
+  // delivered control change, so a start poll never ends on a stale copy.
+  assign start_view   = sclk_view_fresh && status_started;
+  assign restart_view = sclk_view_fresh && status_restarted;
 
   // READ MUX
   always_comb begin
@@ -485,7 +497,7 @@ module ttu_regs
     if (psel && mapped) begin
       case (word)
         ADDR_CTRL:         prdata = {18'h0, ctrl_time_sel, 6'h0, ctrl_time_en, ctrl_enable};
-        ADDR_STATUS:       prdata = {25'h0, cfg_busy, status_restarted, status_axi_error, status_mem_full, drained, status_stopped, status_tracing};
+        ADDR_STATUS:       prdata = {24'h0, start_view, cfg_busy, restart_view, status_axi_error, status_mem_full, drained, status_stopped, status_tracing};
         ADDR_TRACE_WORDS:  prdata = status_trace_words;
         ADDR_WRITE_OFFSET: prdata = status_write_offset;
         ADDR_BASE_LO:      prdata = {base_lo, 12'h0};
@@ -588,6 +600,7 @@ module ttu_regs
       sstat_tracing_hold      <= tracing;
       sstat_stopped_hold      <= stopped;
       sstat_restarted_hold    <= restarted;
+      sstat_started_hold      <= started;
       sstat_trace_words_hold  <= trace_words;
       sstat_loss_total_hold   <= loss_total;
       sstat_merge_tokens_hold <= merge_tokens;
