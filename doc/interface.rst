@@ -588,7 +588,7 @@ value written, whether or not it has reached its domain yet.
      - STATUS
      - ro
      - [0] TRACING, [1] STOPPED, [2] DRAINED, [3] MEM_FULL, [4] AXI_ERROR,
-       [5] RESTARTED, [6] CFG_BUSY
+       [5] RESTARTED, [6] CFG_BUSY, [7] STARTED
    * - 0x008
      - TRACE_WORDS
      - ro
@@ -675,8 +675,15 @@ value written, whether or not it has reached its domain yet.
      - a B response was not OKAY
      - 0
    * - RESTARTED
-     - a restart caused by a reset has happened since the last trace start
-     - 1
+     - a restart caused by a reset has happened since the last trace-start
+       restart began, judged on a fresh sclk copy (below). Reads 0 while the
+       sclk copy is not fresh
+     - 0
+   * - STARTED
+     - the trace control has passed START since the last trace-start restart
+       began, judged on a fresh sclk copy. Reads 0 while the sclk copy is not
+       fresh
+     - 0
    * - CFG_BUSY
      - a write to a configuration register has not yet been delivered to its
        domain, or an ENABLE = 1 is held back (section Configuration and status
@@ -697,7 +704,8 @@ because the first may carry a snapshot taken before it.
 A write to an sclk configuration register after a stop therefore clears
 DRAINED until the write has been delivered and both copies are fresh again.
 CFG_BUSY is 1 out of a pclk reset until the first rounds that started after
-the reset have completed.
+the reset have completed. The sclk copy holds RESTARTED = 1 out of a pclk or
+sclk reset, and STATUS shows it once the copy is fresh.
 
 Configuration and status crossings
 ==================================
@@ -824,7 +832,9 @@ of the handshake is open. This moves the control to RESTART from any state,
 clears ``armed`` and the pending start and sets RESTARTED. A ``restart_f``
 that rises while the sclk side is already in a restart joins that restart, so
 a trace-start restart stays a trace start. STOPPED is cleared on entry to
-RESTART, and RESTARTED is cleared in START.
+RESTART. RESTARTED and STARTED are cleared as a trace-start restart begins,
+and STARTED is set in START, so a start that a reset defeats leaves
+RESTARTED = 1 and STARTED = 0, and a trace cut just after START shows both.
 
 Software sequences
 ------------------
@@ -834,7 +844,13 @@ Trace start:
 1. Write BASE_LO, BASE_HI, SIZE, AXI_ATTR, WAVE_MASKn, EVENT_MASKn,
    TIMEBASE_LO and TIMEBASE_HI as needed.
 2. Write CTRL with ENABLE = 1 and the TIME settings.
-3. Poll STATUS until TRACING = 1, then start the shader workload.
+3. Poll STATUS until STARTED = 1 or RESTARTED = 1. With RESTARTED = 1 a
+   reset has defeated or cut the start, and the driver runs the restart
+   sequence below. With STARTED = 1 alone it starts the shader workload.
+
+MEM_FULL and AXI_ERROR belong to the new trace from 12 pclk cycles (the status
+bound) after STARTED was read as 1, because the fclk copy read before that
+may still show the previous trace.
 
 The restart for the trace start discards the trace buffer words, clears the
 write offset, MEM_FULL, AXI_ERROR and the drain counters, and latches base,
@@ -844,12 +860,16 @@ The new trace begins at offset 0 of its memory buffer.
 Stop (the driver's stop sequence):
 
 1. Stop the shader workload.
-2. Wait 10 sclk cycles, the event-to-staging bound, so that every event has
-   passed the filter before ``run`` falls.
-3. Write ENABLE = 0.
-4. Poll STATUS until DRAINED = 1, or MEM_FULL = 1 or AXI_ERROR = 1.
-5. Read WRITE_OFFSET. After DRAINED it equals 16 x TRACE_WORDS and the memory
-   image is the WRITE_OFFSET bytes from the base.
+2. Write ENABLE = 0. The shortest delivery (about 3 pclk cycles) is longer
+   than the two sclk cycles that an event needs to pass the filter, so every
+   event presented before step 1 ended is kept.
+3. Poll STATUS until DRAINED, MEM_FULL, AXI_ERROR or RESTARTED is 1, and test
+   RESTARTED first. RESTARTED = 1 means that a reset has cut the trace, which
+   is discarded.
+4. Read WRITE_OFFSET, and read STATUS again no earlier than 12 pclk cycles
+   later. The offset stands only if that read shows RESTARTED = 0. After
+   DRAINED it equals 16 x TRACE_WORDS and the memory image is the
+   WRITE_OFFSET bytes from the base.
 
 With MEM_FULL the image is complete when WRITE_OFFSET reaches 4096 x SIZE,
 and with AXI_ERROR it ends at WRITE_OFFSET. In both cases the stop may never
@@ -858,11 +878,13 @@ start ends it.
 
 Restart after a stop or a reset:
 
-1. Write ENABLE = 0 if it is 1, and poll until CFG_BUSY = 0.
-2. Write ENABLE = 1.
+1. Write ENABLE = 0 if it is 1, and in either case poll until CFG_BUSY = 0.
+2. Follow the trace start from step 2.
 
 Without the wait for CFG_BUSY the 0 may never be delivered, and then the
-trace does not start.
+trace does not start. The wait also holds when ENABLE is already 0 after a
+stop that MEM_FULL or AXI_ERROR held, because the round that carries that 0
+may still be in progress.
 
 Latency
 -------
@@ -930,7 +952,13 @@ pin rises. tclk has no reset. The synchronizers are bypassed in shift mode.
 
 No reset needs cycles of another clock. Every crossing is a level handshake
 whose partner returns to idle on its own, so the other domains may run or stop
-during any reset.
+during any reset. A reset does need edges of its own clock. The minimum
+length counts rising edges of that clock while the pin is low, and a pulse
+that meets fewer edges (for example one given while the clock is stopped) may
+have no effect. The recovery after a reset needs the partner's clock as well,
+because the restart handshake runs on both sides. With fclk stopped after an
+sclk reset the control stays in RESTART, and ENABLE = 1 has no effect until
+fclk runs.
 
 The lengths are enough for these reasons.
 
@@ -973,10 +1001,12 @@ Effect of each reset alone
   at its start. That trace stays decodable. Status registers read their reset
   values until the first status round after the reset.
 
-Outputs follow the internal reset, so ``axi_awvalid`` and ``axi_wvalid`` can
-stay high for up to three fclk edges after ``fclk_rst_n`` falls. The L2 port
-is in reset from the same moment and ignores them, and both are low at the
-first fclk edge after ARESETn rises. An APB access that meets the internal
+``axi_awvalid`` and ``axi_wvalid`` are gated by the ``fclk_rst_n`` pin
+itself, so they fall with ARESETn without a clock edge, as the AXI reset rules
+ask of a manager. The flops behind them are cleared by the internal reset two
+or three edges later, before the pin can rise again, so they stay low after
+ARESETn rises until the restart has completed. Other outputs follow the
+internal reset. An APB access that meets the internal
 pclk reset waits with
 ``apb_pready`` = 0 and completes once it is 1. The first AXI transfer after an
 fclk reset follows the restart. SIMD events in the first cycles after an sclk
@@ -1046,7 +1076,8 @@ phase. The pointer flops have no reset and hold still through a domain reset.
    * - STOP
      - 1
      - 0
-     - to CLEAR when ``cleared_s`` is seen high
+     - to CLEAR when ``cleared_s`` is seen high and the fclk shadow has been
+       loaded by a configuration round since the last fclk reset
    * - CLEAR
      - 1
      - 0
@@ -1189,8 +1220,11 @@ Conflicts and ordering
        dropped
    * - a reset during a restart
      - the reset side restarts at STOP and joins the restart in progress or
-       runs the next one. An fclk reset during a trace-start restart leaves
-       that restart a trace start, and the drain must then latch the fclk
-       configuration of the first round after the reset
+       runs the next one. An fclk reset whose ``restart_f`` the sclk side sees
+       before it reaches FINISH leaves a trace-start restart a trace start.
+       The drain then waits in STOP for the first fclk round after the reset
+       and latches its configuration. An fclk reset seen from FINISH on lets
+       the trace start and then cuts it by a restart caused by the reset
+       (STARTED = 1, RESTARTED = 1)
    * - a credit return and a token sent in one cycle
      - both apply, the credit is unchanged
