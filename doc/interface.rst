@@ -52,6 +52,13 @@ modes. In func mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
 synchronizer is bypassed and the eight scan chains shift. ``scan_mode`` is
 static in each mode.
 
+``scan_mode`` alone selects ``scan_clk`` at every clock root and bypasses the
+reset synchronizers, so that each reset pin acts directly. ``scan_en`` opens
+every clock gate and selects the scan input of every flop. With ``scan_mode`` =
+1 and ``scan_en`` = 0 (capture between shifts) the block therefore runs its
+functional logic on ``scan_clk``, as one synchronous domain. This state is
+used by the tester and the testbench but is not a timed mode.
+
 Ports
 =====
 
