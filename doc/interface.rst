@@ -840,8 +840,9 @@ clears ``armed`` and the pending start and sets RESTARTED. A ``restart_f``
 that rises while the sclk side is already in a restart joins that restart, so
 a trace-start restart stays a trace start. STOPPED is cleared on entry to
 RESTART. RESTARTED and STARTED are cleared as a trace-start restart begins,
-and STARTED is set in START, so a start that a reset defeats leaves
-RESTARTED = 1 and STARTED = 0, and a trace cut just after START shows both.
+and STARTED is set in START unless a restart request preempts that cycle.
+A start that a reset defeats therefore leaves RESTARTED = 1 and STARTED = 0,
+and a trace cut after START shows both.
 
 Software sequences
 ------------------
@@ -1231,7 +1232,8 @@ Conflicts and ordering
        before it reaches FINISH leaves a trace-start restart a trace start.
        The drain then waits in STOP for the first fclk round after the reset
        and latches its configuration. An fclk reset seen from FINISH on lets
-       the trace start and then cuts it by a restart caused by the reset
-       (STARTED = 1, RESTARTED = 1)
+       the trace start and cuts it by a restart caused by the reset
+       (RESTARTED = 1). STARTED is then 1, unless the restart request is seen
+       in the START cycle itself, which it preempts (STARTED = 0)
    * - a credit return and a token sent in one cycle
      - both apply, the credit is unchanged
