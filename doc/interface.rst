@@ -841,8 +841,9 @@ that rises while the sclk side is already in a restart joins that restart, so
 a trace-start restart stays a trace start. STOPPED is cleared on entry to
 RESTART. RESTARTED and STARTED are cleared as a trace-start restart begins,
 and STARTED is set in START unless a restart request preempts that cycle.
-A start that a reset defeats therefore leaves RESTARTED = 1 and STARTED = 0,
-and a trace cut after START shows both.
+A start that a reset defeats therefore leaves RESTARTED = 1 and STARTED = 0.
+A trace that an fclk reset cuts after START shows both, while an sclk reset
+clears STARTED with the rest of the trace control.
 
 Software sequences
 ------------------
