@@ -72,7 +72,7 @@ unless its row calls it open, and the last column names the bench runs
      - Heads are ranked by the sign of the 48-bit modular difference, and the
        decoder orders by the same rule. Heads exactly 2^47 apart go higher
        SIMD first.
-     - ``+test=wrap``
+     - ``+test=wrap,basic``
    * - DR8
      - The outline was sized with DFFHQNx1 flops. Scan replacement adds
        about 580 um2 and the placed design reads 57.9% against 54%.
@@ -99,7 +99,7 @@ unless its row calls it open, and the last column names the bench runs
        tell where the trace ends.
      - high
      - TRACE_WORDS, DRAINED and the driver's stop sequence.
-     - ``+test=stop``, ``+test=basic``
+     - ``+test=stop``, ``+test=wrap,basic``
    * - R2
      - After a full memory buffer the next trace begins with old words, and
        its first bytes are the middle of a token.
@@ -204,7 +204,7 @@ unless its row calls it open, and the last column names the bench runs
        trace refers to it.
      - medium
      - The time base reads TIMEBASE in the start cycle itself.
-     - ``+test=basic``, ``+test=wrap``
+     - ``+test=wrap,basic``
    * - S8
      - A restart clears the pipeline that would have produced the words of a
        burst already issued, and the drain waits for them for ever.
@@ -232,10 +232,8 @@ unless its row calls it open, and the last column names the bench runs
      - Reset assertion is synchronized, so ``axi_awvalid`` and ``axi_wvalid``
        can stay high for up to three fclk edges after ARESETn falls.
      - low
-     - None. The L2 port is in reset from the same moment and ignores them,
-       and both are low at the first edge after ARESETn rises. A combinational
-       gate on the outputs would add an asynchronous path to the AXI
-       budgets.
+     - First left as it was. Fixed after the review of the changed
+       architecture (F5): both valids are gated by the ``fclk_rst_n`` pin.
      - ``+test=axi_reset``
    * - S12
      - ``sclk_rst_n`` clears the status snapshot while pclk, up to three pclk
@@ -245,3 +243,137 @@ unless its row calls it open, and the last column names the bench runs
      - Snapshot registers of every handshake have no reset and change only at
        the start of a round.
      - ``+test=resets``
+
+Review of the changed architecture
+----------------------------------
+
+The fixes of R1 to R6 and S1 to S12 changed the architecture: a restart at
+every trace start, TRACE_WORDS and DRAINED, RESTARTED, and the two-flop reset
+synchronizers. A third review read only the requirements, the plan and the
+interface specification, worked concrete cases through these parts and
+stopped at five serious faults. Each was fixed in the interface specification,
+F3 to F5 also in the RTL, and each has a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - F1
+     - An fclk reset during a trace-start restart. The drain could reopen with
+       the reset values (SIZE = 0, so MEM_FULL = 1 and nothing written), and
+       a reset late in the handshake cut the new trace, against the
+       conflicts table.
+     - high
+     - The drain's STOP phase waits for an fclk configuration round after
+       the reset, as the RTL already did. The conflicts row gives the
+       boundary: a reset seen before FINISH keeps the trace start, a later
+       one cuts it with RESTARTED = 1.
+     - ``+test=start_reset`` (19 reset points from DRAIN through START),
+       ``+test=resets``
+   * - F2
+     - The stop sequence could not end after an sclk or fclk reset during
+       the stop, and a reset between DRAINED and the offset read cleared the
+       length of a complete image.
+     - high
+     - The stop poll also ends on RESTARTED, tested first, and STATUS is read
+       again 12 pclk cycles after WRITE_OFFSET.
+     - ``+test=stop``
+   * - F3
+     - After a stop held by MEM_FULL or AXI_ERROR, the restart skipped the
+       CFG_BUSY wait, so ENABLE = 0 could be lost, and the start poll ended
+       at once on the old trace's TRACING = 1.
+     - high
+     - The restart sequence always waits for CFG_BUSY = 0. The new STATUS bit
+       STARTED, judged on a fresh sclk copy, ends the start poll. MEM_FULL
+       and AXI_ERROR belong to the new trace 12 pclk cycles after STARTED.
+     - ``+test=memfull``, ``+test=axi_errors``
+   * - F4
+     - RESTARTED was 1 out of reset and cleared only in START, so a start that
+       a reset defeated looked like one not yet begun, and the start poll
+       hung.
+     - high
+     - RESTARTED and STARTED are cleared as a trace-start restart begins and
+       read 0 until the sclk copy is fresh. The start poll ends on STARTED or
+       RESTARTED.
+     - every start of the bench, ``+test=start_reset``,
+       ``+test=buffer_reset``
+   * - F5
+     - The AXI valids stayed high for up to three fclk edges into ARESETn,
+       and for good with fclk stopped, so the L2 port could take a stale
+       burst.
+     - high
+     - Both valids are gated by the ``fclk_rst_n`` pin. The specification
+       states that a reset counts edges of its own running clock.
+     - ``+test=axi_reset``
+
+The bench run ``start_reset`` then found the RTL and the specification apart
+on one boundary: a restart request seen in the START cycle itself preempts it
+and leaves STARTED at 0. The specification now says so.
+
+Cases that the review worked and found to hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - Section
+     - Covering run
+   * - trace start with bursts outstanding
+     - Restart handshake
+     - ``+test=start_reset``, ``+test=stop``
+   * - stop right after a start
+     - Trace control
+     - ``+test=stop``
+   * - ENABLE = 0 delivered during RESTART or START
+     - Conflicts and ordering
+     - ``+test=stop`` (RESTART only, START is one cycle and not aimed at)
+   * - ENABLE toggled during a stop held by MEM_FULL or AXI_ERROR
+     - Trace control
+     - ``+test=memfull``, ``+test=axi_errors``
+   * - AXI error during the stop
+     - Drain and memory buffer
+     - ``+test=axi_errors``
+   * - DRAINED after the trace buffer wrapped many times
+     - Registers
+     - ``+test=workload``
+   * - back-to-back traces of equal length
+     - Registers (freshness)
+     - ``+test=stop``
+   * - trace ending exactly at the end of the memory buffer
+     - Drain and memory buffer
+     - ``+test=memfull``
+   * - sclk reset in each phase of a restart
+     - Restart handshake
+     - ``+test=start_reset``
+   * - fclk reset alone in DRAIN, STOP, CLEAR or CLEARED
+     - Restart handshake
+     - ``+test=start_reset``
+   * - overlapping sclk and fclk resets
+     - Restart handshake, Resets
+     - ``+test=buffer_reset``, ``+test=resets``
+   * - pclk reset during a trace
+     - Effect of each reset alone
+     - ``+test=resets``
+   * - re-arming only by ENABLE 0 then 1
+     - Trace control
+     - ``+test=buffer_reset``, ``+test=axi_reset``, ``+test=resets``
+   * - minimum reset lengths with an access in the first cycle after
+     - Resets
+     - ``+test=resets``
+   * - random start state, then the resets
+     - Restart handshake
+     - ``+test=resets``
+
+The review also listed minor points. The stop's wait of 10 sclk cycles was
+dropped, because the ENABLE = 0 delivery is longer than the filter stage. The
+capture state between shifts is now specified. These stay open in the
+specification: the margin figures of the reset lengths, the reset value of
+the restart synchronizers, the width and reset of TRACE_WORDS, the phrase on
+images cut by a reset in the decoder rules, the TIME request pending across a
+start, and a memory buffer that passes the top of the address space.
