@@ -75,14 +75,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +verilator+seed+1",
-      "+test=basic +verilator+seed+2",
+      "+test=wrap,basic +verilator+seed+2",
       "+test=overload +verilator+seed+3",
       "+test=idle_anchor +verilator+seed+4",
       "+test=memfull +verilator+seed+5",
       "+test=buffer_reset +verilator+seed+6",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi_reset +verilator+seed+8",
-      "+test=wrap +verilator+seed+9",
+      "+test=start_reset +verilator+seed+9",
       "+test=axi_errors +verilator+seed+10",
       "+test=stop +verilator+seed+11",
       "+test=config +verilator+seed+12"
