@@ -213,7 +213,8 @@ refers to the internal reset of the port's domain (section Resets).
      - 8
      - out
      - scan_clk
-     - tied low in the RTL, chain outputs after scan insertion
+     - tied low in the RTL. After scan insertion each is its chain's output
+       gated by ``scan_mode``, so it reads 0 in func mode
 
 AWSIZE is 16 bytes, AWBURST is INCR and WSTRB is all ones. None of them is a
 port. Every burst uses AXI ID 0, so B responses return in issue order.
