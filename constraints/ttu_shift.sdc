@@ -54,13 +54,7 @@ set_output_delay {*}$tester_clock -max 4000 $data_outputs
 set_output_delay {*}$tester_clock -min 0 $data_outputs
 
 # RESETS
-# The resets stay asynchronous to scan_clk and meet only the first flop of
-# their synchronizer, which scan_mode bypasses. The input delay only gives
-# them an arrival. The paths into registers are then bounded instead of
-# timed, and hold is not checked. The path from fclk_rst_n to the AXI valids
-# keeps the tester's output budget, because the bound would leave it less
-# than nothing against a 4 ns output delay.
-set reset_inputs [get_ports {sclk_rst_n fclk_rst_n pclk_rst_n}]
-set_input_delay 0 -clock scan_clk $reset_inputs
-set_max_delay 909 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
-set_false_path -hold -from $reset_inputs
+# The tester holds every reset pin inactive while the chains shift. scan_en
+# selects the scan input of every flop, so no path from a reset pin matters in
+# this mode, and the gates of the AXI valids stay open.
+set_case_analysis 1 [get_ports {sclk_rst_n fclk_rst_n pclk_rst_n}]
