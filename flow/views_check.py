@@ -230,7 +230,8 @@ def check_pins(lef_path, def_path, pins_tcl, settings_tcl):
         else:
             along, length = ((rect[0] + rect[2]) / 2, lef_size[0]) if edge in ("bottom", "top") \
                 else ((rect[1] + rect[3]) / 2, lef_size[1])
-            if not start * length - SNAP_UM <= along <= end * length + SNAP_UM:
+            # The floorplan rounds each region to 0.01 um before it places the pins.
+            if not round(start * length, 2) - SNAP_UM <= along <= round(end * length, 2) + SNAP_UM:
                 faults.append(f"{name}: at {along:.3f} um, outside its region {start:.2f} to {end:.2f} of the edge")
     return signal_pins, faults
 
