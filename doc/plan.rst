@@ -573,9 +573,10 @@ scan chain adds one endpoint to the crossing it joins.
      - Endpoints
      - Reason
      - Scheme, proof or assertion
-   * - reset inputs, max delay and no hold (func, shift)
-     - 3
-     - asynchronous reset pins meet only the first flop of their synchronizer
+   * - reset inputs, max delay and no hold (func)
+     - 5
+     - asynchronous reset pins meet only the first flop of their
+       synchronizer, and ``fclk_rst_n`` also the gates of the two AXI valids
      - two-flop reset synchronizer (sign-off crossing scheme reset), reset runs
        of the testbench
    * - sclk to fclk, max delay and no hold (func)
@@ -628,10 +629,15 @@ scan chain adds one endpoint to the crossing it joins.
      - mode
      - the functional clocks are stopped while the chains shift
      - own check scan_shift, which holds them at 0
+   * - case analysis of the three reset pins at 1 (shift)
+     - mode
+     - the tester holds the resets inactive while the chains shift, and
+       ``scan_en`` selects the scan input of every flop
+     - own check scan_shift, which holds them at 1
 
-The constraints hold 25 exception commands, 16 timing exceptions and 4 case
-analyses in func and 2 and 3 in shift, which is also the sign-off's count
-(``exceptions`` figure). Every one carries its reason in a comment above it.
+The constraints hold 24 exception commands, 16 timing exceptions and 4 case
+analyses in func and 4 case analyses in shift, which is also the sign-off's
+count (``exceptions`` figure). Every one carries its reason in a comment above it.
 The scan outputs need none, because their gate holds them at 0 in func mode.
 
 Logic budgets

@@ -35,8 +35,4 @@ set scan_outputs [get_ports -quiet scan_out*]
 set count [count_endpoints ss -to $scan_outputs]
 puts [format "EXCEPTION func scan_out paths %d" $count]
 
-set_mode shift
-set count [count_endpoints ss_shift -from $resets]
-puts [format "EXCEPTION shift resets max_delay+hold %d" $count]
-incr total $count
 puts "EXCEPTION total $total"
