@@ -308,8 +308,8 @@ floorplan settings, so a later netlist moves the utilization and not the
 outline.
 
 - Area at freeze: 6,662.7 um2 of standard cells with scan flops and
-  2,247.2 um2 of SRAM macros, 8,909.9 um2 in all (``make place
-  FLOW_DIR=build/h4/flow``, ``1_floorplan.log``).
+  2,247.2 um2 of SRAM macros, 8,909.9 um2 in all (``1_floorplan.log`` of
+  the netlist at freeze).
 - Core area: 8,909.9 / 0.54 = 16,500 um2.
 - Height: sqrt(16,500 / 1.5) = 104.88 um, rounded to 388 rows of 0.27 um,
   104.76 um.
@@ -487,9 +487,9 @@ Clocking
 Scan chains
 -----------
 
-We stitch the 12,758 scan flops (sclk 9,976, fclk 1,795, pclk 939, tclk 48)
+We stitch the 12,761 scan flops (sclk 9,978, fclk 1,795, pclk 940, tclk 48)
 into eight chains. The longest chain sets the shift time, so every chain must
-hold within 10% of the mean of 1,594.75 flops, that is 1,436 to 1,754 flops.
+hold within 10% of the mean of 1,595.1 flops, that is 1,436 to 1,754 flops.
 The floorplan check prints every chain's length and fails on a chain outside
 that range.
 
@@ -508,24 +508,24 @@ height of their flops, in the order of the scan ports on the west edge.
    * - Chain
      - Segments (flops)
      - Flops
-   * - 0
-     - tclk 48, sclk 1,547
-     - 1,595
-   * - 1, 3, 4, 6
+   * - 0, 1, 4, 5
      - sclk
      - 1,595
    * - 2
+     - sclk 455, pclk 940, fclk 200
+     - 1,595
+   * - 3
      - sclk
-     - 1,594
-   * - 5
-     - sclk 455, pclk 939, fclk 200
-     - 1,594
+     - 1,596
+   * - 6
+     - tclk 48, sclk 1,547
+     - 1,595
    * - 7
      - fclk
      - 1,595
 
-The lengths are those of ``make place FLOW_DIR=build/h4/flow``
-(``8_scan_stitch.log``).
+The lengths are those of the release run (``make signoff`` in a clean
+checkout, ``build/flow/8_scan_stitch.log``), with three lockup latches.
 
 - Lockup latches: a DLLx1 (``scan_lockup_*``) joins two segments of a chain.
   It is clocked by the clock of the segment before it, so it holds that
@@ -549,9 +549,8 @@ The lengths are those of ``make place FLOW_DIR=build/h4/flow``
   held in both modes, so the timer gives its nets no slew and repair cannot see
   a slew violation on them. With the gates at the chain ends, the ``scan_mode`` tree spread
   over the die, and the sign-off found 7 pins on one of its nets over the
-  320 ps slew limit at SS (``signoff run`` with ``--only
-  slack,electrical,clocks,constrained`` on the routed layout of
-  ``build/h4/flow``).
+  320 ps slew limit at SS (a sign-off run of the slack, electrical, clocks
+  and constrained groups on a trial layout before the gates moved).
 
 Timing exceptions
 -----------------
