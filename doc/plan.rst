@@ -561,7 +561,7 @@ multicycle proof. Each crossing is bounded to 909 ps without clock latency,
 within one destination period, so that the bits of a Gray word or of a held
 word arrive in the same destination cycle, and its hold check is dropped. The
 endpoints are counted at SS by ``make exception-endpoints`` on the routed
-layout (figures of the run named in the README), and every lockup latch of a
+layout of the release run (commit 65c9b33), and every lockup latch of a
 scan chain adds one endpoint to the crossing it joins.
 
 .. list-table::
@@ -603,7 +603,7 @@ scan chain adds one endpoint to the crossing it joins.
      - fclk configuration snapshot and its request
      - held data on a synchronized request, runs ``config`` and ``memfull``
    * - sclk to pclk, max delay and no hold (func)
-     - 230
+     - 231
      - sclk status snapshot and its request
      - held data on a synchronized request, runs ``stop`` and ``resets``
    * - fclk to pclk, max delay and no hold (func)
