@@ -149,7 +149,8 @@ check-outline:
 # The committed copy in doc comes from the final layout, with the line that names its run.
 .PHONY: hold-table
 hold-table: check-hold-table
-	cp $(CHECK_DIR)/hold_table.rst doc/hold_table.rst
+	{ cat $(CHECK_DIR)/hold_table.rst; echo; \
+	  echo "Copied into doc by \`\`make hold-table\`\` from the layout of commit $$(git rev-parse --short HEAD)."; } > doc/hold_table.rst
 
 # EXCEPTION ENDPOINTS
 # The plan's table of timing exceptions counts the endpoints that each one covers.
