@@ -71,3 +71,27 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0
      - 0 deck markers judged
      - 7,410.4 cells, die 17,848
+   * - Worst paths and the SRAM clock schedule (trial layouts of the old scan stitching)
+     - GDS, sign-off slack, clocks, electrical
+     - +41.6 (fclk)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - not judged
+     - hold cells 2.45%, 128 on the staging bus
+   * - First release attempt (ebc14b5)
+     - sign-off (SIGNOFF FAIL, sdc and constrained on fclk_rst_n in shift mode)
+     - +44.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 deck markers judged
+     - 7,338.7 cells, die 17,848
+   * - Release 1.0, clean checkout (65c9b33)
+     - sign-off (SIGNOFF PASS), views, release
+     - +44.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 deck markers judged (38 of 187 windows)
+     - 7,338.7 cells, die 17,848, hold cells 2.40%
