@@ -7,15 +7,16 @@ four SIMDs of its workgroup processor on its south edge and reaching the L2
 across a channel on its north edge. The block is flat and carries its own
 clock trees, power grid and scan chains.
 
-Figures below come from three runs, each named where it is used:
-
-- the whole sign-off, run record "Whole sign-off after the grid and hold
-  fixes" (``make signoff``, report in ``build/signoff/ttu``),
-- the views run, run record "Hand-off views against the routed layout"
-  (``make views views-check``, views in ``build/h3/views``), on the same
-  routed layout,
-- the scan stitching stage of the layout flow (``make place``, log
-  ``build/flow/8_scan_stitch.log``).
+Every figure below comes from the release run, ``make signoff`` in a clean
+checkout at commit 65c9b33, with its report in ``build/signoff/ttu``, its own
+checks in ``build/checks`` and its layout in ``build/flow`` (run record
+"Closure to SIGNOFF PASS from a clean checkout"). It ended SIGNOFF PASS with
+28 checks passed. The sign-off with ``--release`` that followed in the same
+checkout (``build/signoff-release``) also ended SIGNOFF PASS, with 29 checks
+passed, the recorded figures among them. The view figures come from the
+``make views`` and ``make views-check`` of the same checkout, on the same
+routed layout (views in ``build/views``, run record "Hand-off views against
+the routed layout").
 
 Clocks
 ======
@@ -54,11 +55,11 @@ SIMD and L2 trees are balanced to ours. A chip tree must therefore deliver each
 clock to the SIMD and L2 registers that face the block later than to the
 block's clock pin, by the mean arrival in the table below.
 
-The mean arrivals are those of the whole sign-off, counted from the input of
-the BUFx2 that the constraints place at every pin. The timing models carry the
+The mean arrivals are those of the sign-off, counted from the input of the
+BUFx2 that the constraints place at every pin. The timing models carry the
 earliest and latest sink arrival as clock-tree arcs. The model figures are
-from the views run, for a 20 ps transition at the pin and with the 5% early and
-late derates.
+read from the rising arcs of the views, for a 20 ps transition at the pin and
+with the 5% early and late derates.
 
 .. list-table::
    :header-rows: 1
@@ -71,40 +72,48 @@ late derates.
      - Model range FF (ps)
    * - ``sclk``
      - func
-     - 294
-     - 170
-     - 251 to 301
-     - 148 to 181
+     - 280
+     - 164
+     - 234 to 302
+     - 139 to 184
    * - ``fclk``
      - func
      - 258
-     - 154
-     - 232 to 276
-     - 137 to 170
+     - 155
+     - 230 to 280
+     - 137 to 173
    * - ``tclk``
      - func
-     - 130
-     - 78
-     - 112 to 131
-     - 70 to 81
+     - 135
+     - 80
+     - 111 to 135
+     - 69 to 84
    * - ``pclk``
      - func
-     - 201
-     - 119
-     - 161 to 192
-     - 100 to 119
+     - 200
+     - 118
+     - 162 to 192
+     - 101 to 119
    * - ``scan_clk``
      - shift
-     - 317
-     - 189
-     - 288 to 340
-     - 171 to 209
+     - 310
+     - 182
+     - 254 to 324
+     - 151 to 198
 
-In the whole sign-off the skew within a domain is 25.6 ps, and the port
-registers of each interface lie within 8 ps (sclk) and 12 ps (fclk) of their
-mean at SS. The own clock-tree check of that run gives the latest sink, SRAM
-pins included, at 345 ps for sclk and 299 ps for fclk at SS, within the 350 ps
-insertion limit, and at most 33 ps of skew against the 80 ps limit.
+The sign-off gives a clock skew of 39.7 ps, and the port registers of each
+interface lie within 10.6 ps (sclk) and 20.5 ps (fclk) of their mean at SS.
+The own clock-tree check, on the sign-off's extracted parasitics, gives the
+latest sink at 339 ps for sclk (a packer register) and 308 ps for fclk (an
+SRAM read clock pin) at SS, within the 350 ps insertion limit.
+
+The SRAM write clocks are taken from the sclk tree two levels above the
+leaves, so that they arrive ahead of the staging registers that drive the
+write data (plan, section SRAM hold budget). They are the earliest sclk sinks
+and widen the sclk model range to 68 ps at SS, the widest of the functional
+clocks. They also set the worst skew of the own check, 67 ps on sclk at SS
+against the 80 ps limit. The skew is 32 ps on fclk and under 5 ps on tclk and
+pclk.
 
 Resets
 ======
@@ -127,21 +136,35 @@ Resets
 
 - Each reset is active low and may be asserted asynchronously. Both edges are
   synchronized inside the block, so the clock of its domain must run while
-  the reset is low. The internal reset starts and ends 2 or 3 edges after the
-  pin.
+  the reset is low. The minimum length counts rising edges of that clock
+  while the pin is low, and a pulse given while the clock is stopped may have
+  no effect. The internal reset starts and ends 2 or 3 edges after the pin.
 - The resets need no order among themselves, and each may be asserted alone.
   The other domains may run or stop during any reset. The interface
   specification, section Resets, gives what each one clears.
 - ``fclk_rst_n`` is the reset of the AXI master. It must be asserted together
   with the ARESETn of the L2 port that the block writes to, so that neither
   side is left in the middle of a burst.
+- ``axi_awvalid`` and ``axi_wvalid`` are gated by the ``fclk_rst_n`` pin
+  itself, so they fall with ARESETn without a clock edge. They stay low after
+  the pin rises until the restart that follows the reset has completed. The
+  other AXI outputs follow the internal reset.
 - tclk has no reset. In shift mode the synchronizers are bypassed.
-- The constraints bound each reset pin to the first flop of its synchronizer
-  at 909 ps, ignoring clock latency, and check no hold. The timing models
-  cannot carry a bound that ignores latency. Their reset arcs count the clock
-  insertion and read up to 293 ps more slack than the routed layout (views
-  run), so the chip must time the reset distribution as asynchronous, or flat
-  with the SDC view.
+- In func mode the constraints bound every path from a reset pin at 909 ps,
+  ignoring clock latency, and check no hold. This covers the first flop of
+  each synchronizer and the gate from ``fclk_rst_n`` to the two AXI valids,
+  which must also meet the 500 ps output delay within the bound. That path
+  keeps 251 ps of slack at SS in the views check.
+- In shift mode the tester must hold all three reset pins high. The shift
+  constraints set them to 1 by case analysis, so no path from a reset pin is
+  timed in that mode and the gates of the AXI valids stay open.
+- The timing models cannot carry a bound that ignores latency. Their func
+  arcs into the synchronizers count the clock insertion and read up to 233 ps
+  more slack than the routed layout (``sclk_rst_n`` at SS, 141 ps at FF), so
+  the chip must time the reset distribution as asynchronous, or flat with the
+  SDC view. The gate to the AXI valids is a combinational arc, and the models
+  read it within 1 ps of flat timing. The shift models have no arc from a
+  reset pin.
 
 Port budgets
 ============
@@ -190,13 +213,13 @@ Port drivers and loads.
    * - Resets
      - ``sclk_rst_n``, ``fclk_rst_n``, ``pclk_rst_n``
      - own domain
-     - 909 maximum delay
+     - 909 maximum delay, not timed in shift mode
      - 
    * - Scan outputs in func mode
      - ``scan_out``
      - 
      - 
-     - false path
+     - gated to 0, no constraint
 
 - Setup uncertainty is 30 ps on sclk and fclk and 300 ps on tclk, pclk and
   scan_clk. Hold uncertainty is 8 ps on every clock. Cell and net delays
@@ -206,7 +229,7 @@ Port drivers and loads.
   register. The models carry these arcs, and an access spends both 4.0 ns
   budgets and the block's own path within one pclk period.
 - In shift mode every data port and every scan port has 4.0 ns in and out
-  against scan_clk.
+  against scan_clk. The reset pins are held at 1 (section Resets).
 
 Timestamp input
 ===============
@@ -228,6 +251,23 @@ AXI and APB
   buffer that software programs.
 - The APB slave has a 12-bit address space and no wait states out of reset.
   It has no interrupt, so software polls STATUS.
+
+The driver follows the interface specification, section Software sequences.
+The points that touch the chip are these:
+
+- A trace start writes ENABLE = 1 and polls STATUS until STARTED [7] or
+  RESTARTED [5] is 1. RESTARTED = 1 means that a reset defeated or cut the
+  start, and the driver restarts. Both bits read 0 from the beginning of a
+  trace-start restart until the block's status copy is fresh.
+- A stop writes ENABLE = 0 and polls until DRAINED, MEM_FULL, AXI_ERROR or
+  RESTARTED is 1, testing RESTARTED first. WRITE_OFFSET stands only if a
+  STATUS read at least 12 pclk cycles later still shows RESTARTED = 0.
+- A restart writes ENABLE = 0 if it is 1, waits for CFG_BUSY = 0 and then
+  starts again. Without that wait the 0 may never reach sclk, and the trace
+  does not start.
+- An sclk or fclk reset cuts the trace being recorded, which is then
+  discarded, and the recovery needs sclk and fclk both, because the restart
+  handshake runs on both sides. A pclk reset stops the trace cleanly.
 
 Scan
 ====
@@ -251,7 +291,10 @@ Scan
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. In the RTL and the
 synthesized netlist ``scan_out`` is tied low. The chains are stitched by
 location after the first global placement, so they exist from the netlist
-written after placement onward. The stitching stage gives these chains.
+written after placement onward. The flops of each domain are taken in the
+order tclk, sclk, pclk, fclk and cut into eight equal slices, which gives
+these chains in the scan stitching stage of the release run
+(``build/flow/8_scan_stitch.log``, traced again in the final netlist).
 
 .. list-table::
    :header-rows: 1
@@ -261,50 +304,49 @@ written after placement onward. The stitching stage gives these chains.
      - Domains, in shift order
      - Last flop
    * - 0
-     - 1,663
+     - 1,595
      - sclk
-     - ``lane[1].u_window.g_entry[11].time_q[32]``
+     - ``lane[3].u_window.g_entry[7].time_q[14]``
    * - 1
-     - 1,662
+     - 1,595
      - sclk
-     - ``u_regs.s_event_mask[2]``
+     - ``lane[1].u_window.g_entry[2].time_q[19]``
    * - 2
-     - 1,663
-     - sclk
-     - ``u_timestamp.time_count[37]``
+     - 1,595
+     - sclk (455), then pclk (940), then fclk (200)
+     - ``u_drain.g_fifo[5].entry_data[5]``
    * - 3
-     - 987
-     - pclk (939), then tclk (48)
-     - ``u_timestamp.gray_capture[3]``
+     - 1,596
+     - sclk
+     - ``lane[2].u_window.g_entry[1].time_q[21]``
    * - 4
-     - 1,663
+     - 1,595
      - sclk
-     - ``lane[3].u_window.g_entry[11].time_q[37]``
+     - ``lane[2].u_window.g_entry[8].time_q[42]``
    * - 5
-     - 1,662
+     - 1,595
      - sclk
-     - ``lane[2].u_window.g_entry[4].token_q[6]``
+     - ``lane[0].u_window.g_entry[0].time_q[45]``
    * - 6
-     - 1,663
-     - sclk
-     - ``u_buffer.bank_enable[3]``
+     - 1,595
+     - tclk (48), then sclk (1,547)
+     - ``lane[3].u_window.g_entry[3].token_q[29]``
    * - 7
-     - 1,795
+     - 1,595
      - fclk
-     - ``u_drain.g_fifo[5].entry_data[63]``
+     - ``u_drain.axi_awaddr[0]``
 
-- The chains hold all 12,758 flops. The longest, 1,795 flops, takes 18.0 us to
+- The chains hold all 12,761 flops. The longest, 1,596 flops, takes 16.0 us to
   load at 100 MHz.
-- One lockup latch (``scan_lockup_3_0``, a DLLx2 in the routed netlist) sits
-  where chain 3 passes from pclk to tclk.
-- In func mode each ``scan_out`` follows the last flop of its chain. The
-  functional constraints give it a false path, so the chip must read the scan
-  outputs in shift mode only.
+- Three lockup latches (DLLx1) join the segments of a chain:
+  ``scan_lockup_2_0`` from sclk to pclk and ``scan_lockup_2_1`` from pclk to
+  fclk in chain 2, and ``scan_lockup_6_2`` from tclk to sclk in chain 6.
+- Each ``scan_out`` is driven by an AND2 of its chain end and ``scan_mode``,
+  so it reads 0 in func mode and needs no exception there. The chip may read
+  the scan outputs in shift mode only.
 - In shift mode a test mux at each functional clock root selects
   ``scan_clk``, and the reset synchronizers are bypassed.
 - Clock gates take ``scan_en`` on their test enable and are open in shift.
-- The chain stitching is being rebalanced. The lengths and the chain order
-  above will be refreshed with the next layout.
 
 Hand-off views
 ==============
@@ -321,7 +363,7 @@ The layout flow rebuilds that database from a clean checkout.
      - Contents
    * - GDS
      - ``ttu.gds``
-     - the layout as signed off, the SRAMs as empty cells
+     - the layout that the sign-off checked, the SRAMs as empty cells
    * - LEF
      - ``ttu.lef``
      - abstract with the signal pins on M4 and M5 at the die edge, the supply
@@ -342,23 +384,27 @@ The layout flow rebuilds that database from a clean checkout.
        single extraction model
    * - SDC
      - ``ttu_func.sdc``, ``ttu_shift.sdc``
-     - constraints as signed off, with the reference register of every port
-       budget resolved for both corners, in ps and fF
+     - the constraints that the sign-off read, with the reference register of
+       every port budget resolved for both corners, in ps and fF
 
 - The SDC views name register clock pins inside the block as references, so
   they serve flat timing with the netlist and SPEF, not the timing models.
-- In the views run the models read within 1.4 ps of flat timing at every
-  budgeted port, at SS and FF in both modes. The exceptions are the reset
-  pins (section Resets) and ``scan_out`` in func mode, where the model carries
-  arcs that the constraints false-path.
+- In the release run the models read within 2.0 ps of flat timing at every
+  budgeted port, at SS and FF in both modes, and the views check passes. The
+  reset arcs into the synchronizers in func mode are the one exception, and
+  the check prints them without judging them (section Resets).
+- Every signal pin of the LEF matches the routed layout and lies on the edge,
+  layer and region that the floorplan sets.
 
 Pins
 ====
 
-Pin centres from the LEF of the views run, x from the west edge on the north
-and south edges and y from the south edge on the east and west edges. Every
-pin is 0.024 um wide and 0.084 um deep, and the pins of a group stand 0.096 um
-apart with bit 0 first.
+Pin centres from the LEF of the release run, x from the west edge on the
+north and south edges and y from the south edge on the east and west edges.
+Every pin is 0.024 um wide and 0.084 um deep, and the pins of a group stand
+0.096 um apart with bit 0 first. The pin placer keeps each group inside its
+region of the edge but may move it within that region from one layout to the
+next, so the chip must take the positions from the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +416,7 @@ apart with bit 0 first.
    * - south (198)
      - M5
      - ``simd0_valid``, ``simd0_event``
-     - 21.948 to 26.556
+     - 28.476 to 33.084
    * - 
      - M5
      - ``simd1_valid``, ``simd1_event``
@@ -378,7 +424,7 @@ apart with bit 0 first.
    * - 
      - M5
      - ``sclk``, ``sclk_rst_n``
-     - 78.396, 78.492
+     - 79.644, 79.740
    * - 
      - M5
      - ``simd2_valid``, ``simd2_event``
@@ -390,7 +436,7 @@ apart with bit 0 first.
    * - north (251)
      - M5
      - ``tclk``, ``ts_gray``
-     - 13.884 to 18.492
+     - 18.300 to 22.908
    * - 
      - M5
      - ``fclk``, ``fclk_rst_n``
@@ -398,17 +444,17 @@ apart with bit 0 first.
    * - 
      - M5
      - AXI in AW, W, B order, ``axi_awvalid`` to ``axi_bresp[1]``
-     - 95.196 to 114.300
+     - 95.484 to 114.588
    * - east (83)
      - M4
      - ``pclk``, ``pclk_rst_n``, ``apb_psel``, ``apb_penable``,
        ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``,
        ``apb_pready``, ``apb_pslverr``
-     - 31.836 to 39.708
+     - 33.084 to 40.956
    * - west (19)
      - M4
      - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 66.492 to 68.220
+     - 62.652 to 64.380
 
 Signals route on M1 to M7 inside the block.
 
@@ -417,9 +463,9 @@ Power
 
 The supply pins are the M9 straps of the mesh, 1.6 um wide and running north
 to south: VDD on 14 straps from x = 11.84 um, VSS on 15 from x = 6.44 um, each
-net every 10.8 um. The block draws this workload power in the whole sign-off,
-at TT and 0.70 V in func mode on the bench's workload run (17.0 us). Sign-off
-computes no power at SS or FF.
+net every 10.8 um. The sign-off computes power at one corner only, TT at
+0.70 V, in func mode on the bench's workload run (17.3 us), and gives no power
+at SS or FF. The block draws this power in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -427,23 +473,24 @@ computes no power at SS or FF.
    * - Group
      - Power (mW)
    * - SRAMs, eight macros
-     - 71.69
+     - 71.68
    * - sequential cells
      - 7.48
    * - clock tree
-     - 3.95
+     - 3.93
    * - combinational cells
-     - 2.95
+     - 2.69
    * - total
-     - 86.07
+     - 85.78
 
-- The SRAM figure holds 47.69 mW from the register file's typical Liberty and
+- The SRAM figure holds 47.68 mW from the register file's typical Liberty and
   24.0 mW from the 3 mW per macro that the requirements set. Leakage is
   1.08 mW of the total.
-- The static drop of the whole sign-off is 11.1 mV (1.59%) on VDD and 12.1 mV
-  (1.73%) on VSS, at that power with ideal supplies on the M9 pin shapes. This
-  is the block's own share. The chip grid above the block adds its own drop,
-  and the 3% per rail must cover both.
+- The static drop of the release run is 11.9 mV (1.70%) on VDD and 9.25 mV
+  (1.32%) on VSS, at that power with ideal supplies on the M9 pin shapes. The
+  worst points lie at the write clock buffers of the SRAMs. This is the
+  block's own share. The chip grid above the block adds its own drop, and the
+  3% per rail must cover both.
 
 Known limits
 ============
@@ -454,11 +501,10 @@ Known limits
 - The kit has no layout of the register file. The GDS holds the eight
   ``fakeregfile_128x64`` cells empty, and DRC and LVS took them as their LEF
   pins.
-- DRC was judged only on the windows that the whole sign-off drew, 38 of 187.
-  Another 28,462 markers lie in 13 rules that stock blocks break too and were
-  not judged.
-- The design is not signed off. The whole sign-off ends SIGNOFF OPEN with the
-  mutant bar open.
-- The SPEF views are the router's own extraction. On them the open timer reads
-  the worst sclk setup path at 56.2 ps at SS, against 64.5 ps in sign-off on
-  its own extraction (views run).
+- DRC was judged only on the windows that the sign-off drew, 38 of 187, and
+  found no marker there. Another 28,713 markers lie in 13 rules that stock
+  blocks break too and were not judged.
+- The SPEF views are the router's own extraction. On them the open timer
+  reads the worst setup path (``axi_wready`` into the drain, fclk) at 43.4 ps
+  at SS, against 44.8 ps in sign-off on its own extraction (run record
+  "Hand-off views against the routed layout").
