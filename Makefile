@@ -29,6 +29,7 @@ include tools/synth.mk
 # LAYOUT STAGES
 # stage name, script, previous stage, further inputs
 LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl
+UNIT_REGIONS = flow/unit_regions.txt
 
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: $(if $(3),$(FLOW_DIR)/$(3).stamp,$(NETLIST) $(SDC_FUNC)) FORCE
@@ -48,8 +49,8 @@ $(eval $(call layout_stage,3_macros,macros,2_scan_swap))
 $(eval $(call layout_stage,4_pins,pins,3_macros))
 $(eval $(call layout_stage,5_taps,taps,4_pins))
 $(eval $(call layout_stage,6_pdn,pdn,5_taps))
-$(eval $(call layout_stage,7_global_place,global_place,6_pdn))
-$(eval $(call layout_stage,8_scan_stitch,scan_stitch,7_global_place))
+$(eval $(call layout_stage,7_global_place,global_place,6_pdn,flow/units.tcl $(UNIT_REGIONS)))
+$(eval $(call layout_stage,8_scan_stitch,scan_stitch,7_global_place,flow/units.tcl))
 $(eval $(call layout_stage,9_repair,repair,8_scan_stitch))
 $(eval $(call layout_stage,10_detail_place,detail_place,9_repair))
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/units.tcl
 open_stage 7_global_place
 
 set db [ord::get_db]
@@ -87,9 +88,8 @@ dict for {domain insts} $flops {
 }
 
 # DOMAIN ORDER
-# The domains are laid end to end in the order of the settings, each serpentine taken
-# forwards or backwards, whichever starts nearer the last flop so far. The order then
-# leaves each domain once, and every slice of it stays a compact stripe.
+# The domains are laid end to end in the order of the settings, so the order leaves
+# each domain once.
 proc manhattan_distance {first second} {
   lassign [location $first] x1 y1
   lassign [location $second] x2 y2
@@ -102,9 +102,54 @@ foreach domain [concat $scan_domain_order [dict keys $flops]] {
     lappend domain_order $domain
   }
 }
-set sequence {}
-foreach domain $domain_order {
-  set ordered [serpentine [dict get $flops $domain]]
+
+# BRANCHES
+# Within a domain the flops go by unit (a lane counts as one), and within a unit by the
+# clock net that they share, so that each stretch of a chain stays on one clock-gate
+# branch and in one lane. Units and branches are visited nearest first.
+proc centroid {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [location $inst] x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
+proc nearest_first {groups start} {
+  set ordered {}
+  set here $start
+  while {[dict size $groups] > 0} {
+    set best ""
+    set best_distance ""
+    foreach key [lsort [dict keys $groups]] {
+      lassign [centroid [dict get $groups $key]] x y
+      set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $key
+        set best_distance $distance
+      }
+    }
+    lappend ordered $best [dict get $groups $best]
+    set here [centroid [dict get $groups $best]]
+    dict unset groups $best
+  }
+  return $ordered
+}
+
+proc flop_unit {inst} {
+  set unit [unit_of_name [$inst getName]]
+  set lane [lane_of_unit $unit]
+  return [expr {$lane ne "" ? $lane : $unit}]
+}
+
+# A branch is taken in a serpentine, forwards or backwards, whichever starts nearer the
+# last flop so far.
+proc append_branch {sequence_name domain insts} {
+  upvar 1 $sequence_name sequence
+  set ordered [serpentine $insts]
   if {$sequence ne {}} {
     set tail [lindex $sequence end 1]
     if {[manhattan_distance $tail [lindex $ordered end]] < [manhattan_distance $tail [lindex $ordered 0]]} {
@@ -112,6 +157,32 @@ foreach domain $domain_order {
     }
   }
   lappend sequence {*}[lmap inst $ordered {list $domain $inst}]
+}
+
+set core [$block getCoreArea]
+set here [list [$core xMin] [$core yMin]]
+set sequence {}
+foreach domain $domain_order {
+  if {$sequence ne {}} {
+    set here [location [lindex $sequence end 1]]
+  }
+  set units {}
+  foreach inst [dict get $flops $domain] {
+    dict lappend units [flop_unit $inst] $inst
+  }
+  foreach {unit unit_flops} [nearest_first $units $here] {
+    set branches {}
+    foreach inst $unit_flops {
+      dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    if {$sequence ne {}} {
+      set here [location [lindex $sequence end 1]]
+    }
+    foreach {branch branch_flops} [nearest_first $branches $here] {
+      append_branch sequence $domain $branch_flops
+      set here [location [lindex $sequence end 1]]
+    }
+  }
 }
 
 # BALANCED CHAINS

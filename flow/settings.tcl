@@ -48,6 +48,7 @@ set clock_layers M4-M7
 
 # GLOBAL PLACEMENT
 set place_density 0.62
+set unit_regions_file flow/unit_regions.txt
 
 # REPAIR
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
