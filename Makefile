@@ -130,7 +130,7 @@ endef
 
 include tools/checks.mk
 
-LAYOUT_CHECKS = clock-tree clock-slew hold-table gray-skew
+LAYOUT_CHECKS = clock-tree clock-slew hold-table gray-skew unit-placement
 .PHONY: checks check-slvt-share check-outline $(foreach name,$(LAYOUT_CHECKS) slvt-share outline,check-$(name)-bad)
 .PHONY: $(addprefix check-,$(LAYOUT_CHECKS))
 checks: $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-outline check-floorplan check-scan-shift check-xprop
@@ -197,7 +197,17 @@ check-floorplan-bad:
 	  echo "check-floorplan fails on $$case: $$(grep -m1 "$$fault" $(CHECK_DIR)/floorplan_$$case.log)"; \
 	done
 
-checks-bad: check-place-bad check-floorplan-bad check-clock-tree-bad check-clock-slew-bad check-hold-table-bad \
+check-unit-placement-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@if CHECK_DEF=tests/cases/units_lanes_swapped.def $(CHECK_RUN) scripts/unit_placement.tcl \
+	     > $(CHECK_DIR)/bad/unit-placement.log 2>&1; then \
+	  echo "check-unit-placement passed the bad input units_lanes_swapped"; exit 1; fi; \
+	grep -q '^CHECK unit_placement FAIL.*lane order' $(CHECK_DIR)/bad/unit-placement.log \
+	  || { echo "check-unit-placement failed units_lanes_swapped without naming the lane order"; \
+	       tail -5 $(CHECK_DIR)/bad/unit-placement.log; exit 1; }; \
+	echo "check-unit-placement fails on units_lanes_swapped: $$(grep -o 'lane order: [^,]*' $(CHECK_DIR)/bad/unit-placement.log)"
+
+checks-bad: check-unit-placement-bad check-place-bad check-floorplan-bad check-clock-tree-bad check-clock-slew-bad check-hold-table-bad \
   check-gray-skew-bad check-slvt-share-bad check-outline-bad check-scan-shift-bad check-xprop-bad
 
 # SIGN-OFF
@@ -219,7 +229,7 @@ ci: ci-signoff ci-flow ci-early
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
-ci-flow: place check-place check-place-bad check-floorplan check-floorplan-bad place-equiv
+ci-flow: place check-place check-place-bad check-floorplan check-floorplan-bad check-unit-placement-bad place-equiv
 
 ci-early: place
 	signoff run signoff/ttu.toml --early $(FLOW_DIR)/10_detail_place.def --out build/ci/early

@@ -352,28 +352,177 @@ Placement of the units
 
 .. code-block:: text
 
-    north   tclk ts_gray     fclk axi_aw* axi_w* axi_b*
+    north   tclk ts_gray  fclk        axi_aw* axi_w* axi_b*
    +---------------------------------------------------------------+
-   | ts cap | [b0 lo|ch|b0 hi] [b1 lo|ch|b1 hi] [b2 ...] [b3 ...]  |
-   | sync   |                 SRAM row, 34.6 um                    |
-   |        |    drain and W FIFO (fclk)       buffer write side   |
-   |        |                packer                         regs   |
-   | win 0     win 1      [ merge ]      win 2      win 3   (pclk) |
-   | tok 0     tok 1                     tok 2      tok 3          |
-   | filt 0    filt 1                    filt 2     filt 3         |
+   | ts  |[b0 lo|ch|b0 hi] [b1 ...] [b2 lo|drain|b2 hi] [b3 ...]|   |
+   |     |            SRAM row, 33.6 um, x 21.6 to 141.4        | r |
+   |     |              packer           drain and W FIFO       | e |
+   |lane 0 |h lane 1 |h merge h| lane 2 |h lane 3             | g |
+   |win    |  win     |         |  win    |  win               | s |
+   |tok    |  tok     |         |  tok    |  tok               |   |
+   |filt   |  filt    |         |  filt   |  filt              |   |
    +---------------------------------------------------------------+
-    south   simd0_*     simd1_*     sclk     simd2_*     simd3_*
+    south   simd0_* simd1_*     sclk  simd2_*      simd3_*
 
-- The four SIMD lanes run north from their pins in SIMD order, about 30 um
-  apart, so that each filter, tokenizer and window stands over its own port.
-- The merge sits at the die centre between windows 1 and 2. Every head
-  register is placed on the side of its window nearest the merge, because the
-  merge loop goes from each head to the merge and back in one cycle.
+- The four SIMD lanes stand in columns over their pins in SIMD order, so that
+  each filter, tokenizer and window lies over its own port. The pins sit at
+  x 28.5, 41.0, 90.0 and 126.0 um, so the columns are cut at the midpoints
+  that keep each port inside its own column and leave 10 um for the merge.
+- The merge sits between windows 1 and 2. Each window's head registers are
+  held to a 4.32 um strip on the column edge next to the merge (h above),
+  because the merge loop goes from every head through the age compare and
+  back to the pop in one cycle.
 - The packer lies above the merge and drives the 128-bit staging bus north
   into the SRAM row.
-- The drain lies between the SRAM row and the packer, under the AXI pins.
+- The drain lies under the AXI pins, between the lanes and the SRAM row, and
+  also takes the pin channels of banks 2 and 3, where its read data leave the
+  macros.
 - The timestamp capture and synchronizers take the west strip beside the SRAM
-  row, under ``ts_gray``. The APB registers take the east strip.
+  row, under ``ts_gray``. The APB registers take the east strip over the full
+  height, beside the APB pins.
+
+What split the lanes
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 global placement had no regions, and each lane came out in two
+parts. We took the placed database of that release
+(``build/flow/7_global_place.def``), gave every gate the unit of its named
+neighbours and split each lane into two clusters. For every lane the clusters
+hold different fields of the same registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Token side, centre (um)
+     - Time side, centre (um)
+   * - 0
+     - 3,075 cells at (24.8, 31.8)
+     - 1,604 cells at (96.1, 28.9)
+   * - 1
+     - 3,032 cells at (22.0, 36.4)
+     - 1,658 cells at (110.8, 30.4)
+   * - 2
+     - 3,093 cells at (55.5, 26.3)
+     - 1,660 cells at (106.3, 24.4)
+   * - 3
+     - 3,067 cells at (66.3, 47.0)
+     - 1,758 cells at (119.3, 28.5)
+
+The token side holds ``head_token``, ``tok_token``, ``t2_payload`` and the
+token fields of the window entries. The time side holds ``head_time``,
+``tok_time``, ``t2_time``, ``loss_total`` and the time fields of the entries.
+The cause is the merge. Its age compare is six 47-bit comparators, one for
+each pair of lanes, over ``head_time``, and its slot select is two AND-OR
+trees over the four ``head_token`` buses. Each entry feeds its head field by
+field. The placer therefore finds less wire in slicing the design by field
+across the lanes than in keeping each lane together: between two lanes' time
+sides we counted 115 to 151 nets, and between two lanes' token sides 113 to
+269, while a lane's own two sides share only 47 to 134.
+
+The merge followed the token side. Its named cells are the slot registers,
+with 174 nets to the packer and 140 to lane 3's token side, and that cluster
+formed in the west at x 22 to 66 um, with the packer beside the west end of
+the SRAM row. Two of the five worst sclk setup paths of 1.0 were merge loop paths from
+lane 0's heads into lane 3.
+
+We ruled out the other candidates by the same database and by global
+placement runs of 10 s each from its ``6_pdn`` stage:
+
+- Timing-driven weights: placed without them, the lanes split the same way
+  (lane 0 at x 25.8 and 97.6 um).
+- Scan ties: before stitching, every scan input and enable sits on one tie net
+  of 25,523 pins. Placed with that net taken off, the lanes split the same way
+  (lane 0 at x 25.5 and 96.2 um).
+- Clock gates: none of the 75 gated clock nets reaches flops of two lanes or
+  of a lane and another unit.
+- Timestamp fan-out: the timestamp has 35 to 57 nets to each lane side, fewer
+  than the lanes have to each other, so it adds to the time cluster but does
+  not make it.
+- Pins of SIMD 3: the registers took x 130 to 160 um over ``simd3_*``, pulled
+  by the APB pins and by their 48 to 74 nets into each lane's time side. Lane
+  3's filter still sat at its pins (x 125.4 um), and the rest of the lane went
+  to the clusters.
+
+Unit regions
+~~~~~~~~~~~~
+
+The cause lies in the netlist's structure, not in a weight that can be
+turned, so we hold the units in place during global placement with exclusive
+regions and groups. The boxes are in ``flow/unit_regions.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Reason
+   * - ``lane[0]`` to ``lane[3]``
+     - columns x 3.24, 36.24, 69.24 / 79.24, 111.62, 144.0, from y 2.16 to 55.3
+     - keeps each lane whole over its own port, in SIMD order
+   * - ``lane[k].head``
+     - 4.32 um strip of each column next to the merge, y 20 to 55.3
+     - puts the heads on the merge side of their windows, for the merge loop
+   * - ``u_merge``
+     - x 69.24 to 79.24, y 30 to 55.3
+     - between windows 1 and 2, so no head is more than one column away
+   * - ``u_packer``
+     - x 50 to 92, y 55.3 to 69.28
+     - above the merge and under the SRAM row that the staging bus feeds
+   * - ``u_drain``
+     - x 92 to 144, y 55.3 to 69.28, and the pin channels of banks 2 and 3
+     - under the AXI pins and beside the read data pins
+   * - ``u_timestamp``
+     - x 3.24 to 19.6, y 69.28 to 106.92
+     - west strip under ``ts_gray``
+   * - ``u_regs``
+     - x 144 to 160.38, full height
+     - east strip beside the APB pins
+
+The lane columns are sized at about 60% density for the lanes' 1,060 um2
+each (33 x 53 um), and the band between the lanes and the SRAM row (14 um)
+holds the packer (281 um2) and the drain (856 um2). The rest of the core
+(the band west of the packer, the bank channels 0 and 1 and the space under
+the merge) is left free for the buffers of the SRAM write side, the reset
+synchronizers and the cells that belong to no unit.
+
+- Registers and instantiated cells give their unit by name. The numbered
+  gates of synthesis take the unit of their named neighbours over nets of up
+  to 32 pins, one ring at a time, and a gate between two lanes goes to the
+  unit outside the lanes that it touches (timestamp, registers) or else to the
+  merge, whose compare and select logic is the only logic that joins lanes
+  (``flow/units.tcl``).
+- The regions hold only during global placement. They are removed before
+  repair, so that repair, tree and hold buffers go where they are needed and
+  legalization moves cells only locally.
+- Cells that fall in no region (the SRAM write side, resets, ties) may use
+  only the free space, so the free space must stay larger than their area.
+
+The unit placement check measures the result against these bounds, which
+``flow/unit_regions.txt`` also holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+   * - share of a lane's cells inside its own column
+     - at least 85%, and the lane centroids in SIMD order from west to east
+   * - merge centroid from the midpoint of the window 1 and window 2 centroids
+     - at most 15 um
+   * - drain centroid from the centre of the AXI pins, in x
+     - at most 20 um, and north of the lane columns
+   * - register centroid from the east core edge
+     - at most 12 um
+   * - timestamp centroid from the west core edge
+     - at most 18.4 um, the width of the strip west of the SRAM row
+
+The windows fill their columns from south to north, so their centroids lie
+near the columns' mid-height (y 28 to 30 um), while the merge box sits at the
+heads' end of the window band, next to the packer, with its centre at
+y 42.65 um. The merge bound therefore allows the 13.9 um that the boxes give
+in y and about 1 um more. A merge that has left the gap between columns 1
+and 2 lies 21 um or more from the midpoint in x alone and fails.
 
 SRAM row
 --------
@@ -381,19 +530,20 @@ SRAM row
 The macro is 8.36 um wide and 33.6 um tall, with every signal pin on its west
 edge on M4 and obstructions on M1 to M4 only. Each bank is a pair: the lo
 macro is mirrored (MY), so its pins face east, and the hi macro is unmirrored,
-so its pins face west, across a 6.5 um channel that holds the pin escapes and
+so its pins face west, across a 10 um channel that holds the pin escapes and
 the tie cells of the write masks.
 
-- Bank width: 2 x 8.36 + 6.5 = 23.2 um. Four banks with 2 um between them:
-  4 x 23.2 + 3 x 2 = 98.8 um.
-- The row starts 25 um from the west core edge, after the timestamp strip,
-  and leaves about 38 um for the register strip in the east.
+- Bank width: 2 x 8.36 + 10 = 26.7 um. Four banks with 4.32 um between their
+  back edges: 4 x 26.7 + 3 x 4.32 = 119.8 um, snapped to the 0.432 um grid.
+- The row is centred in the core, flush with its north edge, from x 21.6 to
+  141.4 um and from y 71.28 to 104.88 um. That leaves an 18.4 um strip in the
+  west for the timestamp and a 19 um strip in the east for the registers.
 - Each macro has 146 routed pins (wdata 64, rdata 64, addresses 14, enables 2,
   clocks 2). A pair needs 292 tracks leaving south. M5 and M7 give
   1/0.048 + 1/0.064 = 36.5 tracks per um, and the wires may also run over the
   macros on M5 to M7, so the channel is set by the escapes and tie cells, not
   by the track count.
-- A 1 um halo keeps cells off the macro edges.
+- A 2 um halo keeps cells off the macro edges.
 
 Pin edges
 ---------
@@ -493,14 +643,19 @@ hold within 10% of the mean of 1,595.1 flops, that is 1,436 to 1,754 flops.
 The floorplan check prints every chain's length and fails on a chain outside
 that range.
 
-The flops of each domain are ordered in a serpentine of 5 um bands, west to
-east and back, from south to north. The domains follow one another in the
-order tclk, sclk, pclk, fclk, and each one after the first is taken forwards
-or backwards, whichever starts nearer the end of the one before. The whole
-order is then cut into eight equal slices, so that most chains are stripes of
-one domain across the die. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``, and the chains are numbered from the south by the mean
-height of their flops, in the order of the scan ports on the west edge.
+Within each domain the flops are grouped by unit, where a lane counts as
+one unit, and within a unit by the clock net that they share, which is the
+branch of one clock gate. Units and branches are taken nearest first, and
+each branch in a serpentine of 5 um bands, so that consecutive flops share a
+branch and a lane wherever the placement allows. The domains follow one
+another in the order tclk, sclk, pclk, fclk. The whole order is then cut into
+eight equal slices. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
+the chains are numbered from the south by the mean height of their flops, in
+the order of the scan ports on the west edge.
+
+In release 1.0 the serpentine ran across the whole die, so a chain hopped
+from lane to lane at every band, and 1,676 of the 2,762 hold cells sat on
+scan hops. The order by unit and branch keeps the hops inside a lane.
 
 .. list-table::
    :header-rows: 1
@@ -508,15 +663,15 @@ height of their flops, in the order of the scan ports on the west edge.
    * - Chain
      - Segments (flops)
      - Flops
-   * - 0, 1, 4, 5
+   * - 0, 1, 2, 3
      - sclk
      - 1,595
-   * - 2
-     - sclk 455, pclk 940, fclk 200
-     - 1,595
-   * - 3
+   * - 4
      - sclk
      - 1,596
+   * - 5
+     - sclk 455, pclk 940, fclk 200
+     - 1,595
    * - 6
      - tclk 48, sclk 1,547
      - 1,595
