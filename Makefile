@@ -162,6 +162,19 @@ exception-endpoints:
 	  || { tail -20 $(CHECK_DIR)/exception_endpoints.log; exit 1; }
 	@grep '^EXCEPTION' $(CHECK_DIR)/exception_endpoints.log
 
+# MERGE LOOP AND WORST PATHS
+# Figures for the run records: the merge loop from the routed layout, and the worst
+# paths of each clock from the reports of the last sign-off run.
+.PHONY: merge-loop worst-paths
+merge-loop:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) scripts/merge_loop.tcl > $(CHECK_DIR)/merge_loop.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/merge_loop.log; exit 1; }
+	@grep -A7 '^Startpoint' $(CHECK_DIR)/merge_loop.log; grep '^MERGE_LOOP' $(CHECK_DIR)/merge_loop.log
+
+worst-paths:
+	@python3 scripts/worst_paths.py --signoff build/signoff/ttu
+
 # BAD INPUTS
 # Every one of these must fail. The placed database has no clock tree yet.
 check-clock-tree-bad check-gray-skew-bad: check-%-bad:
