@@ -234,7 +234,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final gds picture
 	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; status=$$?; tail -40 build/signoff.log; \
-	  $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+	  $(MAKE) --no-print-directory -k checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # CONTINUOUS INTEGRATION
 ci: ci-signoff ci-flow ci-early

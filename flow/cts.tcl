@@ -84,10 +84,12 @@ proc driver_location {net} {
 # nets, so that it arrives about one buffer stage ahead of the registers and the staging
 # bus needs few hold cells. Those taps stand 45 to 90 um from the pins, and the buffer
 # goes halfway. At the pin, five long wires loaded one BUFx8 tap, and beside the tap, the
-# long wire into 25 fF made the pins late again. The read clock stays at register depth
-# with the buffer at the pin, because the fclk tree has no early net near the SRAM row.
+# long wire into 25 fF made the pins late again. The read clock is fed the same way. With
+# the drain under the AXI pins, the nearest fclk leaf to bank 0 stands far east, and a
+# read clock at register depth there was the latest fclk sink, 0.4 ps over the insertion
+# limit at SS.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_taps {wclk {2 0.5} rclk {1 1.0}}   ;# levels above the leaves, buffer from tap (0) to pin (1)
+set sram_taps {wclk {2 0.5} rclk {2 0.5}}   ;# levels above the leaves, buffer from tap (0) to pin (1)
 set buffer_master [$db findMaster $sram_clock_buffer]
 set tap_drivers {}
 
