@@ -372,8 +372,134 @@ Cases that the review worked and found to hold:
 
 The review also listed minor points. The stop's wait of 10 sclk cycles was
 dropped, because the ENABLE = 0 delivery is longer than the filter stage. The
-capture state between shifts is now specified. These stay open in the
-specification: the margin figures of the reset lengths, the reset value of
-the restart synchronizers, the width and reset of TRACE_WORDS, the phrase on
-images cut by a reset in the decoder rules, the TIME request pending across a
-start, and a memory buffer that passes the top of the address space.
+capture state between shifts is now specified. Six points stayed open in the
+specification. Each is now settled there from what the RTL does, in the
+section named below. Two are shown by a bench run, one only in part, and three
+have no bench case and stay listed as unchecked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 12 32
+
+   * - Point (section)
+     - What the RTL does
+     - Status
+     - Bench run
+   * - margin of the reset lengths (Resets)
+     - A pin pulse of L edges gives at least L - 1 edges of internal reset and
+       one is enough, so the floor is 2 cycles. The specified 8, 8 and 4
+       cycles leave 6 sclk, 6 fclk and 2 pclk cycles above it. The earlier
+       figures of 5 and 1 were one cycle short.
+     - settled, unchecked
+     - ``resets`` applies exactly the specified lengths and passes. No case
+       gives a shorter pulse, so the floor and the margin are not checked.
+   * - reset value of the restart synchronizers (Restart handshake)
+     - 0 in both domains, for the level and the pointer synchronizers. A side
+       out of reset waits in STOP for a high level, so the value can only
+       delay it.
+     - settled, unchecked
+     - none. A copy of the RTL with all four level synchronizers reset to 1
+       passes every reset run.
+   * - width and reset of TRACE_WORDS (Packer and trace buffer, Registers)
+     - [31:0], counting modulo 2^32. Cleared in START and by an sclk reset,
+       not by a restart. The pclk copy resets to 0.
+     - settled, unchecked but for the START clear
+     - ``stop`` and every run that ends on DRAINED hold WRITE_OFFSET to
+       16 x TRACE_WORDS, which fails without the START clear. The width and
+       the reset values are not checked.
+   * - images cut by a reset (Decoder rules)
+     - Only a full memory buffer or an AXI error ends an image inside a token.
+       After an sclk or fclk reset the restart leaves WRITE_OFFSET at 0, and
+       the cut trace is discarded.
+     - settled
+     - ``buffer_reset`` and ``resets`` expect WRITE_OFFSET = 0 after every
+       restart caused by a reset. ``memfull`` and ``axi_errors`` decode images
+       whose last token may be cut.
+   * - TIME request pending across a start (TIME requests)
+     - Every RESTART cycle and the START cycle clear the pending request and
+       the waiting TIME flag, so a trace starts with no request pending.
+     - settled
+     - ``axi_errors`` follows a trace with TIME_EN = 1 by one with TIME_EN = 0,
+       which must hold no TIME token.
+   * - memory buffer past the top of the address space (Drain and memory
+       buffer)
+     - Addresses wrap modulo 2^48 and the buffer continues at address 0. No
+       burst crosses the top. Software must keep the end at or below 2^48.
+     - settled, unchecked
+     - none. Every bench buffer lies below 2^40.
+
+The runs are those of ``signoff run signoff/ttu.toml --only bench --out
+build/spec11/so-bench -j 2`` on the released RTL, where all 12 runs pass
+(``PASS  bench        19 of 19 items passed, 114 s``). These lines come
+from the logs in ``build/spec11/so-bench/bench/``, one file per run::
+
+    run.test=resets,verilator+rand+reset+2,verilator+seed+7.log
+      resets: 189 traces checked, 15412 kept events sent, 0 lost, 360485 sclk cycles
+      BENCH PASS
+    run.test=buffer_reset,verilator+seed+6.log
+      [1418000] buffer_reset: sclk reset with a backlog: 303 words written, 282 beats sent
+      buffer_reset: 18 traces checked, 4272 kept events sent, 0 lost, 96608 sclk cycles
+    run.test=stop,verilator+seed+11.log
+      stop: 24 traces checked, 28045 kept events sent, 12990 lost, 100739 sclk cycles
+    run.test=memfull,verilator+seed+5.log
+      [4468000] memfull: trace at 000040100000: 4096 bytes, 943 tokens, 14116 events kept, 952 lost, 0 re-anchors, 0 TIME
+    run.test=axi_errors,verilator+seed+10.log
+      [5178000] axi_errors: trace at 000040100000: 24416 bytes, 6435 tokens, 6424 events kept, 0 lost, 0 re-anchors, 7 TIME
+      [9668000] axi_errors: trace at 000040200000: 224 bytes, 54 tokens, 7238 events kept, 0 lost, 0 re-anchors, 0 TIME
+
+A check that holds prints nothing, so we ran the named tests in the simulator
+on copies of the RTL with one edit each, to see which checks depend on the
+behaviour. The copies, their edits and their logs are in
+``build/spec11/mut/`` under the names below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 20 24
+
+   * - Copy
+     - Edit
+     - Tests
+     - Result
+   * - ``restart_sync_high``
+     - the four restart level synchronizers reset to 1
+     - ``buffer_reset``, ``resets``, ``start_reset``, ``axi_reset``,
+       ``stop``, ``memfull``
+     - all pass
+   * - ``trace_words_start``
+     - TRACE_WORDS not cleared in START
+     - ``stop``, ``wrap,basic``, ``memfull``
+     - each fails with ``stop poll: no end 60 us after ENABLE = 0 (STATUS
+       0x00000082)``
+   * - ``trace_words_sclk_reset``
+     - TRACE_WORDS not cleared by an sclk reset
+     - ``resets``, ``buffer_reset``, ``start_reset``
+     - all pass
+   * - ``trace_words_copy_reset``
+     - the pclk copy of TRACE_WORDS resets to all ones
+     - ``resets``, ``buffer_reset``
+     - all pass
+   * - ``time_pending_start``
+     - a pending TIME request kept through RESTART and START
+     - ``axi_errors``, ``wrap,basic``, ``config``
+     - each fails with ``SIMD 0 TIME token with TIME_EN = 0``
+
+The copy with the synchronizers at 1 passes for two reasons. On the fclk side
+STOP also waits for a configuration round after the reset, whose request
+passes a synchronizer of its own, so the round cannot complete before the
+true level of ``cleared_s`` has arrived. On the sclk side every bench
+reset lasts at least 8 cycles, and the reset side raises its own ``restart``
+in the first of them, so fclk has left OPEN before the reset ends. Near the
+2-cycle floor the value 0 is what keeps the sclk side from walking its pointer
+while fclk still reads it, so the floor and this reset value are unchecked
+together.
+
+Two checks are weaker than their rows suggest. The ``memfull`` and
+``axi_errors`` logs do not show whether the last token of an image was in fact
+cut, only that the image decodes with a cut allowed. The ``axi_errors`` case
+would also miss a request carried into a trace with TIME_EN = 1, because a
+TIME token is legal there.
+
+None of the six points shows the RTL at odds with the requirements, so no new
+finding is opened. The wrap at the top of the address space is left to a rule
+for software, because the requirements ask for a linear buffer and the offset
+stays linear.

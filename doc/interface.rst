@@ -471,6 +471,14 @@ merge. A request raised in cycle k is pending from cycle k + 1 and clears
 in the cycle a tokenizer takes it. A TIME token counts as waiting from the
 cycle after it is taken through the cycle after it is popped.
 
+Every RESTART cycle and the START cycle clear a pending request and the
+record of a waiting TIME token, and a request raised in those cycles is
+skipped. No tokenizer is time-free outside RUN, so a request raised in IDLE,
+STOPPING, FLUSH or STOPPED stays pending until the next restart drops it. An
+sclk reset clears both as well. A trace therefore starts with no request
+pending, and its first TIME token is taken two cycles after the START cycle
+at the earliest.
+
 Windows and merge
 =================
 
@@ -525,6 +533,12 @@ stalls the merge in the next cycle. The plan derives the margin. The flag is
 also set while a restart is in progress. The buffer counts the words
 that it writes since the trace start (TRACE_WORDS, the flushed word included).
 
+TRACE_WORDS is a 32-bit sclk counter that counts modulo 2^32. It is cleared in
+the START cycle and by an sclk reset. A restart does not clear it, so after a
+restart caused by an fclk reset it keeps the count of the cut trace until the
+next START. The register reads a status copy, which a pclk reset sets to 0
+until the first sclk status round after the reset.
+
 Drain and memory buffer
 =======================
 
@@ -533,6 +547,12 @@ and its size is SIZE pages of 4 KB. Word j of a trace (counted from 0 at the
 trace start) is written at base + 16j, with stream byte k of the word at
 address base + 16j + k. Base, size and attributes are latched at the end of
 each restart, so a trace uses the buffer that was configured when it started.
+
+Addresses are formed modulo 2^48. A memory buffer whose end
+(base + 4096 x SIZE) passes 2^48 therefore continues at address 0, while
+WRITE_OFFSET, MEM_FULL and the image offsets run on linearly. No burst crosses
+the top, because 2^48 is a 4 KB boundary. The base and size are not checked,
+so software must keep base + 4096 x SIZE at or below 2^48.
 
 The drain issues INCR bursts of 1 to 16 beats. A burst is issued only when all
 its words are in the trace buffer. Its length is the smallest of 16, the words
@@ -600,8 +620,8 @@ value written, whether or not it has reached its domain yet.
    * - 0x008
      - TRACE_WORDS
      - ro
-     - words written into the trace buffer since the trace start, flushed word
-       included
+     - [31:0] words written into the trace buffer since the trace start,
+       flushed word included (0)
    * - 0x00C
      - WRITE_OFFSET
      - ro
@@ -986,9 +1006,10 @@ The lengths are enough for these reasons.
   to see a reset. A side that leaves reset starts from fixed levels and waits
   for the partner's levels.
 
-A pin pulse of 2 cycles would therefore be enough in each domain. The
-specified 8 sclk, 8 fclk and 4 pclk cycles leave at least 5 sclk and fclk
-cycles and 1 pclk cycle beyond that.
+A pin pulse of 2 cycles would therefore be enough in each domain, because it
+gives at least one edge of internal reset. The specified 8 sclk, 8 fclk and
+4 pclk cycles give at least 7, 7 and 3 edges of internal reset, which leaves
+6 sclk, 6 fclk and 2 pclk cycles above that floor.
 
 Effect of each reset alone
 --------------------------
@@ -1118,6 +1139,14 @@ one, and the handshake cannot deadlock. A restart counts as caused by a reset
 when the sclk side was itself reset or when it saw ``restart_f`` high while
 open.
 
+The synchronizers of the partner's two levels and of the partner's Gray
+pointer reset to 0 with their own domain. For the first two cycles after its
+reset a side therefore reads the partner's ``restart`` and ``cleared`` as 0,
+whatever their true levels. It is then in STOP, which it leaves only on a high
+level (``restart_f`` on the sclk side, ``cleared_s`` on the fclk side), so the
+reset value can hold a side in STOP for these two cycles but never lets it
+leave early.
+
 Decoder rules
 =============
 
@@ -1141,8 +1170,14 @@ length WRITE_OFFSET. A decoder rebuilds each SIMD's records as follows.
 - SYS kinds 3 to 7 are errors, and so are a token before its SIMD's first
   ANCHOR, a short form without a valid previous event, a rebuilt event of type
   3, a LOSS count of 0 and a non-PAD byte after a PAD.
-- A token cut by the end of the image (memory buffer full, or a reset) is
-  reported as cut, not as an error.
+- A token cut by the end of the image is reported as cut, not as an error.
+  The end cuts a token only when the memory buffer is full (the image is
+  4096 x SIZE bytes) or after an AXI error (the image ends at the start of the
+  failed burst).
+
+A reset never ends an image. A trace that an sclk or fclk reset cuts is
+discarded and not decoded (section Effect of each reset alone), and a trace
+stopped by a pclk reset flushes like any other stop.
 
 Events of different SIMDs are ordered by their rebuilt times, event a before
 event b when bit 47 of ``(a.time - b.time) mod 2^48`` is 1. Equal times are
