@@ -319,7 +319,9 @@ def check_chains(placed, cells, settings):
         return False
 
     # A chain reaches its scan output through one AND2 whose other input is scan_mode.
-    # Timing repair may swap the two inputs, so either one can carry the chain.
+    # Timing repair may swap the two inputs, so either one can carry the chain. A hop that
+    # shares a high-fanout functional net can sit behind a repair tree of five buffers and
+    # inverters, so the walk goes up to eight cells deep.
     def next_stops(net, depth=0, gates=()):
         stops = []
         for inst, pin in loads[net]:
@@ -330,9 +332,9 @@ def check_chains(placed, cells, settings):
                 stops.append(("flop", inst, gates))
             elif master_of(inst).startswith("DLL") and pin == "D":
                 stops.append(("latch", inst, gates))
-            elif master_of(inst).startswith(PASS_THROUGH) and depth < 4 and output_net(inst):
+            elif master_of(inst).startswith(PASS_THROUGH) and depth < 8 and output_net(inst):
                 stops.extend(next_stops(output_net(inst), depth + 1, gates))
-            elif master_of(inst).startswith(GATE) and pin in ("A", "B") and depth < 4 and output_net(inst):
+            elif master_of(inst).startswith(GATE) and pin in ("A", "B") and depth < 8 and output_net(inst):
                 other = "B" if pin == "A" else "A"
                 stops.extend(next_stops(output_net(inst), depth + 1, gates + ((inst, other),)))
         return stops
