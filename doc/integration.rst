@@ -7,16 +7,26 @@ four SIMDs of its workgroup processor on its south edge and reaching the L2
 across a channel on its north edge. The block is flat and carries its own
 clock trees, power grid and scan chains.
 
-Every figure below comes from the release run, ``make signoff`` in a clean
-checkout at commit 65c9b33, with its report in ``build/signoff/ttu``, its own
-checks in ``build/checks`` and its layout in ``build/flow`` (run record
-"Closure to SIGNOFF PASS from a clean checkout"). It ended SIGNOFF PASS with
-28 checks passed. The sign-off with ``--release`` that followed in the same
-checkout (``build/signoff-release``) also ended SIGNOFF PASS, with 29 checks
-passed, the recorded figures among them. The view figures come from the
-``make views`` and ``make views-check`` of the same checkout, on the same
-routed layout (views in ``build/views``, run record "Hand-off views against
-the routed layout").
+Every figure below comes from release 1.1, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout at commit 260ae19, with its
+report in ``build/signoff/ttu``, its own checks in ``build/checks`` and its
+layout in ``build/flow`` (run record "Release 1.1"). Release 1.1 changed only
+the layout of release 1.0. The units are placed along the data flow, the scan
+chains are ordered by unit and clock branch, and the SRAM read clocks are fed
+two levels above the tree leaves (run record "Placement along the data
+flow"). The function, the pins and the constraints are those of release 1.0.
+
+The sign-off ended SIGNOFF PASS with 28 checks passed. The sign-off with
+``--release`` that followed in the same checkout (``build/signoff-release``)
+also ended SIGNOFF PASS, with 29 checks passed, the 18 recorded figures among
+them. Two own checks failed. The clock-tree check failed on the sclk
+insertion at SS, which is a known miss of this release (section Clocks). The
+floorplan check lost chain 6 at a buffer tree of the repair. The floorplan
+check of commit 67241ec follows a scan hop through deeper buffering, and on
+the same layout it traces all eight chains and passes, as does the scan shift
+simulation of the run. The view figures come from the ``make views`` and
+``make views-check`` of the same checkout, on the same routed layout (views
+in ``build/views``, run record "Hand-off views against the routed layout").
 
 Clocks
 ======
@@ -72,48 +82,59 @@ with the 5% early and late derates.
      - Model range FF (ps)
    * - ``sclk``
      - func
-     - 280
-     - 164
-     - 234 to 302
-     - 139 to 184
+     - 315
+     - 191
+     - 283 to 341
+     - 175 to 213
    * - ``fclk``
      - func
-     - 258
-     - 155
-     - 230 to 280
-     - 137 to 173
+     - 287
+     - 172
+     - 239 to 311
+     - 148 to 194
    * - ``tclk``
      - func
-     - 135
-     - 80
-     - 111 to 135
-     - 69 to 84
+     - 233
+     - 154
+     - 204 to 230
+     - 136 to 152
    * - ``pclk``
      - func
-     - 200
+     - 198
      - 118
-     - 162 to 192
-     - 101 to 119
+     - 172 to 198
+     - 105 to 121
    * - ``scan_clk``
      - shift
-     - 310
-     - 182
-     - 254 to 324
-     - 151 to 198
+     - 342
+     - 210
+     - 300 to 367
+     - 185 to 230
 
-The sign-off gives a clock skew of 39.7 ps, and the port registers of each
-interface lie within 10.6 ps (sclk) and 20.5 ps (fclk) of their mean at SS.
+The sign-off gives a clock skew of 37.7 ps, and the port registers of each
+interface lie within 15.4 ps (sclk) and 9.2 ps (fclk) of their mean at SS.
 The own clock-tree check, on the sign-off's extracted parasitics, gives the
-latest sink at 339 ps for sclk (a packer register) and 308 ps for fclk (an
-SRAM read clock pin) at SS, within the 350 ps insertion limit.
+latest sink at 367 ps for sclk (``u_buffer.phase[0]``) and 337 ps for fclk
+(``u_drain.rd_ptr[9]``) at SS, and at 228 ps and 209 ps at FF.
+
+The sclk insertion at SS lies 17 ps over the 350 ps limit, so the own
+clock-tree check fails. This is a known miss of release 1.1. The sign-off
+sets no insertion limit, and its timing on the routed tree passes at every
+corner. The depth of the tree is set by the farthest sclk sinks, the register
+copies at the north-east corner of the register strip and the timestamp
+synchronizers in the north-west (run record "Placement along the data
+flow"). For the chip the miss shows in the later mean arrival of the table
+above.
 
 The SRAM write clocks are taken from the sclk tree two levels above the
 leaves, so that they arrive ahead of the staging registers that drive the
-write data (plan, section SRAM hold budget). They are the earliest sclk sinks
-and widen the sclk model range to 68 ps at SS, the widest of the functional
-clocks. They also set the worst skew of the own check, 67 ps on sclk at SS
-against the 80 ps limit. The skew is 32 ps on fclk and under 5 ps on tclk and
-pclk.
+write data (plan, section SRAM hold budget). The read clocks are fed the same
+way from the fclk tree, because at register depth the read clock of bank 0
+became the latest fclk sink. The SRAM clock pins are therefore the earliest
+sinks of both trees. They widen the model ranges at SS to 58 ps on sclk and
+72 ps on fclk, the widest of the functional clocks, and they set the skew of
+the own check, 55 ps on sclk and on fclk at SS against the 80 ps limit. The
+skew is 6 ps on pclk and 1 ps on tclk.
 
 Resets
 ======
@@ -154,13 +175,13 @@ Resets
   ignoring clock latency, and check no hold. This covers the first flop of
   each synchronizer and the gate from ``fclk_rst_n`` to the two AXI valids,
   which must also meet the 500 ps output delay within the bound. That path
-  keeps 251 ps of slack at SS in the views check.
+  keeps 196 ps of slack at SS in the views check.
 - In shift mode the tester must hold all three reset pins high. The shift
   constraints set them to 1 by case analysis, so no path from a reset pin is
   timed in that mode and the gates of the AXI valids stay open.
 - The timing models cannot carry a bound that ignores latency. Their func
-  arcs into the synchronizers count the clock insertion and read up to 233 ps
-  more slack than the routed layout (``sclk_rst_n`` at SS, 141 ps at FF), so
+  arcs into the synchronizers count the clock insertion and read up to 279 ps
+  more slack than the routed layout (``sclk_rst_n`` at SS, 171 ps at FF), so
   the chip must time the reset distribution as asynchronous, or flat with the
   SDC view. The gate to the AXI valids is a combinational arc, and the models
   read it within 1 ps of flat timing. The shift models have no arc from a
@@ -291,10 +312,12 @@ Scan
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. In the RTL and the
 synthesized netlist ``scan_out`` is tied low. The chains are stitched by
 location after the first global placement, so they exist from the netlist
-written after placement onward. The flops of each domain are taken in the
-order tclk, sclk, pclk, fclk and cut into eight equal slices, which gives
-these chains in the scan stitching stage of the release run
-(``build/flow/8_scan_stitch.log``, traced again in the final netlist).
+written after placement onward. Within each domain the flops are grouped by
+unit and, within a unit, by the clock gate branch that they share. The
+domains follow one another in the order tclk, sclk, pclk, fclk, and the whole
+order is cut into eight equal slices. This gives these chains in the scan
+stitching stage of release 1.1 (``build/flow/8_scan_stitch.log``, traced
+again in the final netlist).
 
 .. list-table::
    :header-rows: 1
@@ -306,41 +329,41 @@ these chains in the scan stitching stage of the release run
    * - 0
      - 1,595
      - sclk
-     - ``lane[3].u_window.g_entry[7].time_q[14]``
+     - ``lane[0].u_tokenizer.prev_event[43]``
    * - 1
      - 1,595
      - sclk
-     - ``lane[1].u_window.g_entry[2].time_q[19]``
+     - ``lane[0].u_window.g_entry[11].time_q[38]``
    * - 2
      - 1,595
-     - sclk (455), then pclk (940), then fclk (200)
-     - ``u_drain.g_fifo[5].entry_data[5]``
+     - sclk
+     - ``lane[3].u_window.g_entry[2].token_q[36]``
    * - 3
+     - 1,595
+     - sclk
+     - ``lane[3].u_window.head_time[35]``
+   * - 4
      - 1,596
      - sclk
-     - ``lane[2].u_window.g_entry[1].time_q[21]``
-   * - 4
-     - 1,595
-     - sclk
-     - ``lane[2].u_window.g_entry[8].time_q[42]``
+     - ``lane[1].u_window.g_entry[12].token_q[32]``
    * - 5
      - 1,595
-     - sclk
-     - ``lane[0].u_window.g_entry[0].time_q[45]``
+     - sclk (455), then pclk (940), then fclk (200)
+     - ``u_drain.page_addr[14]``
    * - 6
      - 1,595
      - tclk (48), then sclk (1,547)
-     - ``lane[3].u_window.g_entry[3].token_q[29]``
+     - ``lane[2].u_window.g_entry[10].time_q[42]``
    * - 7
      - 1,595
      - fclk
-     - ``u_drain.axi_awaddr[0]``
+     - ``u_fclk_reset.stage2``
 
 - The chains hold all 12,761 flops. The longest, 1,596 flops, takes 16.0 us to
   load at 100 MHz.
 - Three lockup latches (DLLx1) join the segments of a chain:
-  ``scan_lockup_2_0`` from sclk to pclk and ``scan_lockup_2_1`` from pclk to
-  fclk in chain 2, and ``scan_lockup_6_2`` from tclk to sclk in chain 6.
+  ``scan_lockup_5_0`` from sclk to pclk and ``scan_lockup_5_1`` from pclk to
+  fclk in chain 5, and ``scan_lockup_6_2`` from tclk to sclk in chain 6.
 - Each ``scan_out`` is driven by an AND2 of its chain end and ``scan_mode``,
   so it reads 0 in func mode and needs no exception there. The chip may read
   the scan outputs in shift mode only.
@@ -389,7 +412,7 @@ The layout flow rebuilds that database from a clean checkout.
 
 - The SDC views name register clock pins inside the block as references, so
   they serve flat timing with the netlist and SPEF, not the timing models.
-- In the release run the models read within 2.0 ps of flat timing at every
+- In release 1.1 the models read within 2.1 ps of flat timing at every
   budgeted port, at SS and FF in both modes, and the views check passes. The
   reset arcs into the synchronizers in func mode are the one exception, and
   the check prints them without judging them (section Resets).
@@ -399,12 +422,13 @@ The layout flow rebuilds that database from a clean checkout.
 Pins
 ====
 
-Pin centres from the LEF of the release run, x from the west edge on the
-north and south edges and y from the south edge on the east and west edges.
+Pin centres from the LEF of release 1.1, x from the west edge on the north
+and south edges and y from the south edge on the east and west edges.
 Every pin is 0.024 um wide and 0.084 um deep, and the pins of a group stand
 0.096 um apart with bit 0 first. The pin placer keeps each group inside its
 region of the edge but may move it within that region from one layout to the
-next, so the chip must take the positions from the LEF.
+next, so the chip must take the positions from the LEF. Release 1.1 left
+every pin where release 1.0 had placed it.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +489,7 @@ The supply pins are the M9 straps of the mesh, 1.6 um wide and running north
 to south: VDD on 14 straps from x = 11.84 um, VSS on 15 from x = 6.44 um, each
 net every 10.8 um. The sign-off computes power at one corner only, TT at
 0.70 V, in func mode on the bench's workload run (17.3 us), and gives no power
-at SS or FF. The block draws this power in the release run.
+at SS or FF. The block draws this power in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -473,38 +497,42 @@ at SS or FF. The block draws this power in the release run.
    * - Group
      - Power (mW)
    * - SRAMs, eight macros
-     - 71.68
+     - 71.77
    * - sequential cells
-     - 7.48
+     - 7.47
    * - clock tree
-     - 3.93
+     - 3.95
    * - combinational cells
-     - 2.69
+     - 3.02
    * - total
-     - 85.78
+     - 86.21
 
-- The SRAM figure holds 47.68 mW from the register file's typical Liberty and
+- The SRAM figure holds 47.77 mW from the register file's typical Liberty and
   24.0 mW from the 3 mW per macro that the requirements set. Leakage is
-  1.08 mW of the total.
-- The static drop of the release run is 11.9 mV (1.70%) on VDD and 9.25 mV
-  (1.32%) on VSS, at that power with ideal supplies on the M9 pin shapes. The
-  worst points lie at the write clock buffers of the SRAMs. This is the
-  block's own share. The chip grid above the block adds its own drop, and the
-  3% per rail must cover both.
+  1.09 mW of the total.
+- The static drop of release 1.1 is 11.1 mV (1.58%) on VDD and 10.8 mV
+  (1.54%) on VSS, at that power with ideal supplies on the M9 pin shapes. The
+  worst VDD point lies at the read clock buffer of an SRAM and the worst VSS
+  point at a clock tree buffer. This is the block's own share. The chip grid
+  above the block adds its own drop, and the 3% per rail must cover both.
 
 Known limits
 ============
 
+- sclk reaches its latest sink 367 ps after the pin at SS, over the 350 ps
+  insertion limit (section Clocks). The sign-off timing includes it.
 - The register file has a typical view only. It is used at SS and FF with a
   10% derate, so every SRAM path, the hold at its pins and its power are
-  estimates.
+  estimates. The hold repair placed 266 of its 2,031 cells on the staging bus
+  to the SRAM write data (Hold-fix instances).
 - The kit has no layout of the register file. The GDS holds the eight
   ``fakeregfile_128x64`` cells empty, and DRC and LVS took them as their LEF
   pins.
 - DRC was judged only on the windows that the sign-off drew, 38 of 187, and
-  found no marker there. Another 28,713 markers lie in 13 rules that stock
+  found no marker there. Another 29,984 markers lie in 13 rules that stock
   blocks break too and were not judged.
 - The SPEF views are the router's own extraction. On them the open timer
-  reads the worst setup path (``axi_wready`` into the drain, fclk) at 43.4 ps
-  at SS, against 44.8 ps in sign-off on its own extraction (run record
-  "Hand-off views against the routed layout").
+  reads the worst setup path (lane 1's filter into its tokenizer, sclk) at
+  60.6 ps at SS, against 68.5 ps in sign-off on its own extraction, where the
+  worst path keeps 66.0 ps (run record "Hand-off views against the routed
+  layout").

@@ -629,8 +629,8 @@ Clocking
 - sclk and fclk: at most 350 ps insertion from pin to sink, at most 80 ps skew.
   The SRAM clock pins are sinks of both trees. The write clocks are taken
   from the sclk tree two levels above the leaves, so that they lead the
-  registers (section SRAM hold budget), and the read clocks sit at register
-  depth.
+  registers (section SRAM hold budget). From release 1.1 the read clocks are
+  fed the same way from the fclk tree.
 - Scan: eight chains of equal length, stitched by location after the first
   global placement (section Scan chains).
 
@@ -933,11 +933,15 @@ register sets the insertion at 340 ps. The early capture clock costs the
 staging-to-SRAM setup path nothing that matters. That path keeps +469 ps at
 SS, more than before, because the bus lost most of its hold cells.
 
-The read clocks stay at register depth, with their buffer at the pin. The
-fclk tree has no net above its leaves near the SRAM row, so an early tap would
-bring a long wire into the clock pin and make the read clock later, not
-earlier. The read paths need no early clock, because the read data keep 208 ps
-of hold margin and 319 ps of setup margin into the drain FIFO.
+In release 1.0 the read clocks stayed at register depth, with their buffer at
+the pin, because the fclk tree had no net above its leaves near the SRAM row.
+In release 1.1 the drain stands under the AXI pins, east of banks 0 and 1, and
+bank 0's read clock at register depth hung on a far leaf and became the latest
+fclk sink, 350.4 ps at SS against the 350 ps limit. The read clocks are now
+fed like the write clocks, two levels above the leaves with the buffer half
+way, and fclk's latest sink is 337 ps (own clock-tree check of the release 1.1
+run). The read data then launch earlier, which only adds to their setup margin
+into the drain FIFO, and the release 1.1 sign-off passed hold on every path.
 
 Port drivers and loads
 ======================
