@@ -95,3 +95,19 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0
      - 0 deck markers judged (38 of 187 windows)
      - 7,338.7 cells, die 17,848, hold cells 2.40%
+   * - Placement along the data flow, trials p1 to p5 and v1 to v6 (layout stages)
+     - placement, tree and routed stage reports
+     - +44.0 (p2, sclk)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - not judged
+     - hold buffers 1,989 at the tree stage (2,679 in 1.0), routed wire 366 mm
+   * - Release 1.1, clean checkout (260ae19)
+     - sign-off (SIGNOFF PASS), views, release; own clock_tree FAIL (sclk insertion 367 ps)
+     - +66.0
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 deck markers judged (145 of 187 windows with seeds)
+     - 7,326.1 cells, die 17,848, hold cells 1.88%
