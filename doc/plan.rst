@@ -497,6 +497,16 @@ synchronizers and the cells that belong to no unit.
   legalization moves cells only locally.
 - Cells that fall in no region (the SRAM write side, resets, ties) may use
   only the free space, so the free space must stay larger than their area.
+- The four test muxes are the roots of the clock trees and join no unit.
+  Before global placement each one is set in the row segment nearest its
+  clock pin and held there while the cells find their places; repair and
+  legalization may move it again (``flow/global_place.tcl``). In the first
+  layout of release 1.1 the neighbour vote gave all four muxes to the
+  registers through their ``scan_out_mode`` neighbours, so they stood in the
+  east strip. sclk then ran 91 um from its pin at x 79.6 um through three
+  buffers to its mux at x 144 um, the tree began at the east edge, and the
+  latest sclk sink came at 367 ps at SS against the 350 ps limit (run record
+  "Placement along the data flow").
 
 The unit placement check measures the result against these bounds, which
 ``flow/unit_regions.txt`` also holds:
@@ -617,7 +627,9 @@ Clocking
 
 - Test muxes: one ``ttu_clock_mux`` at each of the four functional roots
   selects ``scan_clk`` when ``scan_mode`` is 1, so each tree carries the shift
-  clock of its own domain.
+  clock of its own domain. Each mux stands beside its clock pin (section Unit
+  regions), so the pin drives one cell over a short wire and the tree starts
+  at the pin; ``scan_clk`` is carried from the west edge to all four.
 - Clock gates: ``ttu_clock_gate`` (ICGx1) with ``scan_en`` on its test enable,
   one per window entry (52), one per head (4), two per filter (8), three in
   the packer (P1, residue, staging) and one per drain FIFO entry (8), 75 in
@@ -939,9 +951,11 @@ In release 1.1 the drain stands under the AXI pins, east of banks 0 and 1, and
 bank 0's read clock at register depth hung on a far leaf and became the latest
 fclk sink, 350.4 ps at SS against the 350 ps limit. The read clocks are now
 fed like the write clocks, two levels above the leaves with the buffer half
-way, and fclk's latest sink is 337 ps (own clock-tree check of the release 1.1
-run). The read data then launch earlier, which only adds to their setup margin
-into the drain FIFO, and the release 1.1 sign-off passed hold on every path.
+way. With the read clocks so fed and the test muxes at their pins, fclk's
+latest sink is 315 ps and sclk's 321 ps at SS (own clock-tree check of the
+release 1.1 run). The read data then launch earlier, which only adds to their
+setup margin into the drain FIFO, and the release 1.1 sign-off passed hold on
+every path. In that release the staging bus took 97 hold cells.
 
 Port drivers and loads
 ======================
