@@ -8,25 +8,23 @@ across a channel on its north edge. The block is flat and carries its own
 clock trees, power grid and scan chains.
 
 Every figure below comes from release 1.1, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout at commit 260ae19, with its
+SIGNOFF_FLAGS=--record`` in a clean checkout at commit bf25ed7, with its
 report in ``build/signoff/ttu``, its own checks in ``build/checks`` and its
 layout in ``build/flow`` (run record "Release 1.1"). Release 1.1 changed only
 the layout of release 1.0. The units are placed along the data flow, the scan
-chains are ordered by unit and clock branch, and the SRAM read clocks are fed
-two levels above the tree leaves (run record "Placement along the data
-flow"). The function, the pins and the constraints are those of release 1.0.
+chains are ordered by unit and clock branch, the SRAM read clocks are fed two
+levels above the tree leaves (run record "Placement along the data flow"),
+and each clock's test mux stands beside its clock pin (plan, section Unit
+regions). The function, the pins and the constraints are those of release
+1.0.
 
-The sign-off ended SIGNOFF PASS with 28 checks passed. The sign-off with
-``--release`` that followed in the same checkout (``build/signoff-release``)
-also ended SIGNOFF PASS, with 29 checks passed, the 18 recorded figures among
-them. Two own checks failed. The clock-tree check failed on the sclk
-insertion at SS, which is a known miss of this release (section Clocks). The
-floorplan check lost chain 6 at a buffer tree of the repair. The floorplan
-check of commit 67241ec follows a scan hop through deeper buffering, and on
-the same layout it traces all eight chains and passes, as does the scan shift
-simulation of the run. The view figures come from the ``make views`` and
-``make views-check`` of the same checkout, on the same routed layout (views
-in ``build/views``, run record "Hand-off views against the routed layout").
+The sign-off ended SIGNOFF PASS with 28 checks passed, and every own check
+passed. The sign-off with ``--release`` that followed in the same checkout
+(``build/signoff-release``) also ended SIGNOFF PASS, with 29 checks passed,
+the 18 recorded figures among them. The view figures come from the ``make
+views`` and ``make views-check`` of the same checkout, on the same routed
+layout (views in ``build/views``, run record "Hand-off views against the
+routed layout").
 
 Clocks
 ======
@@ -82,59 +80,58 @@ with the 5% early and late derates.
      - Model range FF (ps)
    * - ``sclk``
      - func
-     - 315
-     - 191
-     - 283 to 341
-     - 175 to 213
+     - 271
+     - 158
+     - 242 to 299
+     - 143 to 175
    * - ``fclk``
      - func
-     - 287
-     - 172
-     - 239 to 311
-     - 148 to 194
+     - 258
+     - 156
+     - 219 to 291
+     - 140 to 189
    * - ``tclk``
      - func
-     - 233
-     - 154
-     - 204 to 230
-     - 136 to 152
+     - 127
+     - 77
+     - 109 to 132
+     - 67 to 82
    * - ``pclk``
      - func
      - 198
      - 118
-     - 172 to 198
-     - 105 to 121
+     - 180 to 205
+     - 109 to 125
    * - ``scan_clk``
      - shift
-     - 342
-     - 210
-     - 300 to 367
-     - 185 to 230
+     - 344
+     - 203
+     - 308 to 383
+     - 184 to 246
 
-The sign-off gives a clock skew of 37.7 ps, and the port registers of each
-interface lie within 15.4 ps (sclk) and 9.2 ps (fclk) of their mean at SS.
+The sign-off gives a clock skew of 48.8 ps, and the port registers of each
+interface lie within 14.8 ps (sclk) and 14.5 ps (fclk) of their mean at SS.
 The own clock-tree check, on the sign-off's extracted parasitics, gives the
-latest sink at 367 ps for sclk (``u_buffer.phase[0]``) and 337 ps for fclk
-(``u_drain.rd_ptr[9]``) at SS, and at 228 ps and 209 ps at FF.
+latest sink at 321 ps for sclk (``u_packer.word_data[70]``) and 315 ps for
+fclk (``u_fclk_reset.stage2``) at SS, and at 186 ps and 203 ps at FF. Both
+lie inside the 350 ps insertion limit. tclk reaches its latest sink at
+147 ps and pclk at 224 ps at SS.
 
-The sclk insertion at SS lies 17 ps over the 350 ps limit, so the own
-clock-tree check fails. This is a known miss of release 1.1. The sign-off
-sets no insertion limit, and its timing on the routed tree passes at every
-corner. The depth of the tree is set by the farthest sclk sinks, the register
-copies at the north-east corner of the register strip and the timestamp
-synchronizers in the north-west (run record "Placement along the data
-flow"). For the chip the miss shows in the later mean arrival of the table
-above.
+Each functional clock enters its tree through a test mux
+(``ttu_clock_mux``), which is set in the row segment nearest its clock pin
+before global placement and held there (plan, section Unit regions). In the
+final layout every mux stands within 5 um of its pin, so the pin drives one
+cell over a short wire and the tree starts at the pin.
 
 The SRAM write clocks are taken from the sclk tree two levels above the
 leaves, so that they arrive ahead of the staging registers that drive the
 write data (plan, section SRAM hold budget). The read clocks are fed the same
 way from the fclk tree, because at register depth the read clock of bank 0
 became the latest fclk sink. The SRAM clock pins are therefore the earliest
-sinks of both trees. They widen the model ranges at SS to 58 ps on sclk and
-72 ps on fclk, the widest of the functional clocks, and they set the skew of
-the own check, 55 ps on sclk and on fclk at SS against the 80 ps limit. The
-skew is 6 ps on pclk and 1 ps on tclk.
+sinks of both trees. They widen the model ranges at SS to 56.9 ps on sclk
+and 71.1 ps on fclk, the widest of the functional clocks, and they set the
+skew of the own check, 61 ps on sclk and 56 ps on fclk at SS against the
+80 ps limit. The skew is at most 6 ps on pclk and 1 ps on tclk.
 
 Resets
 ======
@@ -175,13 +172,13 @@ Resets
   ignoring clock latency, and check no hold. This covers the first flop of
   each synchronizer and the gate from ``fclk_rst_n`` to the two AXI valids,
   which must also meet the 500 ps output delay within the bound. That path
-  keeps 196 ps of slack at SS in the views check.
+  keeps 274 ps of slack at SS in the views check.
 - In shift mode the tester must hold all three reset pins high. The shift
   constraints set them to 1 by case analysis, so no path from a reset pin is
   timed in that mode and the gates of the AXI valids stay open.
 - The timing models cannot carry a bound that ignores latency. Their func
-  arcs into the synchronizers count the clock insertion and read up to 279 ps
-  more slack than the routed layout (``sclk_rst_n`` at SS, 171 ps at FF), so
+  arcs into the synchronizers count the clock insertion and read up to 234 ps
+  more slack than the routed layout (``sclk_rst_n`` at SS, 140 ps at FF), so
   the chip must time the reset distribution as asynchronous, or flat with the
   SDC view. The gate to the AXI valids is a combinational arc, and the models
   read it within 1 ps of flat timing. The shift models have no arc from a
@@ -327,43 +324,44 @@ again in the final netlist).
      - Domains, in shift order
      - Last flop
    * - 0
-     - 1,595
+     - 1,596
      - sclk
-     - ``lane[0].u_tokenizer.prev_event[43]``
+     - ``lane[2].u_window.g_entry[7].time_q[2]``
    * - 1
      - 1,595
      - sclk
-     - ``lane[0].u_window.g_entry[11].time_q[38]``
+     - ``u_regs.s_event_mask[31]``
    * - 2
      - 1,595
      - sclk
-     - ``lane[3].u_window.g_entry[2].token_q[36]``
+     - ``lane[0].u_window.g_entry[3].time_q[27]``
    * - 3
      - 1,595
      - sclk
-     - ``lane[3].u_window.head_time[35]``
+     - ``lane[0].u_window.head_token[23]``
    * - 4
-     - 1,596
+     - 1,595
      - sclk
-     - ``lane[1].u_window.g_entry[12].token_q[32]``
+     - ``lane[3].u_window.g_entry[6].time_q[17]``
    * - 5
      - 1,595
-     - sclk (455), then pclk (940), then fclk (200)
-     - ``u_drain.page_addr[14]``
+     - tclk (48), then sclk (1,547)
+     - ``lane[1].u_window.g_entry[10].time_q[12]``
    * - 6
      - 1,595
-     - tclk (48), then sclk (1,547)
-     - ``lane[2].u_window.g_entry[10].time_q[42]``
+     - sclk (455), then pclk (940), then fclk (200)
+     - ``u_drain.g_fifo[4].entry_data[89]``
    * - 7
      - 1,595
      - fclk
-     - ``u_fclk_reset.stage2``
+     - ``u_regs.fstat_req``
 
 - The chains hold all 12,761 flops. The longest, 1,596 flops, takes 16.0 us to
   load at 100 MHz.
-- Three lockup latches (DLLx1) join the segments of a chain:
-  ``scan_lockup_5_0`` from sclk to pclk and ``scan_lockup_5_1`` from pclk to
-  fclk in chain 5, and ``scan_lockup_6_2`` from tclk to sclk in chain 6.
+- Three lockup latches join the segments of a chain: ``scan_lockup_5_0``
+  from tclk to sclk in chain 5, and ``scan_lockup_6_1`` from sclk to pclk and
+  ``scan_lockup_6_2`` from pclk to fclk in chain 6. They are DLLx1 at
+  stitching, and the final netlist has ``scan_lockup_6_2`` as DLLx2.
 - Each ``scan_out`` is driven by an AND2 of its chain end and ``scan_mode``,
   so it reads 0 in func mode and needs no exception there. The chip may read
   the scan outputs in shift mode only.
@@ -412,7 +410,7 @@ The layout flow rebuilds that database from a clean checkout.
 
 - The SDC views name register clock pins inside the block as references, so
   they serve flat timing with the netlist and SPEF, not the timing models.
-- In release 1.1 the models read within 2.1 ps of flat timing at every
+- In release 1.1 the models read within 1.8 ps of flat timing at every
   budgeted port, at SS and FF in both modes, and the views check passes. The
   reset arcs into the synchronizers in func mode are the one exception, and
   the check prints them without judging them (section Resets).
@@ -428,7 +426,8 @@ Every pin is 0.024 um wide and 0.084 um deep, and the pins of a group stand
 0.096 um apart with bit 0 first. The pin placer keeps each group inside its
 region of the edge but may move it within that region from one layout to the
 next, so the chip must take the positions from the LEF. Release 1.1 left
-every pin where release 1.0 had placed it.
+every pin where release 1.0 had placed it, and its LEF is byte for byte the
+one of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -499,40 +498,43 @@ at SS or FF. The block draws this power in release 1.1.
    * - SRAMs, eight macros
      - 71.77
    * - sequential cells
-     - 7.47
+     - 7.48
    * - clock tree
-     - 3.95
+     - 3.89
    * - combinational cells
-     - 3.02
+     - 3.05
    * - total
-     - 86.21
+     - 86.19
 
 - The SRAM figure holds 47.77 mW from the register file's typical Liberty and
   24.0 mW from the 3 mW per macro that the requirements set. Leakage is
-  1.09 mW of the total.
-- The static drop of release 1.1 is 11.1 mV (1.58%) on VDD and 10.8 mV
-  (1.54%) on VSS, at that power with ideal supplies on the M9 pin shapes. The
-  worst VDD point lies at the read clock buffer of an SRAM and the worst VSS
-  point at a clock tree buffer. This is the block's own share. The chip grid
-  above the block adds its own drop, and the 3% per rail must cover both.
+  1.10 mW of the total.
+- The static drop of release 1.1 is 11.3 mV (1.62%) on VDD and 9.4 mV
+  (1.35%) on VSS, at that power with ideal supplies on the M9 pin shapes. The
+  worst VDD point lies at the write clock buffer of an SRAM (bank 2) and the
+  worst VSS point at the read clock buffer of another (bank 1). This is the
+  block's own share. The chip grid above the block adds its own drop, and the
+  3% per rail must cover both.
 
 Known limits
 ============
 
-- sclk reaches its latest sink 367 ps after the pin at SS, over the 350 ps
-  insertion limit (section Clocks). The sign-off timing includes it.
 - The register file has a typical view only. It is used at SS and FF with a
   10% derate, so every SRAM path, the hold at its pins and its power are
-  estimates. The hold repair placed 266 of its 2,031 cells on the staging bus
+  estimates. The hold repair placed 97 of its 2,007 cells on the staging bus
   to the SRAM write data (Hold-fix instances).
 - The kit has no layout of the register file. The GDS holds the eight
   ``fakeregfile_128x64`` cells empty, and DRC and LVS took them as their LEF
   pins.
-- DRC was judged only on the windows that the sign-off drew, 38 of 187, and
-  found no marker there. Another 29,984 markers lie in 13 rules that stock
-  blocks break too and were not judged.
-- The SPEF views are the router's own extraction. On them the open timer
-  reads the worst setup path (lane 1's filter into its tokenizer, sclk) at
-  60.6 ps at SS, against 68.5 ps in sign-off on its own extraction, where the
-  worst path keeps 66.0 ps (run record "Hand-off views against the routed
-  layout").
+- The sign-off's DRC judged 38 of the die's 187 windows and found no marker
+  there. Another 30,088 markers lie in 13 rules that stock blocks break too
+  and were not judged. The windows drawn with further seeds are recorded in
+  run record "Release 1.1", section DRC beyond the drawn windows.
+- The SPEF views are the router's own extraction, not the sign-off's. The
+  open timer was run on them only for the views of the first 1.1 build
+  (commit 260ae19, not released), where it read the worst sclk setup path (a
+  lane's filter into its tokenizer) 7.9 ps below the sign-off on its own
+  extraction (run record "Hand-off views against the routed layout"). That
+  comparison was not repeated on release 1.1, whose sign-off gives the same
+  path 66.5 ps at SS and its worst path of all 59.5 ps (fclk, from
+  ``axi_wready``).

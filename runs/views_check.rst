@@ -1,15 +1,17 @@
 Hand-off views against the routed layout
 ========================================
 
-Run: release 1.1, ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout at commit 260ae19,
-followed in the same checkout by ``make views`` and ``make views-check`` at the default 8 threads.
-The views were written into an empty ``build/views`` from the final stage of ``build/flow``, the
-layout that the sign-off of that run checked, with the constraints of the same commit. The
-targets come from ``tools/views.mk``, read through a make include of the flow's variables.
+Run: release 1.1, ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout at commit bf25ed7,
+followed in the same checkout by ``make hold-table``, ``make views`` and ``make views-check`` at
+the default 8 threads. The views were written into an empty ``build/views`` from the final stage
+of ``build/flow``, the layout that the sign-off of that run checked, with the constraints of the
+same commit. The targets come from ``tools/views.mk``, read through a make include of the flow's
+variables. Every figure below comes from that run unless it names another.
 
-The first start of ``make views`` was stopped while it wrote the FF shift model, and the second
-start wrote only that model. The step times of the first start are taken from the times of its
-output files, to the second.
+Each timing model is written in a session of its own, with one corner's libraries and one mode
+loaded, from a copy of the constraints with the ``set_driving_cell`` lines removed
+(``build/views/work/ttu_func_model.sdc`` and ``ttu_shift_model.sdc``). The chip puts its own
+drivers on the ports, so no arc may carry ours.
 
 .. list-table::
    :header-rows: 1
@@ -17,15 +19,15 @@ output files, to the second.
    * - Step
      - Time
    * - abstract, both netlists, extraction and SPEF
-     - 5 s
+     - 4 s
    * - SDC views, func and shift
-     - 8 s and 6 s
+     - 7 s and 4 s
    * - timing models, SS func, SS shift, FF func, FF shift
-     - 13, 9, 13 and 10 s
+     - 11, 8, 14 and 8 s
    * - all views
-     - 56 s up to the FF shift model, then 10 s
+     - 56 s
    * - ``views-check``, twelve timing sessions and the pin check
-     - 32 s
+     - 25 s
 
 Every case (corner and mode) is timed three times on one corner's libraries. The flat side is
 the routed layout with the views' SPEF. The model side is the timing model of that corner and
@@ -40,14 +42,15 @@ Result: the check passes.
 
 .. code-block:: text
 
-   note: ss_func: not judged, model setup of sclk_rst_n is +278.6 ps off flat
-   note: ff_func: not judged, model setup of sclk_rst_n is +171.2 ps off flat
-   CHECK views PASS models within 5 ps of flat in 4 cases (largest -2.1 ps, setup of apb_prdata[11],
+   note: ss_func: not judged, model setup of sclk_rst_n is +234.0 ps off flat
+   note: ff_func: not judged, model setup of sclk_rst_n is +140.4 ps off flat
+   CHECK views PASS models within 5 ps of flat in 4 cases (largest -1.8 ps, setup of apb_prdata[19],
          ss_shift); 551 signal pins of the abstract on their edge, layer and region, M1 to M7
          obstructed
 
-The largest difference in func mode is the same -2.1 ps at the same port, the setup of
-``apb_prdata[11]`` at SS. Slacks in ps, worst port of each group:
+The largest difference in func mode is the same -1.8 ps at the same port, the setup of
+``apb_prdata[19]`` at SS. At FF it is -1.1 ps, the setup of ``axi_bresp[1]``. Slacks in ps,
+worst port of each group (``build/views/check/views_check.log``):
 
 .. list-table::
    :header-rows: 1
@@ -64,266 +67,306 @@ The largest difference in func mode is the same -2.1 ps at the same port, the se
      - Ref-pin hold
    * - SS func
      - SIMD in
-     - 550.1
-     - 550.0
+     - 527.1
+     - 527.1
      - 0.0
-     - -230.2
-     - -230.2
+     - -189.8
+     - -189.8
      - 0.0
-     - 203.4
-     - 53.2
+     - 227.9
+     - 56.6
    * - 
      - AXI in
-     - 374.6
-     - 374.5
+     - 343.3
+     - 343.3
+     - 0.0
+     - -160.0
+     - -160.1
      - -0.1
-     - -220.3
-     - -220.4
-     - -0.1
-     - 58.4
-     - 40.3
+     - 56.8
+     - 74.1
    * - 
      - AXI out
-     - -198.0
-     - -198.5
-     - -0.5
-     - 382.8
-     - 382.6
+     - -165.1
+     - -165.3
      - -0.2
-     - 100.0
-     - 102.5
+     - 367.3
+     - 367.1
+     - -0.2
+     - 99.2
+     - 111.0
    * - 
      - APB in
-     - 792.7
-     - 792.1
-     - -0.6
-     - -115.8
-     - -116.0
-     - -0.3
-     - 748.0
-     - 61.2
+     - 766.4
+     - 765.5
+     - -0.9
+     - -71.9
+     - -72.0
+     - -0.1
+     - 722.7
+     - 59.7
    * - 
      - APB out
-     - 792.7
-     - 792.1
-     - -0.6
-     - 134.9
-     - 135.0
+     - 766.4
+     - 765.5
+     - -0.9
+     - 103.5
+     - 103.6
      - +0.1
-     - 748.0
-     - 90.2
+     - 722.7
+     - 59.7
    * - 
      - timestamp
-     - 5203.2
-     - 5203.2
+     - 5097.4
+     - 5097.4
      - 0.0
-     - -130.8
-     - -130.8
+     - -27.8
+     - -27.9
      - 0.0
-     - 4953.9
-     - 71.9
+     - 4950.8
+     - 84.2
    * - SS shift
      - scan in
-     - 5728.4
-     - 5728.3
+     - 5785.3
+     - 5785.3
      - -0.1
-     - -257.2
-     - -257.1
-     - +0.1
-     - 5357.2
-     - 47.0
+     - -277.5
+     - -277.8
+     - -0.3
+     - 5406.6
+     - 36.2
    * - 
      - scan out
-     - 4972.8
-     - 4972.2
-     - -0.5
-     - 446.8
-     - 446.3
-     - -0.6
-     - 5304.7
-     - 111.2
+     - 4924.5
+     - 4923.7
+     - -0.8
+     - 468.5
+     - 468.1
+     - -0.4
+     - 5249.6
+     - 101.1
    * - 
      - data in
-     - 792.7
-     - 792.1
-     - -0.6
-     - -278.6
-     - -278.6
-     - -0.1
-     - 725.9
-     - 25.8
+     - 766.4
+     - 765.5
+     - -0.9
+     - -267.1
+     - -267.3
+     - -0.2
+     - 701.4
+     - 38.4
    * - 
      - data out
-     - 792.7
-     - 792.1
-     - -0.6
-     - 134.9
-     - 135.0
+     - 766.4
+     - 765.5
+     - -0.9
+     - 103.5
+     - 103.6
      - +0.1
-     - 725.9
-     - 68.1
+     - 701.4
+     - 38.4
    * - FF func
      - SIMD in
-     - 562.6
-     - 562.6
+     - 538.9
+     - 539.0
      - 0.0
-     - -156.7
-     - -156.8
+     - -125.2
+     - -125.3
      - -0.1
-     - 355.8
-     - 16.5
+     - 365.6
+     - 19.2
    * - 
      - AXI in
-     - 410.2
-     - 410.3
-     - +0.1
-     - -139.2
-     - -139.3
-     - -0.1
-     - 222.7
-     - 16.4
+     - 396.5
+     - 396.6
+     - 0.0
+     - -109.4
+     - -109.4
+     - 0.0
+     - 223.5
+     - 34.9
    * - 
      - AXI out
-     - 53.7
-     - 53.4
-     - -0.3
-     - 215.1
-     - 215.1
+     - 70.6
+     - 70.4
+     - -0.2
+     - 213.0
+     - 213.0
      - 0.0
-     - 238.2
-     - 49.1
+     - 236.7
+     - 61.9
    * - 
      - APB in
-     - 1269.7
-     - 1269.4
+     - 1256.6
+     - 1256.3
      - -0.3
-     - -86.7
-     - -87.0
-     - -0.3
-     - 1244.2
-     - 19.1
+     - -63.6
+     - -63.7
+     - -0.1
+     - 1231.2
+     - 20.2
    * - 
      - APB out
-     - 1269.7
-     - 1269.4
+     - 1256.6
+     - 1256.3
      - -0.3
-     - 59.6
-     - 59.6
-     - 0.0
-     - 1244.2
-     - 34.2
+     - 45.6
+     - 45.7
+     - +0.1
+     - 1231.2
+     - 20.2
    * - 
      - timestamp
-     - 5241.3
-     - 5241.3
+     - 5169.6
+     - 5169.6
      - 0.0
-     - -109.1
-     - -109.1
-     - 0.0
-     - 5079.5
-     - 23.9
+     - -35.4
+     - -35.5
+     - -0.1
+     - 5081.3
+     - 32.6
    * - FF shift
      - scan in
-     - 5757.8
-     - 5757.7
-     - -0.1
-     - -171.1
-     - -171.1
+     - 5775.5
+     - 5775.5
      - 0.0
-     - 5532.3
-     - 16.3
+     - -170.2
+     - -170.5
+     - -0.3
+     - 5553.0
+     - 15.6
    * - 
      - scan out
-     - 5301.5
-     - 5301.2
-     - -0.3
-     - 254.1
-     - 253.7
-     - -0.3
-     - 5509.4
-     - 50.1
+     - 5285.3
+     - 5284.7
+     - -0.6
+     - 256.8
+     - 256.8
+     - 0.0
+     - 5477.3
+     - 54.1
    * - 
      - data in
-     - 1269.7
-     - 1269.4
+     - 1256.6
+     - 1256.3
      - -0.3
-     - -176.6
-     - -176.6
-     - 0.0
-     - 1231.5
-     - 10.8
+     - -171.0
+     - -171.3
+     - -0.3
+     - 1219.8
+     - 8.9
    * - 
      - data out
-     - 1269.7
-     - 1269.4
+     - 1256.6
+     - 1256.3
      - -0.3
-     - 59.6
-     - 59.6
-     - 0.0
-     - 1231.5
-     - 21.5
+     - 45.6
+     - 45.7
+     - +0.1
+     - 1219.8
+     - 8.9
 
-The worst APB input path is the read mux into ``apb_prdata``, so the APB rows share a figure. In
-shift mode the data rows hold the functional ports, timed on the tester's 4 ns budget.
+The Diff columns are the check's own, taken before rounding. The worst APB input path is the
+read mux from ``apb_paddr`` into ``apb_prdata`` (``apb_prdata[5]`` at SS), so the APB rows share a
+figure. In shift mode the data rows hold the functional ports, timed on the tester's 4 ns
+budget.
 
-Against release 1.0
--------------------
+Against release 1.0 and the first 1.1 build
+-------------------------------------------
 
-Release 1.0 ran the same targets at commit 65c9b33, and its check also passed. Between the two
-commits only the layout changed. The constraints, the view scripts and the check are the same,
-and the abstract is byte for byte the one of release 1.0.
-
-The flat and model columns count the port delays from the clock edge, so they carry the clock
-insertion. At SS the mean arrival at the port registers rose by 35 ps on sclk (280 to 315 ps)
-and by 29 ps on fclk (258 to 287 ps), and the flat slacks of the AXI outputs and the SIMD and
-AXI inputs moved with it. The ref-pin columns count from the mean arrival and follow the paths
-alone. There the AXI inputs gained 17.7 ps of setup at SS, because the drain now sits under the
-AXI pins, and the SIMD inputs lost 24.5 ps.
+Release 1.0 ran the same targets at commit 65c9b33, and the first 1.1 build at commit 260ae19.
+Both checks passed. The three commits differ in the layout only. The constraints, the view
+scripts and the check are the same, and the abstract is byte for byte the one of release 1.0 in
+all three. Commit bf25ed7 differs from 260ae19 in global placement alone: each clock's test mux is
+set in the row segment nearest its clock pin and held there (plan, section Unit regions). In the
+first build the four muxes stood in the east strip.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (65c9b33)
-     - Release 1.1 (260ae19)
+     - First 1.1 build (260ae19)
+     - Release 1.1 (bf25ed7)
    * - largest model difference, judged ports
      - -2.0 ps, ``scan_out[3]``, SS shift
      - -2.1 ps, ``apb_prdata[11]``, SS shift
+     - -1.8 ps, ``apb_prdata[19]``, SS shift
    * - AXI out setup at SS, flat and ref-pin (ps)
      - -154.1 and 107.2
      - -198.0 and 100.0
+     - -165.1 and 99.2
    * - AXI in setup at SS, flat and ref-pin (ps)
      - 324.9 and 40.7
      - 374.6 and 58.4
+     - 343.3 and 56.8
    * - SIMD in setup at SS, flat and ref-pin (ps)
      - 538.2 and 227.9
      - 550.1 and 203.4
+     - 527.1 and 227.9
    * - model reset setup of ``sclk_rst_n`` off flat, SS and FF (ps)
      - +233.4 and +141.3
      - +278.6 and +171.2
+     - +234.0 and +140.4
    * - ``fclk_rst_n`` to the AXI valids, flat at SS and FF (ps)
      - 251.1 and 329.8
      - 196.4 and 302.4
+     - 273.6 and 336.0
    * - faults
      - 0
      - 0
+     - 0
 
-The models read the reset setup 45 ps further from flat at SS and 30 ps at FF. Their arcs into
-the synchronizers count the clock insertion, which rose with the deeper sclk tree. How the 45 ps
-divide between the tree and the synchronizer paths was not traced. The gate path from ``fclk_rst_n``
-lost 55 ps at SS. On the views the open timer gives it 212.6 ps of delay against 157.9 ps, and
-the AND2 of the gate now drives 8.1 fF of wire to the output buffer at the pin, against 0.6 fF in
-release 1.0. It keeps 196.4 ps inside the 909 ps bound.
+The flat and model columns count the port delays from the clock edge, so they carry the clock
+insertion. The sign-off's mean clock arrival at the port registers at SS (``report.json``,
+``clock_arrival_*``) was 280, 315 and 271 ps on sclk and 258, 287 and 258 ps on fclk in the three
+runs. With the muxes at their pins, sclk arrives 44 ps and fclk 29 ps earlier than in the first
+build, and the flat slacks of the AXI outputs and the SIMD and AXI inputs moved with them. The
+timestamp rows moved most. tclk's mean arrival fell from 233 to 127 ps (135 ps in release 1.0)
+because tclk no longer runs to a mux in the east strip, so the flat setup of ``ts_gray`` fell by
+106 ps at SS while its ref-pin setup moved by 3.1 ps.
+
+The ref-pin columns count from the mean arrival and follow the paths alone. The AXI inputs kept
+the gain of the first build over release 1.0 (56.8 against 40.7 ps), because the drain sits under
+the AXI pins. The SIMD inputs lost 24.5 ps in the first build and gained it back in release 1.1.
+The sign-off shows the same move, 208.8 ps at ``simd3_event[10]`` in the first build against
+229.7 ps at ``simd1_event[11]`` in release 1.1. Where on the pin-to-register paths the 24.5 ps
+came and went was not traced.
+
+The model reset setup of ``sclk_rst_n`` counts the clock insertion at the first synchronizer
+flop, ``u_sclk_reset.stage1``. Against the first build it fell by 52.8 ps at SS and 34.8 ps at
+FF, and the sign-off's clock arrival at that flop fell by 49.3 ps (312.3 to 263.0 ps) and
+34.5 ps (191.4 to 156.8 ps). The flat slack of the pin fell by 8.2 ps at SS, so the model reads
+44.6 ps less off flat than in the first build. The 8.2 ps of the flat path and the 3.5 ps of the
+model that the clock does not cover were not traced.
+
+The gate path from ``fclk_rst_n`` gained 77.2 ps at SS. In the sign-off's path report at SS its
+worst path, from the pin through the gate and the output buffer to the AXI valid, takes
+132.8 ps, against 207.0 ps in the first build and 154.4 ps in release 1.0. The buffer at the pin
+now drives 9.5 fF (18.1 fF in the first build), and the AND2 on that path 0.9 fF (7.5 fF in the
+first build, 0.5 fF in release 1.0), so the gate's wires are short again. Why placement moved
+these cells was not traced. The path keeps 273.6 ps inside the 909 ps bound.
+
+The APB figures lost 26.3 ps of setup against the first build (792.7 to 766.4 ps flat at SS).
+pclk's mean arrival did not move (198 ps), and the sign-off's shift-mode path from
+``apb_paddr[9]`` to ``apb_prdata`` lost 26.1 ps as well (806.7 to 780.6 ps). The cells of the
+read mux were not compared.
+
+Reset pins
+----------
 
 The reset pins are printed and not judged. In func mode their bound of 909 ps ignores clock
-latency, and a Liberty arc cannot, so the models read the reset setup up to 278.6 ps at SS and
-171.2 ps at FF better than the layout (``sclk_rst_n``). The worst path of ``fclk_rst_n`` is the
+latency, and a Liberty arc cannot, so the models read the reset setup up to 234.0 ps at SS and
+140.4 ps at FF better than the layout (``sclk_rst_n``). The worst path of ``fclk_rst_n`` is the
 gate into ``axi_awvalid`` and ``axi_wvalid``, bounded at 909 ps less the 500 ps output delay.
-That arc is combinational, and the models read it within 0.6 ps (196.4 ps flat at SS, 302.4 ps at
-FF). In shift mode the pins are constant, so the reset rows of both shift cases are empty.
+That arc is combinational, and the models read it within 0.3 ps (273.6 ps flat at SS, 336.0 ps
+at FF). In shift mode the pins are constant, so the reset rows of both shift cases are empty.
 
-Pins: the 551 signal pins of the LEF have the layer and rectangle of the final DEF, each lies on
-the edge and layer that the floorplan sets (M5 north and south, M4 east and west) and inside the
+Pins
+----
+
+The 551 signal pins of the LEF have the layer and rectangle of the final DEF, each lies on the
+edge and layer that the floorplan sets (M5 north and south, M4 east and west) and inside the
 region of its pin group, and M1 to M7 carry an obstruction over the whole die. VDD and VSS match
 the DEF's M9 shapes. ``ts_gray[47]`` is centred at 22.908 um, inside the end of the ``tclk`` and
 ``ts_gray`` region, which the check takes as 22.91 um like the floorplan.
@@ -331,14 +374,10 @@ the DEF's M9 shapes. ``ts_gray[47]`` is centred at 22.908 um, inside the end of 
 Bad inputs
 ----------
 
-Bad inputs are not part of the release run. ``tests/cases/views_pin_moved.lef`` was cut from the
-abstract of release 1.0, which is the abstract of this run as well. Its only change is the
-rectangle of ``simd1_valid``, moved 1.728 um (18 pin pitches) east from 40.944 to 42.672 um. The
-pin stays inside its region, so only the comparison with the layout can find it. The generator's
-comment line at the top of the abstract was left out.
-
-``make views-check-bad`` was run from the working checkout on the layout of this run, read in
-place, and on copies of its views in a scratch folder, with make told to take both as current:
+``make views-check-bad`` was not run on this layout, and ``build/views`` of this run holds no
+``check_bad`` folder. It was last run on the layout of the first 1.1 build (260ae19), from the
+working checkout, on that layout read in place and on copies of its views in a scratch folder,
+with make told to take both as current:
 
 .. code-block:: text
 
@@ -348,7 +387,12 @@ place, and on copies of its views in a scratch folder, with make told to take bo
      -o $V/ttu.lef -o $V/ttu.v -o $V/ttu_physical.v -o $V/ttu_ss.spef -o $V/ttu_ff.spef \
      -o $V/ttu_ss_func.lib -o $V/work/ttu_func_model.sdc
 
-Both inputs fail, each for its own fault, so the target passes (exit 0, 8 s):
+``tests/cases/views_pin_moved.lef`` was cut from the abstract of release 1.0, which is also the
+abstract of both 1.1 builds. Its only change is the rectangle of ``simd1_valid``, moved 1.728 um
+(18 pin pitches) east from 40.944 to 42.672 um. The pin stays inside its region, so only the
+comparison with the layout can find it. The generator's comment line at the top of the abstract
+was left out. On the first build both inputs failed, each for its own fault, so the target
+passed (exit 0, 8 s):
 
 .. code-block:: text
 
@@ -359,7 +403,9 @@ Both inputs fail, each for its own fault, so the target passes (exit 0, 8 s):
    fault: ff_func: model setup of apb_paddr[7] is -474.3 ps off flat
    CHECK views FAIL 1 faults, first: ff_func: model setup of apb_paddr[7] is -474.3 ps off flat
 
-The second times the FF func case on the SS func model.
+The second times the FF func case on the SS func model. The first input compares the same
+abstract with a layout whose pins match it, so its fault is expected to read the same on this
+layout. The second depends on the models. Neither was rerun on bf25ed7.
 
 Other findings
 --------------
@@ -370,24 +416,15 @@ Other findings
   model writer does not fold the port drivers into the arcs. A model written for FF in a
   session with both corners loaded took the slow minimum-period values (812 ps against 472 ps
   on the fclk pin), and the model script refuses such a session.
-- The ref-pin columns come from the router's timer. On the views' netlist, SPEF and SDC the
-  open timer (``sta``) reads ``axi_wdata[123]`` at SS with 119.5 ps of setup, against 100.0 ps
-  in the ref-pin session and 125.5 ps in sign-off, and ``axi_awaddr[3]`` with 122.4 ps of hold,
-  against 102.5 ps in the ref-pin session and 120.5 ps in sign-off. The router's timer is
-  therefore more pessimistic on output budgets, in setup and hold alike, by 11 to 20 ps on the
-  AXI outputs and 13 ps on ``apb_pready``. Inputs agreed within 2.8 ps.
-- The same open-timer run gives the worst setup path, lane 1's ``u_filter.kept_event[16]`` into
+- The open-timer comparisons were made by hand, on one core in a scratch folder, on the views
+  of the first 1.1 build and not on those of bf25ed7. On those views the open timer (``sta``)
+  read the AXI outputs 11 to 20 ps and ``apb_pready`` 13 ps better than the ref-pin session, in
+  setup and hold alike, so the router's timer is the more pessimistic on output budgets. Inputs
+  agreed within 2.8 ps. It read the worst setup path, lane 1's ``u_filter.kept_event[16]`` into
   ``u_tokenizer.t2_step_fits`` (sclk), at 60.6 ps on the views' SPEF, against 68.5 ps for that
-  path in sign-off on its own extraction. The worst fclk path ends at
-  ``u_drain.write_offset[12]`` with 61.8 ps, where sign-off has its worst path of all at
-  66.0 ps. It took 79 s.
-- The open timer read the FF func model in the same wrapper and gave the model session's slack
-  at five ports (``simd0_valid``, ``axi_wready``, ``axi_wdata[123]``, ``apb_pready``,
-  ``ts_gray[3]``) to 0.01 ps.
-
-The open-timer runs were made by hand in a scratch folder on one core, on the views of this run
-and, for the gate path of ``fclk_rst_n``, on those of release 1.0. They are not part of a make
-target.
+  path in that build's sign-off on its own extraction. It read the FF func model in the same
+  wrapper at five ports to 0.01 ps of the model session. In release 1.1 the sign-off gives that
+  sclk path 66.5 ps. The comparison with the views' SPEF was not repeated.
 
 Not compared: the TT corner, paths inside the block (no model holds them), the models' clock-tree,
 minimum-period and pulse-width arcs, pin capacitances and transition limits, ``scan_out`` in func
