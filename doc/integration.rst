@@ -416,6 +416,10 @@ The layout flow rebuilds that database from a clean checkout.
   the check prints them without judging them (section Resets).
 - Every signal pin of the LEF matches the routed layout and lies on the edge,
   layer and region that the floorplan sets.
+- The block keeps +8.6 ps of hold at FF on its internal paths (sign-off of
+  release 1.1). We did not time it flat inside a chip, so that margin is all
+  there is for any hold that chip-level flat timing reads worse than the
+  block alone.
 
 Pins
 ====
