@@ -7,10 +7,12 @@ import klayout.db as db
 
 
 # CENTRE OF ONE WINDOW
-# A window holds the die clipped to one tile, but some layers keep their full width or
-# height (rails, straps, the boundary), so each axis is taken from the layers that are
-# short along it.
-def window_centre(path, die_width, die_height):
+# A window holds the die cut to one tile, but shapes that cross its edge are kept whole,
+# some layers keep the full width or height of the die (rails, straps, the boundary), and
+# beside an SRAM, which has no shapes of its own, the lower layers fill only a strip of
+# the window. Each axis is therefore taken from the layers whose extent along it is about
+# one tile, 0.6 to 1.6 times its size.
+def window_centre(path, tile_width, tile_height):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
@@ -19,12 +21,12 @@ def window_centre(path, die_width, die_height):
         box = top.dbbox_per_layer(index)
         if box.empty():
             continue
-        if box.width() < die_width / 2:
+        if 0.6 * tile_width <= box.width() <= 1.6 * tile_width:
             xs.append(box.center().x)
-        if box.height() < die_height / 2:
+        if 0.6 * tile_height <= box.height() <= 1.6 * tile_height:
             ys.append(box.center().y)
     if not xs or not ys:
-        sys.exit(f"{path}: no clipped layer to place the window")
+        sys.exit(f"{path}: no layer of about one tile to place the window")
     return statistics.median(xs), statistics.median(ys)
 
 
@@ -44,7 +46,7 @@ def main():
             sys.exit(f"{folder}: no window GDS")
         tiles = set()
         for path in files:
-            x, y = window_centre(path, width, height)
+            x, y = window_centre(path, width / columns, height / rows)
             tiles.add((min(columns - 1, int(x / (width / columns))), min(rows - 1, int(y / (height / rows)))))
         if len(tiles) != len(files):
             sys.exit(f"{folder}: {len(files)} windows fall on {len(tiles)} tiles")
