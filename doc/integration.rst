@@ -532,8 +532,10 @@ Known limits
   pins.
 - The sign-off's DRC judged 38 of the die's 187 windows and found no marker
   there. Another 30,088 markers lie in 13 rules that stock blocks break too
-  and were not judged. The windows drawn with further seeds are recorded in
-  run record "Release 1.1", section DRC beyond the drawn windows.
+  and were not judged. Twenty further draws (seeds 1 to 20) also found none,
+  and with the sign-off's draw they judged 168 of the 187 windows. The other
+  19 are unchecked (run record "Release 1.1", section DRC beyond the drawn
+  windows).
 - The SPEF views are the router's own extraction, not the sign-off's. The
   open timer was run on them only for the views of the first 1.1 build
   (commit 260ae19, not released), where it read the worst sclk setup path (a

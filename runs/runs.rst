@@ -103,11 +103,27 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0
      - not judged
      - hold buffers 1,989 at the tree stage (2,679 in 1.0), routed wire 366 mm
-   * - Release 1.1, clean checkout (260ae19)
+   * - Release 1.1, first build, clean checkout (260ae19), not released
      - sign-off (SIGNOFF PASS), views, release; own clock_tree FAIL (sclk insertion 367 ps)
      - +66.0
      - 0
      - +7.4 (FF)
-     - 0
-     - 0 deck markers judged (145 of 187 windows with seeds)
+     - 7 gcell edges one track over at global route, 0 after detailed routing
+     - 0 deck markers judged (150 of 187 windows with 10 seeds, recounted)
      - 7,326.1 cells, die 17,848, hold cells 1.88%
+   * - Test mux placement, trials c1 to c3 (tree stage)
+     - tree stage reports
+     - +22.4 (c1, sclk)
+     - 0
+     - not repaired
+     - not routed
+     - not judged
+     - sclk / fclk latest sink 326.8 / 320.6 ps (c1), against 376.6 / 341.9 ps
+   * - Release 1.1, clean checkout (bf25ed7)
+     - sign-off (SIGNOFF PASS), views, release; every own check PASS (sclk insertion 321 ps)
+     - +59.5
+     - 0
+     - +8.6 (FF)
+     - 2 gcell edges one track over at global route, 0 after detailed routing
+     - 0 deck markers judged (168 of 187 windows with 20 seeds)
+     - 7,322.7 cells, die 17,848, hold cells 1.89%
