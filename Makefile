@@ -175,6 +175,53 @@ merge-loop:
 worst-paths:
 	@python3 scripts/worst_paths.py --signoff build/signoff/ttu
 
+# POWER TABLE
+# The sign-off's power of every instance, summed by unit and by kind of cell. Nothing
+# here depends on a layout or sign-off target, so the table never starts either.
+SIGNOFF_DIR ?= build/signoff/ttu
+LAYOUT ?= $(FLOW_DIR)/final.def
+POWER_DIR ?= build/power_table
+POWER_COMMIT ?= $(shell git rev-parse --short HEAD)
+POWER_TABLE ?= doc/power_table.rst
+POWER_LIMITS = signoff/ttu.limits.toml
+POWER_ARGS = --signoff $(SIGNOFF_DIR) --layout $(LAYOUT) --commit $(POWER_COMMIT)
+
+.PHONY: power-units power-table power-table-bad
+power-units:
+	@mkdir -p $(POWER_DIR)
+	@CHECK_DEF=$(LAYOUT) POWER_UNITS=$(POWER_DIR)/units.tsv $(PNR_RUN) scripts/power_units.tcl \
+	  > $(POWER_DIR)/power_units.log 2>&1 || { tail -20 $(POWER_DIR)/power_units.log; exit 1; }
+
+power-table: power-units
+	@python3 scripts/power_breakdown.py $(POWER_ARGS) --units $(POWER_DIR)/units.tsv \
+	  --limits $(POWER_LIMITS) --out $(POWER_TABLE)
+
+# Each bad input is made from the good ones and must fail for its own fault: an
+# instance line cut short, a macro without a unit, and a fixed macro power that no
+# longer adds up to the sign-off's total.
+POWER_BAD = $(POWER_DIR)/bad
+POWER_BAD_CASES = cut:unparsed.line unit:with.no.unit total:differs.from
+
+power-table-bad: power-units
+	@mkdir -p $(POWER_BAD)
+	@awk -F'\t' -v OFS='\t' '!done && $$2 ~ /^fakeregfile/ { print $$1, $$2, $$3; done = 1; next } { print }' \
+	  $(SIGNOFF_DIR)/power/instances.tsv > $(POWER_BAD)/instances_cut.tsv
+	@awk -F'\t' '!done && $$2 ~ /^fakeregfile/ { done = 1; next } { print }' \
+	  $(POWER_DIR)/units.tsv > $(POWER_BAD)/units_unit.tsv
+	@sed 's/^macro_mw\.fakeregfile_128x64 = .*/macro_mw.fakeregfile_128x64 = 3.5/' $(POWER_LIMITS) > $(POWER_BAD)/limits_total.toml
+	@for item in $(POWER_BAD_CASES); do \
+	  case=$${item%%:*}; fault=$$(echo $${item#*:} | tr . ' '); \
+	  instances=$(SIGNOFF_DIR)/power/instances.tsv; units=$(POWER_DIR)/units.tsv; limits=$(POWER_LIMITS); \
+	  case $$case in cut) instances=$(POWER_BAD)/instances_cut.tsv;; unit) units=$(POWER_BAD)/units_unit.tsv;; \
+	    total) limits=$(POWER_BAD)/limits_total.toml;; esac; \
+	  python3 scripts/power_breakdown.py $(POWER_ARGS) --instances $$instances --units $$units --limits $$limits \
+	    --out $(POWER_BAD)/power_table_$$case.rst > $(POWER_BAD)/$$case.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "power-table gave exit status $$status on the bad input $$case"; exit 1; fi; \
+	  grep -q "$$fault" $(POWER_BAD)/$$case.log \
+	    || { echo "power-table failed $$case without naming: $$fault"; cat $(POWER_BAD)/$$case.log; exit 1; }; \
+	  echo "power-table fails on $$case: $$(head -1 $(POWER_BAD)/$$case.log)"; \
+	done
+
 # BAD INPUTS
 # Every one of these must fail. The placed database has no clock tree yet.
 check-clock-tree-bad check-gray-skew-bad: check-%-bad:
