@@ -61,3 +61,19 @@ check-scan-shift: $(CHECK_DIR)/cells/models.stamp
 
 check-scan-shift-bad: $(CHECK_DIR)/cells/models.stamp
 	@$(call scan_run,tests/cases/scan_shift_gated.v,$(CHECK_DIR)/scan_bad,$(CHECK_DIR)/scan_shift_bad.log)
+
+# STOPPED STRETCH OBSERVER
+# The observer is built with the bench simulator of the sign-off, and not with SIM_RUN, because
+# the power window must fall in the timeline of the run that the sign-off simulates. SIM_RUN
+# draws other random numbers, so its workload run stops the trace 9.4 ns later and ends 20 ns
+# later, past the end that the sign-off accepts for the window.
+STRETCH_FILES = $(RTL_FILES) $(XPROP_VIEWS) tb/ttu_tb_axi_memory.sv tb/ttu_tb.sv scripts/stretch_observer.sv
+STRETCH_BENCH = $(STOPPED_DIR)/observer/bench
+
+$(STRETCH_BENCH): $(STRETCH_FILES)
+	@mkdir -p $(dir $@)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module ttu_tb -j $(STOPPED_JOBS) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(dir $@) -o bench \
+	  $(STRETCH_FILES) > $(STOPPED_DIR)/observer_build.log 2>&1 \
+	  || { tail -20 $(STOPPED_DIR)/observer_build.log; exit 1; }
