@@ -118,6 +118,7 @@ include tools/views.mk
 # Each check prints one line, CHECK name PASS|FAIL figure, and fails unless both that
 # line and the exit status pass.
 CHECK_DIR = build/checks
+STOPPED_DIR = build/stopped
 CHECK_DEF ?= $(FLOW_DIR)/final.def
 CHECK_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -221,6 +222,34 @@ power-table-bad: power-units
 	    || { echo "power-table failed $$case without naming: $$fault"; cat $(POWER_BAD)/$$case.log; exit 1; }; \
 	  echo "power-table fails on $$case: $$(head -1 $(POWER_BAD)/$$case.log)"; \
 	done
+
+# POWER WITH THE TRACE STOPPED
+# The observer finds the stretch of the workload run in which the trace is stopped while
+# sclk and fclk run, and the sign-off measures the power of that stretch alone. The sign-off
+# takes only constant window times, so the target fails unless signoff/ttu_stopped.toml holds
+# the observed ones. The observer simulates the RTL of the checkout, so FLOW_DIR must hold
+# a layout of that RTL. The configuration reads build/flow and build/synth, which cannot be
+# overridden, so it runs in a folder of links in which they are FLOW_DIR and NETLIST.
+STOPPED_JOBS ?= 4
+STOPPED_CONFIG ?= signoff/ttu_stopped.toml
+STOPPED_ROOT = $(STOPPED_DIR)/root
+
+.PHONY: power-stopped
+power-stopped: $(STRETCH_BENCH)
+	@$(STRETCH_BENCH) $$(python3 scripts/stopped_stretch.py plusargs) > $(STOPPED_DIR)/observer.log 2>&1 \
+	  || { tail -20 $(STOPPED_DIR)/observer.log; exit 1; }
+	@python3 scripts/stopped_stretch.py window --log $(STOPPED_DIR)/observer.log --config $(STOPPED_CONFIG) \
+	  --rtl $$(git describe --always --dirty) --out $(STOPPED_DIR)/stretch.txt
+	@rm -rf $(STOPPED_ROOT); mkdir -p $(STOPPED_ROOT)/build/synth
+	@for entry in $(filter-out build,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(STOPPED_ROOT)/$$entry; done
+	@ln -s $(abspath $(FLOW_DIR)) $(STOPPED_ROOT)/build/flow
+	@ln -s $(abspath $(NETLIST)) $(STOPPED_ROOT)/build/synth/ttu.v
+	@cd $(STOPPED_ROOT) && signoff run $(abspath $(STOPPED_CONFIG)) --only power --out $(CURDIR)/$(STOPPED_DIR)/so-power \
+	  -j $(STOPPED_JOBS) > $(CURDIR)/$(STOPPED_DIR)/so-power.log 2>&1; status=$$?; \
+	  tail -3 $(CURDIR)/$(STOPPED_DIR)/so-power.log; [ $$status -eq 0 ]
+	@python3 scripts/stopped_stretch.py confirm --stretch $(STOPPED_DIR)/stretch.txt \
+	  --signoff $(STOPPED_DIR)/so-power > $(STOPPED_DIR)/power.txt; status=$$?; cat $(STOPPED_DIR)/power.txt; \
+	  [ $$status -eq 0 ]
 
 # BAD INPUTS
 # Every one of these must fail. The placed database has no clock tree yet.
