@@ -312,18 +312,43 @@ module ttu_buffer
   end
 
   // SRAM BANKS
+  // Each bank's clocks are gated by its own access, because the macros draw
+  // their clock pin energy on every edge whatever their enables are. In shift
+  // mode scan_en opens the gates, so the macros see the scan clock as the
+  // registers do.
   logic [BANKS-1:0][WORD_W-1:0] bank_data;
+  logic [BANKS-1:0]             bank_write;
+  logic [BANKS-1:0]             bank_read;
+  logic [BANKS-1:0]             bank_wclk;
+  logic [BANKS-1:0]             bank_rclk;
   logic [1:0]                   rd_bank;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign bank_write[b] = word_valid && bank_enable[b];
+    assign bank_read[b]  = rd_en && (rd_addr[8:7] == 2'(b));
+
+    ttu_clock_gate u_write_gate (
+      .clk         (sclk),
+      .enable      (bank_write[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_wclk[b])
+    );
+
+    ttu_clock_gate u_read_gate (
+      .clk         (fclk),
+      .enable      (bank_read[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_rclk[b])
+    );
+
     for (genvar h = 0; h < 2; h++) begin : g_half
       ttu_sram u_sram (
-        .wclk  (sclk),
-        .wen   (word_valid && bank_enable[b]),
+        .wclk  (bank_wclk[b]),
+        .wen   (bank_write[b]),
         .waddr (wr_ptr[6:0]),
         .wdata (word_data[64*h +: 64]),
-        .rclk  (fclk),
-        .ren   (rd_en),
+        .rclk  (bank_rclk[b]),
+        .ren   (bank_read[b]),
         .raddr (rd_addr[6:0]),
         .rdata (bank_data[b][64*h +: 64])
       );
