@@ -452,6 +452,7 @@ module ttu
     .sclk_rst_n        (sclk_reset_n),
     .fclk              (fclk_tree),
     .fclk_rst_n        (fclk_reset_n),
+    .scan_en           (scan_en),
     .tracing           (tracing),
     .stopped           (stopped),
     .started           (started),

@@ -17,6 +17,7 @@ module ttu_regs
   input  logic                       sclk_rst_n,
   input  logic                       fclk,
   input  logic                       fclk_rst_n,
+  input  logic                       scan_en,
 
   // sclk status
   input  logic                       tracing,
@@ -550,7 +551,18 @@ module ttu_regs
     end
   end
 
-  always_ff @(posedge sclk) begin
+  // The shadow keeps its value between the loads of a configuration round, so
+  // its clock is gated by the load. The gate also opens while the reset sets it.
+  logic scfg_clk;
+
+  ttu_clock_gate u_scfg_gate (
+    .clk         (sclk),
+    .enable      (scfg_load || !sclk_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scfg_clk)
+  );
+
+  always_ff @(posedge scfg_clk) begin
     if (!sclk_rst_n) begin
       s_enable          <= 1'b0;
       s_time_en         <= 1'b0;
@@ -595,7 +607,17 @@ module ttu_regs
     end
   end
 
-  always_ff @(posedge sclk) begin
+  // STATUS HOLD
+  logic sstat_clk;
+
+  ttu_clock_gate u_sstat_gate (
+    .clk         (sclk),
+    .enable      (sstat_begin),
+    .test_enable (scan_en),
+    .gated_clk   (sstat_clk)
+  );
+
+  always_ff @(posedge sstat_clk) begin
     if (sstat_begin) begin
       sstat_tracing_hold      <= tracing;
       sstat_stopped_hold      <= stopped;
@@ -633,7 +655,16 @@ module ttu_regs
     end
   end
 
-  always_ff @(posedge fclk) begin
+  logic fcfg_clk;
+
+  ttu_clock_gate u_fcfg_gate (
+    .clk         (fclk),
+    .enable      (fcfg_load || !fclk_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fcfg_clk)
+  );
+
+  always_ff @(posedge fcfg_clk) begin
     if (!fclk_rst_n) begin
       f_base_page  <= '0;
       f_size_pages <= '0;
@@ -674,7 +705,17 @@ module ttu_regs
     end
   end
 
-  always_ff @(posedge fclk) begin
+  // STATUS HOLD
+  logic fstat_clk;
+
+  ttu_clock_gate u_fstat_gate (
+    .clk         (fclk),
+    .enable      (fstat_begin),
+    .test_enable (scan_en),
+    .gated_clk   (fstat_clk)
+  );
+
+  always_ff @(posedge fstat_clk) begin
     if (fstat_begin) begin
       fstat_write_offset_hold <= write_offset;
       fstat_mem_full_hold     <= mem_full;
