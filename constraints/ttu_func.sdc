@@ -8,6 +8,11 @@ set_clock_uncertainty -setup 30 [get_clocks {sclk fclk}]
 set_clock_uncertainty -setup 300 [get_clocks {tclk pclk}]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK TRANSITION
+# 60 ps on every clock pin at every corner, the tree's 50 ps target at SS with
+# room for the routed wires. The plan's section Clock transition derives it.
+set_max_transition 60 -clock_path [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

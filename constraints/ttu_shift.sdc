@@ -4,6 +4,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# CLOCK TRANSITION
+# 60 ps on every clock pin at every corner, the tree's 50 ps target at SS with
+# room for the routed wires. The plan's section Clock transition derives it.
+set_max_transition 60 -clock_path [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
