@@ -10,20 +10,32 @@ set block [ord::get_db_block]
 # platform's mixed value, which is more than twice as resistive.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
+# SRAM CLOCK GATES
 # The tree builder would put the SRAM clock pins on a macro tree of their own, balanced
-# apart from the registers. They are taken off before the tree is built and hung on the
-# register tree afterwards.
-set sram_clock_pins {}
+# apart from the registers. Each bank's two pins of a clock hang on one clock gate, and
+# the gates are taken off before the tree is built and hung on the register tree
+# afterwards.
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {[[$iterm getInst] getMaster] eq [$db findMaster $macro_master]} {
+      lappend pins $iterm
+    }
   }
+  if {$pins eq {}} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  lappend sram_gates [list $inst [[$clock_iterm getNet] getName] $pins]
+  $clock_iterm disconnect
+}
+if {[llength $sram_gates] != 8} {
+  error "Clock tree: [llength $sram_gates] SRAM clock gates found, 8 expected"
 }
 
 # TREES
@@ -41,33 +53,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_i
   -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# LEAF NETS
-# Nets of a tree that drive register clock pins, found through the tree's buffers from
-# the root net. Clock gates end the walk, so an SRAM never lands on a gated branch.
-proc leaf_nets {net} {
-  set leaves {}
-  set drives_register 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match BUF* $master_name]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend leaves {*}[leaf_nets $output]
-      }
-    } elseif {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set drives_register 1
-    }
-  }
-  if {$drives_register} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
 proc driver_location {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -79,71 +64,163 @@ proc driver_location {net} {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a BUFx12f of its own, because the pin alone loads a tree net
-# with 25 fF. The write clock is fed from the nearest tree net two levels above the leaf
-# nets, so that it arrives about one buffer stage ahead of the registers and the staging
-# bus needs few hold cells. Those taps stand 45 to 90 um from the pins, and the buffer
-# goes halfway. At the pin, five long wires loaded one BUFx8 tap, and beside the tap, the
-# long wire into 25 fF made the pins late again. The read clock is fed the same way. With
-# the drain under the AXI pins, the nearest fclk leaf to bank 0 stands far east, and a
-# read clock at register depth there was the latest fclk sink, 0.4 ps over the insertion
-# limit at SS.
+# Each gate stands beside its bank, between the two pins that it drives, and a BUFx12f
+# carries the clock to it from a tree net. The staging flops sit behind the packer's
+# staging gate, so a write gate is fed from a net one buffer level above the net of that
+# gate, to lead the staging flops by about a stage. A read gate is fed from a net at the
+# level of the drain's FIFO gates, which keeps the read pins within the skew limit of
+# the drain's registers. Of the nets at that level the one nearest the bank is taken.
+# A gate beside the tap was tried first: the ICG then drove the two long wires itself
+# and took 66 ps.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_taps {wclk {2 0.5} rclk {2 0.5}}   ;# levels above the leaves, buffer from tap (0) to pin (1)
+set sram_gate_cell ICGx2_ASAP7_75t_R
+set sram_tap_reference {wclk {u_packer.u_stage_gate.u_icg 1} rclk {u_drain.g_fifo*.u_gate.u_icg 1}}
+set sram_buffer_position 0.5   ;# from the tap (0) to the gate (1)
 set buffer_master [$db findMaster $sram_clock_buffer]
 set tap_drivers {}
 
-proc tap_nets {leaves levels} {
-  set taps {}
-  foreach net $leaves {
-    for {set level 0} {$level < $levels} {incr level} {
-      set driver [[$net getFirstOutput] getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        break
+proc tree_depths {root} {
+  set depths [dict create [$root getName] 0]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![dict exists $depths [$output getName]]} {
+          dict set depths [$output getName] [expr {[dict get $depths [$net getName]] + 1}]
+          lappend queue $output
+        }
       }
-      set net [[$driver findITerm A] getNet]
     }
-    dict set taps [$net getName] $net
   }
-  return [dict values $taps]
+  return $depths
 }
 
-foreach item $sram_clock_pins {
-  lassign $item iterm root_name
-  set leaves [leaf_nets [$block findNet $root_name]]
-  if {$leaves eq {}} {
-    error "Clock tree: no leaf net below $root_name"
+proc tap_nets {root reference levels} {
+  global block
+  set depths [tree_depths $root]
+  set level ""
+  foreach inst [$block getInsts] {
+    if {[string match $reference [string map {\\ {}} [$inst getName]]]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL" && [dict exists $depths [$net getName]]} {
+        set depth [dict get $depths [$net getName]]
+        if {$level eq "" || $depth < $level} {
+          set level $depth
+        }
+      }
+    }
   }
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {$level eq ""} {
+    error "Clock tree: no $reference below [$root getName]"
+  }
+  set level [expr {max($level - $levels, 0)}]
+  set taps {}
+  dict for {name depth} $depths {
+    if {$depth == $level} {
+      lappend taps [$block findNet $name]
+    }
+  }
+  return $taps
+}
+
+set sram_feeds {}
+foreach item $sram_gates {
+  lassign $item gate root_name pins
+  lassign [dict get $sram_tap_reference [[[lindex $pins 0] getMTerm] getName]] reference levels
+  set bank_x 0
+  set bank_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set bank_x [expr {$bank_x + $pin_x / double([llength $pins])}]
+    set bank_y [expr {$bank_y + $pin_y / double([llength $pins])}]
+  }
   set tap_net ""
   set tap_distance inf
-  set sram [$iterm getInst]
-  set pin [[$iterm getMTerm] getName]
-  lassign [dict get $sram_taps $pin] levels position
-  foreach net [tap_nets $leaves $levels] {
+  foreach net [tap_nets [$block findNet $root_name] $reference $levels] {
     lassign [driver_location $net] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $bank_x) + abs($y - $bank_y)}]
     if {$distance < $tap_distance} {
       set tap_net $net
       set tap_distance $distance
     }
   }
-  set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]_$pin
+  lappend sram_feeds [list $gate $pins $tap_net $tap_distance $bank_x $bank_y]
+}
+
+# SHARED TAPS
+# fclk has few nets near its root, so all four read gates take one. Their four long
+# wires pushed its slew over 60 ps, so where more than two gates share a tap, a
+# root-size buffer carries them. It stands at the centre of their banks, which also
+# delays the bank nearest the tap, 11 um away, by the detour, and keeps it within the
+# skew limit of the drain's latest registers.
+set shared {}
+foreach item $sram_feeds {
+  dict lappend shared [[lindex $item 2] getName] $item
+}
+set sram_feeds {}
+dict for {tap_name items} $shared {
+  if {[llength $items] > 2} {
+    set tap_net [$block findNet $tap_name]
+    set trunk [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${tap_name}_sram_trunk]
+    set trunk_x 0
+    set trunk_y 0
+    foreach item $items {
+      set trunk_x [expr {$trunk_x + [lindex $item 4] / double([llength $items])}]
+      set trunk_y [expr {$trunk_y + [lindex $item 5] / double([llength $items])}]
+    }
+    $trunk setLocation [expr {round($trunk_x)}] [expr {round($trunk_y)}]
+    $trunk setPlacementStatus PLACED
+    set trunk_net [odb::dbNet_create $block ${tap_name}_sram_trunk_net]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $tap_net
+    [$trunk findITerm Y] connect $trunk_net
+    puts "Clock tree: [llength $items] SRAM gates share $tap_name, carried by [$trunk getName]"
+    set items [lmap item $items {lreplace $item 2 2 $trunk_net}]
+  }
+  lappend sram_feeds {*}$items
+}
+
+foreach item $sram_feeds {
+  lassign $item gate pins tap_net tap_distance bank_x bank_y
+  $gate swapMaster [$db findMaster $sram_gate_cell]
+  $gate setLocation [expr {round($bank_x)}] [expr {round($bank_y)}]
+  $gate setPlacementStatus PLACED
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+
+  set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   lassign [driver_location $tap_net] tap_x tap_y
-  $buffer setLocation [expr {round($tap_x + $position * ($pin_x - $tap_x))}] \
-    [expr {round($tap_y + $position * ($pin_y - $tap_y))}]
+  $buffer setLocation [expr {round($tap_x + $sram_buffer_position * ($bank_x - $tap_x))}] \
+    [expr {round($tap_y + $sram_buffer_position * ($bank_y - $tap_y))}]
   $buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block ${name}_net]
-  $pin_net setSigType CLOCK
+  set gate_net [odb::dbNet_create $block ${name}_net]
+  $gate_net setSigType CLOCK
   [$buffer findITerm A] connect $tap_net
-  [$buffer findITerm Y] connect $pin_net
-  $iterm connect $pin_net
-  puts [format "Clock tree: %s/%s fed from %s, %.1f um away" [$sram getName] $pin \
-    [$tap_net getName] [expr {$tap_distance / double([$block getDefUnits])}]]
-  if {$levels > 1} {
-    dict set tap_drivers [[$tap_net getFirstOutput] getInst] 1
+  [$buffer findITerm Y] connect $gate_net
+  [$gate findITerm CLK] connect $gate_net
+
+  foreach iterm $pins {
+    set sram [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]_$pin
+    set pin_buffer [odb::dbInst_create $block $buffer_master ${pin_name}_buffer]
+    $pin_buffer setLocation [expr {round(($bank_x + $pin_x) / 2)}] [expr {round(($bank_y + $pin_y) / 2)}]
+    $pin_buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${pin_name}_net]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    [$pin_buffer findITerm A] connect $gated_net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
   }
+  puts [format "Clock tree: %s fed from %s, %.1f um from its bank" [$gate getName] \
+    [$tap_net getName] [expr {$tap_distance / double([$block getDefUnits])}]]
+  dict set tap_drivers [[$tap_net getFirstOutput] getInst] 1
 }
 
 # TAP DRIVERS

@@ -29,6 +29,8 @@ proc time_extracted {} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $flow_dir/16_eco.spef
   read_spef $flow_dir/16_eco.spef
+  reread_modes
+  read_spef $flow_dir/16_eco.spef
 }
 
 proc worst_slack {side} {

@@ -48,7 +48,7 @@ global_route -start_incremental
 release_scan_enable
 repair_design
 restore_scan_enable
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/13_global_route.congestion.rpt
 

@@ -21,7 +21,7 @@ restore_scan_enable
 # Setup at SS, hold at SS and FF, in both modes. The margin covers what routing takes
 # from the placement estimate, up to 6 ps on scan hops between gated branches.
 set hold_margin 10              ;# ps
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold_both_modes $hold_margin
 
 # LEGALIZE

@@ -51,4 +51,8 @@ set place_density 0.62
 set unit_regions_file flow/unit_regions.txt
 
 # REPAIR
+# The flow's sessions read the constraints before any parasitics, so a port budget can
+# take another reference register than sign-off does, and its paths read up to 10 ps
+# apart. Setup is repaired to this margin to cover that.
+set setup_margin 20                 ;# ps
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -23,6 +23,24 @@ proc load_modes {} {
   set_mode func
 }
 
+# CONSTRAINTS AGAIN
+# The port delays take their reference register when the constraints are read, so after
+# extraction they are read again, and the parasitics after them. Read before extraction,
+# the reference in shift mode was a register whose extracted arrival lay 10 ps from the
+# mean, and port hold in shift mode read 10 ps better than in sign-off.
+proc reread_modes {} {
+  set sram_pins [detach_sram_clock_pins]
+  read_sdc -mode func $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  foreach {iterm net} $sram_pins {
+    $iterm connect $net
+  }
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # SRAM CLOCK PINS
 # Port delays count from the register nearest the mean clock arrival. This timer does
 # not take the SRAMs for macros, so their clock pins entered that mean and one could be
@@ -50,18 +68,20 @@ proc detach_sram_clock_pins {} {
 }
 
 # SCAN ENABLE SLEW
-# scan_en is held by case analysis in both modes, so the timer gives its buffer tree no
-# slew and design rule repair passes it by. Sign-off checks its slew all the same, and
-# one of its nets reached 345 ps at SS against the 320 ps limit. The hold is lifted in
-# func mode while design rules are repaired or checked.
+# scan_en and scan_mode are held by case analysis in both modes, so the timer gives their
+# buffer trees no slew and design rule repair passes them by. Sign-off checks their slew
+# all the same: a scan_en net reached 345 ps at SS, and in release 1.2 the scan_mode net
+# to the sclk test mux 326 ps, against the 320 ps limit. The holds are lifted in func
+# mode while design rules are repaired or checked. scan_clk stays held there, so the
+# test muxes still pass only the functional clocks.
 proc release_scan_enable {} {
   set_mode func
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 
 proc restore_scan_enable {} {
   set_mode func
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 proc scene_mode {scene} {
@@ -172,5 +192,5 @@ proc repair_hold_both_modes {margin} {
   }
   set_mode func
   set_dont_use {HB*}
-  repair_timing -setup
+  repair_timing -setup -setup_margin $::setup_margin
 }
