@@ -176,6 +176,16 @@ merge-loop:
 worst-paths:
 	@python3 scripts/worst_paths.py --signoff build/signoff/ttu
 
+# SRAM CLOCK ARRIVALS
+# Write and read clock arrivals bank by bank against the staging flops, from the layout
+# and the sign-off parasitics.
+.PHONY: sram-clocks
+sram-clocks:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) scripts/sram_clocks.tcl > $(CHECK_DIR)/sram_clocks.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/sram_clocks.log; exit 1; }
+	@grep -E '^(staging|bank|write)' $(CHECK_DIR)/sram_clocks.log
+
 # POWER TABLE
 # The sign-off's power of every instance, summed by unit and by kind of cell. Nothing
 # here depends on a layout or sign-off target, so the table never starts either.
@@ -187,7 +197,7 @@ POWER_TABLE ?= doc/power_table.rst
 POWER_LIMITS = signoff/ttu.limits.toml
 POWER_ARGS = --signoff $(SIGNOFF_DIR) --layout $(LAYOUT) --commit $(POWER_COMMIT)
 
-.PHONY: power-units power-table power-table-bad
+.PHONY: power-units power-table power-table-bad power-groups
 power-units:
 	@mkdir -p $(POWER_DIR)
 	@CHECK_DEF=$(LAYOUT) POWER_UNITS=$(POWER_DIR)/units.tsv $(PNR_RUN) scripts/power_units.tcl \
@@ -196,6 +206,10 @@ power-units:
 power-table: power-units
 	@python3 scripts/power_breakdown.py $(POWER_ARGS) --units $(POWER_DIR)/units.tsv \
 	  --limits $(POWER_LIMITS) --out $(POWER_TABLE)
+
+# Power of the register groups and SRAM clock cells that the gates of release 1.2 changed.
+power-groups:
+	@python3 scripts/power_groups.py --signoff $(SIGNOFF_DIR)
 
 # Each bad input is made from the good ones and must fail for its own fault: an
 # instance line cut short, a macro without a unit, and a fixed macro power that no
