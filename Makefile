@@ -184,7 +184,7 @@ sram-clocks:
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) scripts/sram_clocks.tcl > $(CHECK_DIR)/sram_clocks.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/sram_clocks.log; exit 1; }
-	@grep -E '^(staging|bank|write)' $(CHECK_DIR)/sram_clocks.log
+	@grep -E '^(staging|bank|gate|write)' $(CHECK_DIR)/sram_clocks.log
 
 # POWER TABLE
 # The sign-off's power of every instance, summed by unit and by kind of cell. Nothing

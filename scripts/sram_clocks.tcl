@@ -78,6 +78,13 @@ run_check {
     puts "bank $bank hold cells in front of its write data pins [dict size $cells]"
   }
 
+  # GATE ENABLES
+  foreach cell [get_cells -hierarchical u_buffer.g_bank*_gate.u_icg] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+    puts [format "gate %s enable setup %.1f ps, hold %.1f ps (worst over the corners)" [get_full_name $cell] \
+      [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+
   # WRITE DATA HOLD
   set worst ""
   foreach pin [get_pins -hierarchical */wdata_in*] {
