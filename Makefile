@@ -46,7 +46,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,floorplan,))
 $(eval $(call layout_stage,2_scan_swap,scan_swap,1_floorplan))
 $(eval $(call layout_stage,3_macros,macros,2_scan_swap))
-$(eval $(call layout_stage,4_pins,pins,3_macros))
+$(eval $(call layout_stage,4_pins,pins,3_macros,flow/pin_positions.txt))
 $(eval $(call layout_stage,5_taps,taps,4_pins))
 $(eval $(call layout_stage,6_pdn,pdn,5_taps))
 $(eval $(call layout_stage,7_global_place,global_place,6_pdn,flow/units.tcl $(UNIT_REGIONS)))

@@ -65,7 +65,32 @@ pin_group right 0.05 0.60 {
 # WEST: SCAN
 pin_group left 0.20 0.80 {scan_clk scan_mode scan_en scan_in scan_out}
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 3 -min_distance 2 -min_distance_in_tracks
+# RELEASED POSITIONS
+# The pins stand exactly where release 1.1 placed them (and 1.0 before it), read from
+# flow/pin_positions.txt. The pin placer follows the netlist, and with the clock gates
+# of release 1.2 it moved 451 of the 551 pins by up to 4.5 um inside their groups, which
+# the chip would have had to follow. The groups above stay, as the regions that the views
+# check holds every pin to.
+set positions [open flow/pin_positions.txt]
+set placed 0
+foreach line [split [read $positions] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 6} {
+    error "Pins: unreadable line '$line' in flow/pin_positions.txt"
+  }
+  lassign $line name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "Pins: $name of flow/pin_positions.txt is no port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
+}
+close $positions
+set ports [llength [$block getBTerms]]
+if {$placed != $ports} {
+  error "Pins: $placed positions for $ports ports"
+}
 
 save_stage 4_pins
