@@ -153,9 +153,10 @@ foreach item $sram_gates {
 # SHARED TAPS
 # fclk has few nets near its root, so all four read gates take one. Their four long
 # wires pushed its slew over 60 ps, so where more than two gates share a tap, a
-# root-size buffer carries them. It stands at the centre of their banks, which also
-# delays the bank nearest the tap, 11 um away, by the detour, and keeps it within the
-# skew limit of the drain's latest registers.
+# root-size buffer carries them. It stands half way from the tap to the centre of their
+# banks. At the tap, the bank nearest it, 11 um away, came 89 ps ahead of the latest
+# fclk register; at the centre, the tap's wire to the buffer reached 63 ps at SS when
+# the four write gates shared the sclk root net.
 set shared {}
 foreach item $sram_feeds {
   dict lappend shared [[lindex $item 2] getName] $item
@@ -171,7 +172,8 @@ dict for {tap_name items} $shared {
       set trunk_x [expr {$trunk_x + [lindex $item 4] / double([llength $items])}]
       set trunk_y [expr {$trunk_y + [lindex $item 5] / double([llength $items])}]
     }
-    $trunk setLocation [expr {round($trunk_x)}] [expr {round($trunk_y)}]
+    lassign [driver_location $tap_net] tap_x tap_y
+    $trunk setLocation [expr {round(($tap_x + $trunk_x) / 2)}] [expr {round(($tap_y + $trunk_y) / 2)}]
     $trunk setPlacementStatus PLACED
     set trunk_net [odb::dbNet_create $block ${tap_name}_sram_trunk_net]
     $trunk_net setSigType CLOCK
