@@ -374,7 +374,7 @@ def main():
     for name, (master, unit, kind) in units.items():
         if unit == "clock tree":
             sort = "tree buffers" if name.startswith("clkbuf_") else \
-                "SRAM clock buffers" if name.endswith("clk_buffer") else "test muxes"
+                "SRAM clock buffers" if name.endswith(("clk_buffer", "_icg_buffer", "_sram_trunk")) else "test muxes"
             count, power = tree.get(sort, (0, 0.0))
             tree[sort] = (count + 1, power + instances[name]["total"])
     tree_parts = [f"{tree[sort][0]:,} {sort} take {mw(tree[sort][1])} mW"
