@@ -632,19 +632,45 @@ Clocking
   at the pin; ``scan_clk`` is carried from the west edge to all four.
 - Clock gates: ``ttu_clock_gate`` (ICGx1) with ``scan_en`` on its test enable,
   one per window entry (52), one per head (4), two per filter (8), three in
-  the packer (P1, residue, staging) and one per drain FIFO entry (8), 75 in
-  all. The snapshots, shadows and status copies are plain enabled registers.
-  No register behind a gate takes a reset, so the synchronous resets need no
-  gate override.
+  the packer (P1, residue, staging), one per drain FIFO entry (8), four in
+  the registers (sclk and fclk configuration shadows, sclk and fclk status
+  holds) and two per trace buffer bank (8, section Power), 87 in all. The
+  pclk snapshots and the status registers on pclk are plain enabled
+  registers. The two shadows take a synchronous reset, so their gates also
+  open while reset is asserted. No other register behind a gate takes a
+  reset.
 - Trees: one per functional clock from its mux, LVT buffers, estimated wires
   on the upper layers.
 - sclk and fclk: at most 350 ps insertion from pin to sink, at most 80 ps skew.
-  The SRAM clock pins are sinks of both trees. The write clocks are taken
-  from the sclk tree two levels above the leaves, so that they lead the
-  registers (section SRAM hold budget). From release 1.1 the read clocks are
-  fed the same way from the fclk tree.
+  The SRAM clock pins are sinks of both trees, behind the bank clock gates.
+  Each write gate is fed from the sclk tree one buffer level above the net of
+  the packer's staging gate, so that the write clocks lead the staging flops
+  (section SRAM hold budget). Each read gate is fed one level above the net of
+  the drain's FIFO gates (section Power).
+- Clock transition: at most 60 ps on every clock pin in both modes and at
+  every corner (section Clock transition).
 - Scan: eight chains of equal length, stitched by location after the first
   global placement (section Scan chains).
+
+Clock transition
+----------------
+
+The constraints of both modes set ``set_max_transition 60 -clock_path`` on
+every clock, so sign-off holds every clock pin to 60 ps at SS, TT and FF.
+
+- The tree builder is given 50 ps at SS. A BUFx16f at SS drives its leaf load
+  of about 46 fF with a 45 ps output transition, and a BUFx12f with 54 ps.
+- Routed wires are slower than the builder's estimate: in release 1.1 the
+  worst sclk pin read 57 ps at SS on the extracted layout against the 50 ps
+  target. 60 ps leaves those 10 ps for routing and no more.
+- Above 60 ps a clock buffer's delay grows by about 1.5 ps for each 10 ps of
+  input transition (BUFx16f at SS, 46 fF: 43.3 ps at 40 ps input, 49.6 ps at
+  80 ps), and a slow edge also draws more short-circuit power. Sign-off
+  also holds register clock pins to 60 ps at TT.
+
+In release 1.1, without the limit, an fclk tree net that fed all eight read
+clock buffers over long wires reached 85 ps at SS, and the scan clock, which
+runs through the same net in shift mode, as well.
 
 Scan chains
 -----------
@@ -900,12 +926,14 @@ four macro pins. The SRAM model gives 50 ps of hold at its pins at one typical
 corner only, so every figure here is an estimate.
 
 We schedule the SRAM write clocks early rather than the registers late,
-because the register band must stay within the 350 ps insertion limit. Each
-write clock pin has a BUFx12f of its own, fed from the sclk tree two levels
-above the leaf nets, so the pin arrives about one buffer stage ahead of the
-registers. The figures are those of the routed layout at FF, where hold is
-tightest, with the sign-off parasitics (run record "Timing paths and margins
-on the routed layout").
+because the register band must stay within the 350 ps insertion limit. In
+release 1.0 each write clock pin had a BUFx12f of its own, fed from the sclk
+tree two levels above the leaf nets, so the pin arrived about one buffer stage
+ahead of the registers. The figures below are those of release 1.0 on the
+routed layout at FF, where hold is tightest, with the sign-off parasitics (run
+record "Timing paths and margins on the routed layout"). From release 1.2 each
+bank's write clock passes its bank gate (section Power), and the later
+paragraphs give the figures of each release.
 
 .. list-table::
    :header-rows: 1
@@ -957,6 +985,18 @@ release 1.1 run). The read data then launch earlier, which only adds to their
 setup margin into the drain FIFO, and the release 1.1 sign-off passed hold on
 every path. In that release the staging bus took 97 hold cells.
 
+In release 1.2 each bank's write pins hang on its bank gate, which adds an ICG
+and a BUFx12f to the path. The gate is fed one buffer level above the net of
+the packer's staging gate, ahead of the staging flops. In the release layout
+that net is the sclk root net, shared by the four gates through a trunk, and
+the write clocks lead the staging flops by 2.8 to 11.7 ps at FF (``make
+sram-clocks`` on the release 1.2 layout). The staging bus takes 267 hold cells,
+and the worst hold at the write data pins is +15.0 ps. The read clocks pass
+the bank read gates and arrive 185 to 191 ps at FF and 310 to 317 ps at SS,
+within the fclk registers' spread. They now come 30 ps after the drain's read
+address flops at FF, and the read address pins of bank 3 carry the block's
+worst hold, +6.6 ps.
+
 Port drivers and loads
 ======================
 
@@ -997,6 +1037,233 @@ Port drivers and loads
 Clock pins get no driving cell, because the insertion limits are counted from
 the pin. These figures are planning values that chip integration should
 confirm.
+
+Power
+=====
+
+The sign-off measures power at TT on the workload run of the testbench, with
+the activity of the final netlist and extracted parasitics, and adds the fixed
+3 mW that the limits give each register file. We split that figure by unit
+and by kind of cell with ``make power-table`` (generated table in
+doc/power_table.rst, the split of release 1.1 in the run record "Power
+recovery").
+
+Release 1.1
+-----------
+
+Figures of the release 1.1 run (commit bf25ed7, run record "Release 1.1"),
+in mW, workload power 86.19 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - SRAM clock pins
+     - SRAM fixed part
+     - Clock buffers and gates
+     - Flops
+     - Logic
+     - Total
+   * - lanes 0 to 3
+     - 0
+     - 0
+     - 0.047
+     - 3.981
+     - 1.106
+     - 5.133
+   * - merge
+     - 0
+     - 0
+     - 0
+     - 0.261
+     - 0.248
+     - 0.509
+   * - packer
+     - 0
+     - 0
+     - 0.006
+     - 0.589
+     - 0.792
+     - 1.387
+   * - buffer
+     - 0
+     - 0
+     - 0
+     - 0.254
+     - 0.101
+     - 0.355
+   * - drain
+     - 0
+     - 0
+     - 0.005
+     - 1.161
+     - 0.669
+     - 1.835
+   * - registers
+     - 0
+     - 0
+     - 0
+     - 0.960
+     - 0.070
+     - 1.030
+   * - timestamp
+     - 0
+     - 0
+     - 0
+     - 0.268
+     - 0.026
+     - 0.293
+   * - clock tree
+     - 0
+     - 0
+     - 3.831
+     - 0
+     - 0
+     - 3.831
+   * - top
+     - 0
+     - 0
+     - 0
+     - 0.006
+     - 0.041
+     - 0.047
+   * - register files
+     - 46.443
+     - 25.327
+     - 0
+     - 0
+     - 0
+     - 71.770
+   * - total
+     - 46.443
+     - 25.327
+     - 3.889
+     - 7.480
+     - 3.053
+     - 86.192
+
+- Each register file clock pin draws 1.345 pJ on each edge, with no
+  condition on ``wen_in`` or ``ren_in``, so each write pin takes 2.850 mW at
+  sclk and each read pin 2.956 mW at fclk, 5.80 mW a macro and 46.4 mW for
+  the eight. That is 54% of the block.
+- The fixed part is the 24 mW of the limits, about 1 mW of leakage and the
+  signal pins. No design change moves it.
+- Outside the register files the block draws 14.4 mW: 7.5 mW in flops,
+  3.9 mW in the clock tree and 3.1 mW in logic.
+
+The largest recoverable items besides the SRAM clocks are registers clocked in
+every cycle while they hold their value (register groups of the power table,
+output toggles against clock toggles):
+
+- The sclk configuration shadow (233 flops, 0.310 mW) and the sclk status
+  holds (228 flops, 0.293 mW) in the registers. Both load only at a
+  handshake, and their outputs toggle at under 0.1% of their clock
+  (``u_regs.s_wave_mask`` 2.7e-05, ``u_regs.sstat_loss_total_hold`` 6.1e-04).
+  The fclk shadow and holds add 0.220 mW.
+- The AXI write data register (``u_drain.axi_wdata``, 128 flops, 0.233 mW)
+  loads on each beat, about one cycle in five. It is left as it is, because
+  a gate on it would save about 0.1 mW and put a gate in the path of the AXI
+  outputs' budget.
+- The packer's P1 and residue registers and the filters' port and kept
+  registers are already gated, and their gates are open 86% to 90% of the
+  time, as they load with the event traffic.
+- The 16 SRAM clock buffers (0.364 mW) toggle at the full clock rate with the
+  pins behind them.
+
+Bank clock gates
+----------------
+
+A word goes into one bank (two macros) and a beat comes out of one bank, so
+at most one bank in four needs its write clock in a cycle, and one in four its
+read clock. Each bank has a ``ttu_clock_gate`` on its write clock, enabled by
+``word_valid`` and the bank's one-hot enable (the macros' ``wen``), and one on
+its read clock, enabled by ``rd_en`` and the bank's select from ``rd_addr``,
+which now also drives that bank's ``ren``. Both enables come from registers
+of their own domain (``word_valid``, ``bank_enable``, ``rd_en``,
+``rd_addr``), through one AND gate, and meet the gate's setup with more than
+400 ps (write) and 200 ps (read) on the routed layout.
+
+- Placement: each gate stands beside its bank, between the bank's two clock
+  pins in the pin channel, and drives one BUFx12f for each pin. A BUFx12f
+  half way from the tap carries the clock to the gate. A gate at the tap was
+  tried first: the ICG then drove the two long wires itself, 66 ps.
+- Taps: the tree builder hangs the units' gates on its upper nets, and the
+  staging flops sit behind the packer's staging gate. A write gate is fed
+  from a tree net one buffer level above the net of that gate, nearest the
+  bank, so that the write clocks keep their lead on the staging flops. A
+  read gate is fed from one level above the net of the drain's FIFO gates.
+  Where more than two gates share a tap, as the four read gates do on fclk,
+  one root-size buffer carries them, half way from the tap to the centre of
+  their banks.
+- Balance: the tree builder does not see the bank gates, which are taken off
+  before the tree is built and hung on it afterwards, so the gated branches
+  are balanced by the choice of tap. The insertion and skew limits hold with
+  the SRAM pins included (section Clocking).
+- Staging-bus hold: the gate adds an ICG and a buffer to each write clock
+  path. The tap one level higher makes up for them, and the write clocks
+  lead the staging flops by 2.8 to 11.7 ps at FF, against 7 to 22 ps in
+  1.1. In the release layout the net one level above the staging gate's is
+  the sclk root net, so the four write gates share it through a trunk,
+  which takes back most of the level gained, and the staging bus takes 267
+  hold cells against 97 (run record "Power recovery").
+- Shift mode: ``scan_en`` on the test enable opens every bank gate, as it
+  opens every other gate of the block, so the register files see the scan
+  clock of their domain exactly as in 1.1, and their pins keep their
+  shift-mode timing. Their contents are not defined after a shift, as before.
+  Held off, the gates would have saved the register files' clock power during
+  shift only, and the pins would have had no clock in that mode.
+- Function: a macro whose enable is low neither writes nor changes its read
+  data, so gating its clock changes nothing at the ports or in the registers.
+  The read data of a bank is taken only in the cycle after its own read.
+
+Register clock gates
+--------------------
+
+The sclk and fclk configuration shadows and status holds get one gate each,
+enabled by their load (``scfg_load``, ``sstat_begin``, ``fcfg_load``,
+``fstat_begin``). The shadows take a synchronous reset, so their gates also
+open while the domain's reset is asserted. The registers keep their own load
+condition behind the gate.
+
+Result
+------
+
+Release 1.2 draws 43.47 mW on the workload at TT, against 86.19 mW in 1.1
+(run record "Release 1.2"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.1 (mW)
+     - 1.2 (mW)
+   * - SRAM clock pins
+     - 46.443
+     - 5.233
+   * - SRAM fixed part
+     - 25.327
+     - 25.128
+   * - clock buffers and gates
+     - 3.889
+     - 3.435
+   * - flops
+     - 7.480
+     - 6.689
+   * - logic
+     - 3.053
+     - 2.990
+   * - total
+     - 86.192
+     - 43.474
+
+- Each bank's write pins draw 0.64 to 0.68 mW and its read pins the same,
+  against 5.70 and 5.91 mW, because each bank is written and read in about
+  12% of the cycles of the workload.
+- Outside the register files the block draws 13.11 mW against 14.42 mW. The
+  eight bank gates take 0.008 mW and the four register gates 0.002 mW. The
+  SRAM clock buffers fall from 0.364 to 0.149 mW, and the register shadows
+  and holds from 0.823 to 0.019 mW (``make power-groups``).
+- The fixed 24 mW of the limits is now more than half of the block's power.
 
 Power grid
 ==========
