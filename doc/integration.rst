@@ -7,16 +7,25 @@ four SIMDs of its workgroup processor on its south edge and reaching the L2
 across a channel on its north edge. The block is flat and carries its own
 clock trees, power grid and scan chains.
 
-Every figure below comes from release 1.1, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout at commit bf25ed7, with its
+Every figure below comes from release 1.2, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout at commit c254f9f, with its
 report in ``build/signoff/ttu``, its own checks in ``build/checks`` and its
-layout in ``build/flow`` (run record "Release 1.1"). Release 1.1 changed only
-the layout of release 1.0. The units are placed along the data flow, the scan
-chains are ordered by unit and clock branch, the SRAM read clocks are fed two
-levels above the tree leaves (run record "Placement along the data flow"),
-and each clock's test mux stands beside its clock pin (plan, section Unit
-regions). The function, the pins and the constraints are those of release
-1.0.
+layout in ``build/flow`` (run record "Release 1.2"). Release 1.2 gates the
+clocks of the trace buffer and of the register shadows. Each bank's write
+clock (sclk) and read clock (fclk) passes a clock gate of its own
+(``u_buffer.g_bank[b].u_write_gate`` and ``u_read_gate``, ICGx2 after
+layout), enabled by the bank's write and read. The sclk and fclk
+configuration shadows and status holds have a gate each
+(``u_regs.u_scfg_gate``, ``u_sstat_gate``, ``u_fcfg_gate`` and
+``u_fstat_gate``). The constraints of both modes now hold every clock path to
+a 60 ps transition. The ports, their function, the outline, the supply pins
+and every signal pin position are those of release 1.1 (plan, section Power,
+and section Pins below).
+
+Two earlier builds of 1.2 were not released (run record "Release 1.2"). The
+first, at commit bef8410, moved 451 of the 551 signal pins within their
+regions. The second, at commit 6fd6363, put the pins back and failed the own
+clock-slew check.
 
 The sign-off ended SIGNOFF PASS with 28 checks passed, and every own check
 passed. The sign-off with ``--release`` that followed in the same checkout
@@ -80,42 +89,42 @@ with the 5% early and late derates.
      - Model range FF (ps)
    * - ``sclk``
      - func
-     - 271
-     - 158
-     - 242 to 299
-     - 143 to 175
+     - 269
+     - 159
+     - 245 to 292
+     - 146 to 173
    * - ``fclk``
      - func
-     - 258
-     - 156
-     - 219 to 291
-     - 140 to 189
+     - 284
+     - 169
+     - 255 to 302
+     - 155 to 180
    * - ``tclk``
      - func
-     - 127
-     - 77
-     - 109 to 132
-     - 67 to 82
+     - 131
+     - 78
+     - 114 to 133
+     - 71 to 83
    * - ``pclk``
      - func
-     - 198
-     - 118
-     - 180 to 205
-     - 109 to 125
+     - 202
+     - 121
+     - 179 to 206
+     - 110 to 125
    * - ``scan_clk``
      - shift
-     - 344
-     - 203
-     - 308 to 383
-     - 184 to 246
+     - 325
+     - 196
+     - 293 to 353
+     - 178 to 216
 
-The sign-off gives a clock skew of 48.8 ps, and the port registers of each
-interface lie within 14.8 ps (sclk) and 14.5 ps (fclk) of their mean at SS.
+The sign-off gives a clock skew of 30.5 ps, and the port registers of each
+interface lie within 10.3 ps (sclk) and 11.6 ps (fclk) of their mean at SS.
 The own clock-tree check, on the sign-off's extracted parasitics, gives the
-latest sink at 321 ps for sclk (``u_packer.word_data[70]``) and 315 ps for
-fclk (``u_fclk_reset.stage2``) at SS, and at 186 ps and 203 ps at FF. Both
-lie inside the 350 ps insertion limit. tclk reaches its latest sink at
-147 ps and pclk at 224 ps at SS.
+latest sink at 313 ps for sclk (``lane[1].u_window.head_token[5]``) and
+323 ps for fclk (``u_drain.g_fifo[4].entry_data[60]``) at SS, and at 184 ps
+and 192 ps at FF. Both lie inside the 350 ps insertion limit. tclk reaches
+its latest sink at 148 ps and pclk at 226 ps at SS.
 
 Each functional clock enters its tree through a test mux
 (``ttu_clock_mux``), which is set in the row segment nearest its clock pin
@@ -123,15 +132,33 @@ before global placement and held there (plan, section Unit regions). In the
 final layout every mux stands within 5 um of its pin, so the pin drives one
 cell over a short wire and the tree starts at the pin.
 
-The SRAM write clocks are taken from the sclk tree two levels above the
-leaves, so that they arrive ahead of the staging registers that drive the
-write data (plan, section SRAM hold budget). The read clocks are fed the same
-way from the fclk tree, because at register depth the read clock of bank 0
-became the latest fclk sink. The SRAM clock pins are therefore the earliest
-sinks of both trees. They widen the model ranges at SS to 56.9 ps on sclk
-and 71.1 ps on fclk, the widest of the functional clocks, and they set the
-skew of the own check, 61 ps on sclk and 56 ps on fclk at SS against the
-80 ps limit. The skew is at most 6 ps on pclk and 1 ps on tclk.
+The SRAM clock pins hang behind the bank clock gates. Each write gate is fed
+from the sclk tree one buffer level above the net of the packer's staging
+gate, so that the write clocks arrive ahead of the staging registers that
+drive the write data (plan, section SRAM hold budget). Each read gate is fed
+one level above the net of the drain's FIFO gates. In this layout the four
+write gates share the root net of sclk, and the four read gates share one
+net of fclk. Each group is carried by a root-size buffer placed half way
+from its tap to the centre of the banks. At the centre itself, in the second
+1.2 build, the input of the write gates' buffer saw a 63 ps transition at SS
+over its long wire from the root.
+
+On sclk the SRAM write clock pins remain the earliest sinks in the own check
+and set its skew, 35 ps at SS against the 80 ps limit (61 ps in release
+1.1). On fclk the read clock pins are no longer the earliest sinks. Its skew
+is 23 ps at SS, from ``u_drain.axi_awlen[2]`` to the latest FIFO register
+(56 ps in release 1.1). The model ranges at SS are 47 ps wide on both sclk
+and fclk, against 57 ps and 71 ps in release 1.1. The skew is at most 7 ps
+on pclk and 2 ps on tclk.
+
+The constraints of both modes set ``set_max_transition 60 -clock_path`` on
+all clocks, at SS, TT and FF (plan, section Clock transition). The sign-off
+and the own clock-slew check drive the clock pins with an ideal edge, and
+the check reads the worst clock pin inside the block at 55 ps at SS (sclk
+and scan_clk) and 43 ps at FF. The SDC views carry the limit. The
+timing models do not, as their clock pins keep the library's limit of about
+319 ps, so the chip must itself deliver each clock with a sharp edge, close
+to the 20 ps at which the model ranges are read.
 
 Resets
 ======
@@ -172,13 +199,13 @@ Resets
   ignoring clock latency, and check no hold. This covers the first flop of
   each synchronizer and the gate from ``fclk_rst_n`` to the two AXI valids,
   which must also meet the 500 ps output delay within the bound. That path
-  keeps 274 ps of slack at SS in the views check.
+  keeps 256 ps of slack at SS in the views check.
 - In shift mode the tester must hold all three reset pins high. The shift
   constraints set them to 1 by case analysis, so no path from a reset pin is
   timed in that mode and the gates of the AXI valids stay open.
 - The timing models cannot carry a bound that ignores latency. Their func
-  arcs into the synchronizers count the clock insertion and read up to 234 ps
-  more slack than the routed layout (``sclk_rst_n`` at SS, 140 ps at FF), so
+  arcs into the synchronizers count the clock insertion and read up to 236 ps
+  more slack than the routed layout (``sclk_rst_n`` at SS, 142 ps at FF), so
   the chip must time the reset distribution as asynchronous, or flat with the
   SDC view. The gate to the AXI valids is a combinational arc, and the models
   read it within 1 ps of flat timing. The shift models have no arc from a
@@ -312,9 +339,11 @@ location after the first global placement, so they exist from the netlist
 written after placement onward. Within each domain the flops are grouped by
 unit and, within a unit, by the clock gate branch that they share. The
 domains follow one another in the order tclk, sclk, pclk, fclk, and the whole
-order is cut into eight equal slices. This gives these chains in the scan
-stitching stage of release 1.1 (``build/flow/8_scan_stitch.log``, traced
-again in the final netlist).
+order is cut into eight equal slices. The slices are numbered from south to
+north by their mean position, to match the scan ports on the west edge, so
+the chain that holds a given slice can change from one layout to the next.
+This gives these chains in the scan stitching stage of release 1.2
+(``build/flow/8_scan_stitch.log``, traced again in the final netlist).
 
 .. list-table::
    :header-rows: 1
@@ -324,50 +353,69 @@ again in the final netlist).
      - Domains, in shift order
      - Last flop
    * - 0
-     - 1,596
+     - 1,595
      - sclk
-     - ``lane[2].u_window.g_entry[7].time_q[2]``
+     - ``lane[0].u_tokenizer.t2_time[31]``
    * - 1
      - 1,595
      - sclk
-     - ``u_regs.s_event_mask[31]``
+     - ``lane[0].u_window.g_entry[8].token_q[63]``
    * - 2
      - 1,595
      - sclk
-     - ``lane[0].u_window.g_entry[3].time_q[27]``
+     - ``lane[3].u_window.g_entry[10].time_q[14]``
    * - 3
      - 1,595
      - sclk
-     - ``lane[0].u_window.head_token[23]``
+     - ``lane[3].u_window.head_time[44]``
    * - 4
-     - 1,595
+     - 1,596
      - sclk
-     - ``lane[3].u_window.g_entry[6].time_q[17]``
+     - ``lane[1].u_window.g_entry[12].token_q[55]``
    * - 5
      - 1,595
      - tclk (48), then sclk (1,547)
-     - ``lane[1].u_window.g_entry[10].time_q[12]``
+     - ``lane[2].u_tokenizer.tok_token[46]``
    * - 6
      - 1,595
      - sclk (455), then pclk (940), then fclk (200)
-     - ``u_drain.g_fifo[4].entry_data[89]``
+     - ``u_drain.axi_awaddr[46]``
    * - 7
      - 1,595
      - fclk
-     - ``u_regs.fstat_req``
+     - ``u_fclk_reset.stage2``
 
 - The chains hold all 12,761 flops. The longest, 1,596 flops, takes 16.0 us to
   load at 100 MHz.
 - Three lockup latches join the segments of a chain: ``scan_lockup_5_0``
   from tclk to sclk in chain 5, and ``scan_lockup_6_1`` from sclk to pclk and
-  ``scan_lockup_6_2`` from pclk to fclk in chain 6. They are DLLx1 at
-  stitching, and the final netlist has ``scan_lockup_6_2`` as DLLx2.
+  ``scan_lockup_6_2`` from pclk to fclk in chain 6. In the final netlist
+  ``scan_lockup_5_0`` is a DLLx1 and the other two are DLLx2. The slices lie
+  in the same chains as in release 1.1, so the latch names are those of
+  release 1.1.
 - Each ``scan_out`` is driven by an AND2 of its chain end and ``scan_mode``,
   so it reads 0 in func mode and needs no exception there. The chip may read
   the scan outputs in shift mode only.
 - In shift mode a test mux at each functional clock root selects
   ``scan_clk``, and the reset synchronizers are bypassed.
-- Clock gates take ``scan_en`` on their test enable and are open in shift.
+
+Clock gates in shift mode
+-------------------------
+
+All 87 clock gates of the block take ``scan_en`` on their test enable, the
+eight bank gates and the four register gates of release 1.2 among them.
+While ``scan_en`` is 1 they are open, so each register file sees the scan
+clock of its domain on each shift cycle as in release 1.1, and its pins
+keep their shift-mode timing. With ``scan_en`` at
+0 between shifts the bank gates follow their enables again, as in function.
+
+- Tester power in shift does not fall with the gates. At the model's energy
+  per clock edge (section Power) the 16 register file clock pins draw about
+  4.3 mW at 100 MHz. The sign-off computes no power in shift mode, so this
+  figure is an estimate.
+- The register file contents are not defined after a shift, as before.
+- The gates add no port and no test control. ``scan_mode`` and ``scan_en``
+  keep the settings of the table above.
 
 Hand-off views
 ==============
@@ -410,28 +458,29 @@ The layout flow rebuilds that database from a clean checkout.
 
 - The SDC views name register clock pins inside the block as references, so
   they serve flat timing with the netlist and SPEF, not the timing models.
-- In release 1.1 the models read within 1.8 ps of flat timing at every
+- In release 1.2 the models read within 1.8 ps of flat timing at every
   budgeted port, at SS and FF in both modes, and the views check passes. The
   reset arcs into the synchronizers in func mode are the one exception, and
   the check prints them without judging them (section Resets).
-- Every signal pin of the LEF matches the routed layout and lies on the edge,
-  layer and region that the floorplan sets.
-- The block keeps +8.6 ps of hold at FF on its internal paths (sign-off of
-  release 1.1). We did not time it flat inside a chip, so that margin is all
-  there is for any hold that chip-level flat timing reads worse than the
-  block alone.
+- Every signal pin of the LEF matches the routed layout, lies on the edge,
+  layer and region that the floorplan sets, and stands where it stood in
+  release 1.1.
+- The block keeps +6.6 ps of hold at FF on its internal paths, in func and
+  in shift mode alike (sign-off of release 1.2, at the read address of a
+  register file, +8.6 ps in release 1.1). We did not time it flat inside a
+  chip, so that margin is all there is for any hold that chip-level flat
+  timing reads worse than the block alone.
 
 Pins
 ====
 
-Pin centres from the LEF of release 1.1, x from the west edge on the north
+Pin centres from the LEF of release 1.2, x from the west edge on the north
 and south edges and y from the south edge on the east and west edges.
 Every pin is 0.024 um wide and 0.084 um deep, and the pins of a group stand
-0.096 um apart with bit 0 first. The pin placer keeps each group inside its
-region of the edge but may move it within that region from one layout to the
-next, so the chip must take the positions from the LEF. Release 1.1 left
-every pin where release 1.0 had placed it, and its LEF is byte for byte the
-one of release 1.0.
+0.096 um apart with bit 0 first. The pin stage of the layout places every
+signal pin from a table of the release 1.1 positions, so the pins no longer
+follow the netlist from one layout to the next. The LEF of release 1.2 is
+identical to that of release 1.1, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -492,55 +541,96 @@ The supply pins are the M9 straps of the mesh, 1.6 um wide and running north
 to south: VDD on 14 straps from x = 11.84 um, VSS on 15 from x = 6.44 um, each
 net every 10.8 um. The sign-off computes power at one corner only, TT at
 0.70 V, in func mode on the bench's workload run (17.3 us), and gives no power
-at SS or FF. The block draws this power in release 1.1.
+at SS or FF. The block draws this power in release 1.2, in mW, with release
+1.1 beside it.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Power (mW)
+     - 1.1
+     - 1.2
    * - SRAMs, eight macros
      - 71.77
+     - 30.36
    * - sequential cells
      - 7.48
-   * - clock tree
+     - 6.69
+   * - clock tree and gates
      - 3.89
+     - 3.43
    * - combinational cells
      - 3.05
+     - 2.99
    * - total
      - 86.19
+     - 43.47
 
-- The SRAM figure holds 47.77 mW from the register file's typical Liberty and
-  24.0 mW from the 3 mW per macro that the requirements set. Leakage is
-  1.10 mW of the total.
-- The static drop of release 1.1 is 11.3 mV (1.62%) on VDD and 9.4 mV
-  (1.35%) on VSS, at that power with ideal supplies on the M9 pin shapes. The
-  worst VDD point lies at the write clock buffer of an SRAM (bank 2) and the
-  worst VSS point at the read clock buffer of another (bank 1). This is the
-  block's own share. The chip grid above the block adds its own drop, and the
-  3% per rail must cover both.
+The same totals by kind of power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.1
+     - 1.2
+   * - internal
+     - 55.92
+     - 13.77
+   * - switching
+     - 5.18
+     - 4.60
+   * - leakage
+     - 1.10
+     - 1.10
+   * - fixed SRAM power of the requirements
+     - 24.00
+     - 24.00
+   * - total
+     - 86.19
+     - 43.47
+
+- The SRAM figure holds 6.36 mW from the register file's typical Liberty and
+  24.0 mW from the 3 mW per macro that the requirements set. The clock pins
+  take 5.23 mW of the 6.36 mW (46.44 mW in release 1.1), at 1.345 pJ per
+  edge. Behind their bank gates they toggle at 11% to 12% of their clock's
+  rate on the workload, where all of them ran at the full rate in release 1.1.
+  Leakage of the macros is 1.03 mW.
+- Outside the register files the block draws 13.11 mW, against 14.42 mW in
+  release 1.1. The fixed 24 mW is now more than half of the block's power,
+  and no design change moves it.
+- The static drop of release 1.2 is 5.75 mV (0.82%) on VDD and 6.08 mV
+  (0.87%) on VSS, against 11.3 mV and 9.4 mV in release 1.1, at that power
+  with ideal supplies on the M9 pin shapes. The worst VDD point lies near the
+  north edge at x 94.4 um, y 105.0 um, at the output buffer of
+  ``axi_awvalid``, under the west end of the AXI pins. The worst VSS point
+  lies at a buffer of the sclk tree at x 63.5 um, y 75.6 um. In release 1.1
+  both lay at SRAM clock buffers, which now switch only with their bank. This
+  is the block's own share. The chip grid above the block adds its own drop,
+  and the 3% per rail must cover both.
 
 Known limits
 ============
 
 - The register file has a typical view only. It is used at SS and FF with a
   10% derate, so every SRAM path, the hold at its pins and its power are
-  estimates. The hold repair placed 97 of its 2,007 cells on the staging bus
-  to the SRAM write data (Hold-fix instances).
+  estimates. The hold repair placed 267 of its 2,120 cells on the staging bus
+  to the SRAM write data (Hold-fix instances), against 97 in release 1.1,
+  because the bank gates use up part of the time by which the write clocks
+  precede the staging flops (plan, section SRAM hold budget).
 - The kit has no layout of the register file. The GDS holds the eight
   ``fakeregfile_128x64`` cells empty, and DRC and LVS took them as their LEF
   pins.
-- The sign-off's DRC judged 38 of the die's 187 windows and found no marker
-  there. Another 30,088 markers lie in 13 rules that stock blocks break too
-  and were not judged. Twenty further draws (seeds 1 to 20) also found none,
-  and with the sign-off's draw they judged 168 of the 187 windows. The other
-  19 are unchecked (run record "Release 1.1", section DRC beyond the drawn
-  windows).
+- DRC: see run record "Release 1.2". In the windows of the sign-off's own
+  draw the deck found no marker. Another 30,310 markers lie in 13 rules that
+  stock blocks break too, the same rules as in release 1.1, and were not
+  judged.
 - The SPEF views are the router's own extraction, not the sign-off's. The
   open timer was run on them only for the views of the first 1.1 build
   (commit 260ae19, not released), where it read the worst sclk setup path (a
   lane's filter into its tokenizer) 7.9 ps below the sign-off on its own
   extraction (run record "Hand-off views against the routed layout"). That
-  comparison was not repeated on release 1.1, whose sign-off gives the same
-  path 66.5 ps at SS and its worst path of all 59.5 ps (fclk, from
-  ``axi_wready``).
+  comparison was not repeated on release 1.1 or 1.2. In release 1.2 such a
+  path, lane 0's ``u_filter.kept_event[16]`` into its tokenizer, keeps
+  75.8 ps at SS in the sign-off. The worst setup path of all is now an input,
+  ``axi_wready`` into ``u_drain.drain_ready[11]`` at 65.3 ps.
