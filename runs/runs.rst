@@ -127,3 +127,44 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 2 gcell edges one track over at global route, 0 after detailed routing
      - 0 deck markers judged (168 of 187 windows with 20 seeds)
      - 7,322.7 cells, die 17,848, hold cells 1.89%
+   * - Power recovery, bank gate trials t1 to t15 (tree stage)
+     - tree stage reports
+     - +30.4 (t7, sclk)
+     - 0
+     - not repaired
+     - not routed
+     - not judged
+     - write-data hold misses before repair 0 (t12, t15) to 429 (first try); fclk 225.8 to
+       306.5 ps (t15)
+   * - Power recovery, first development build (``build/so_p12``)
+     - sign-off (SIGNOFF FAIL: electrical, record)
+     - +5.6 (fclk)
+     - 0
+     - +0.1 (shift, FF)
+     - not recorded
+     - 0 deck markers judged (38 of 187 windows)
+     - power 43.22 mW; ``scan_mode`` net 326 ps at SS against 320
+   * - Release 1.2, first build, clean checkout (bef8410), not released
+     - sign-off (SIGNOFF PASS), views, release (SIGNOFF PASS); 451 pins moved
+     - +68.3
+     - 0
+     - +8.2 (FF)
+     - 3 gcell edges one track over at global route, 0 after detailed routing
+     - 0 deck markers judged (38 of 187 windows)
+     - 7,324.4 cells, hold cells 1.75%, power 43.25 mW
+   * - Release 1.2, second build, clean checkout (6fd6363), not released
+     - sign-off (SIGNOFF PASS); own clock_slew FAIL (62.5 ps at SS)
+     - +59.7
+     - 0
+     - +7.3 (FF)
+     - not recorded
+     - 0 deck markers judged (38 of 187 windows)
+     - 7,339.2 cells, hold cells 1.99%, power 43.33 mW
+   * - Release 1.2, clean checkout (c254f9f)
+     - sign-off (SIGNOFF PASS), views, release; every own check PASS
+     - +65.3
+     - 0
+     - +6.6 (FF)
+     - 2 gcell edges one track over at global route, 0 after detailed routing
+     - 0 deck markers judged (168 of 187 windows with 16 seeds)
+     - 7,357.1 cells, die 17,848, hold cells 2.00%, power 43.47 mW
