@@ -616,7 +616,7 @@ value written, whether or not it has reached its domain yet.
      - STATUS
      - ro
      - [0] TRACING, [1] STOPPED, [2] DRAINED, [3] MEM_FULL, [4] AXI_ERROR,
-       [5] RESTARTED, [6] CFG_BUSY, [7] STARTED
+       [5] RESTARTED, [6] CFG_BUSY, [7] STARTED, [8] LOST
    * - 0x008
      - TRACE_WORDS
      - ro
@@ -717,6 +717,13 @@ value written, whether or not it has reached its domain yet.
        domain, or an ENABLE = 1 is held back (section Configuration and status
        crossings)
      - 1
+   * - LOST
+     - some LOSS_TOTALn of the same sclk status copy is not zero: a SIMD has
+       lost an event since the trace start. It clears with the counters when
+       the next trace start begins, and like LOSS_TOTALn it shows the last
+       sclk copy, fresh or not. Writes are ignored. Added in release 1.3
+       (section Release history)
+     - 0
 
 Status comes from the sclk and fclk domains (section Configuration and status
 crossings). DRAINED is formed in pclk from the copies of both, and a copy
@@ -775,7 +782,7 @@ destination that was reset is refreshed by the next round.
   shadow is not a load.
 
 Status returns the same way, from sclk to pclk (TRACING, STOPPED, RESTARTED,
-TRACE_WORDS, LOSS_TOTALn, MERGE_TOKENS, MERGE_BUSY) and from fclk to pclk
+TRACE_WORDS, LOSS_TOTALn and with them LOST, MERGE_TOKENS, MERGE_BUSY) and from fclk to pclk
 (WRITE_OFFSET, MEM_FULL, AXI_ERROR, drain idle, DRAIN_BEATS, DRAIN_READY),
 with the sclk or fclk side as the source. The fields of one status round come
 from one cycle of their domain.
@@ -1274,3 +1281,18 @@ Conflicts and ordering
        in the START cycle itself, which it preempts (STARTED = 0)
    * - a credit return and a token sent in one cycle
      - both apply, the credit is unchanged
+
+Release history
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Change of function
+   * - 1.0 to 1.2
+     - the function of this specification without STATUS bit 8, which reads 0
+   * - 1.3
+     - STATUS bit 8, LOST (section Registers). The layout carries it as a
+       metal-only change on a base of release 1.2's function
