@@ -1305,6 +1305,144 @@ through the straps over it, and the SRAMs draw 38 mA of the block's current.
 The sign-off analysis measures the drop with the workload's activity, and the
 measured value is recorded in the run records.
 
+Spare cells
+===========
+
+From release 1.3 the base layout carries groups of unused cells, so that a
+late logic change costs metal masks only. A group sits at one place in its
+unit's region. Its inputs are tied low by its own tie cell, its outputs stay
+open, and its flop is clocked by the domain of the logic around it.
+
+Mix
+---
+
+ASAP7 has no mux cell, so a 2:1 mux is an AO22 with an inverter on the select.
+The mix covers what a late change in this block is made of: a term added to
+an enable or a condition (two-input gates, AOI and OAI), an inverted or
+buffered signal, a select between two values, a bit compare (XOR), a wide
+reduction over a status field (four-input OR and AND), and one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recipe
+     - Cells of one group
+     - Cells
+     - Area (um2)
+   * - logic
+     - TIELOx1, 2 INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1,
+       AO22x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, OR4x1, AND4x1,
+       DFFHQNx1
+     - 17
+     - 1.88
+   * - status
+     - logic with three more OR4x1
+     - 20
+     - 2.19
+
+Every spare is LVT, the flavour of the block's flops, and the flop is the
+plain DFFHQNx1.
+
+Count
+-----
+
+We size the spares from the typical late change of each unit and keep the
+total near 1% of the cell area (7,357 um2 in release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cell area (um2)
+     - Typical late change
+     - Groups
+     - Flops
+   * - each lane
+     - 1,104 to 1,122
+     - a condition term in the filter or tokenizer, a saturation or count
+       fix, a flag flop
+     - 5 logic
+     - 5 sclk
+   * - merge
+     - 135
+     - a term in the compare and select
+     - 1 logic
+     - 1 sclk
+   * - packer
+     - 317
+     - a byte-lane or flush condition
+     - 2 logic
+     - 2 sclk
+   * - drain
+     - 918
+     - an AXI handshake or burst condition, a pipeline flop
+     - 4 logic
+     - 4 fclk
+   * - registers
+     - 985
+     - a new status bit over a counter field, or a new control bit with its
+       decode and read path
+     - 12 status
+     - 8 pclk, 2 sclk, 2 fclk
+   * - timestamp
+     - 178
+     - a capture or conversion fix
+     - 2 logic
+     - 1 tclk, 1 sclk
+
+The buffer's write side is covered by the packer's groups and its read side
+by the drain's. The register groups are sized for the widest status change of
+the register map, a summary bit over the 128 bits of LOSS_TOTAL0 to
+LOSS_TOTAL3 in one status copy: a tree of 32, 8 and 2 four-input ORs, a
+two-input OR and the gate into the read data, 44 cells. Twelve status groups
+hold 48 OR4x1. The plan comes to 41 groups, 733 cells and 80.8 um2, 1.1% of
+the cell area and 1.8% of the cells.
+
+Spread
+------
+
+The groups of a unit are spread evenly over its region (section Unit
+regions), each group's cells in a few neighbouring rows around its anchor.
+The flops follow the units' domains, so the register groups carry the pclk
+flops and also sclk and fclk flops for changes on the shadow and hold side.
+
+Connections
+-----------
+
+- Every input of a group, the flop's D included, is tied low by the group's
+  own TIELOx1.
+- Outputs stay open.
+- The flop's clock pin is on its domain's net at the clock root before the
+  tree is built, so the tree builder hangs it on that domain's tree like any
+  register. No spare hangs behind a clock gate.
+- Spare flops are not scan flops and stay out of the scan chains. The chains
+  keep their length and balance, and the spare flops' own faults are not
+  counted, since they drive nothing. A later change that uses a spare flop
+  for a register leaves that one register unscanned, and its run record must
+  say so.
+
+Keeping the spares
+------------------
+
+The spares are created after global placement and legalized with the rest.
+Every spare gate, tie cell and tie net is marked don't touch, so repair does
+not remove, resize, buffer or use them. Spare flops cannot be marked, because
+the tree builder stops on a don't-touch sink, so the own spares check
+(``make check-spares``) proves after the layout that every planned spare is
+there with its planned cell, inside its region, tied and open, and that every
+flop is on its domain's tree. The other own checks count the spares as
+spares, apart from the units' cells.
+
+The base RTL
+------------
+
+The RTL holds the current function. The base layout carries release 1.2's
+function, in which STATUS bit 8 reads 0, and is synthesized with the define
+TTU_STATUS_LOST = 0, which sets the top's parameter STATUS_LOST to 0. The
+sign-off judges the base with the same define and the layout with the change
+without it. The change itself is a script on the base's routed database that
+only connects spares (section Metal-only change).
+
 Reference model
 ===============
 
