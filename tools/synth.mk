@@ -1,30 +1,47 @@
 # SYNTHESIS
+# The base netlist carries release 1.2's function (STATUS bit 8 reads 0), the netlist
+# of the current RTL the LOST bit. The metal-only change is proved against the second.
 THREADS ?= 8
 SYNTH_DIR = build/synth
+SYNTH_LOST_DIR = build/synth_lost
 SYNTH_NETLIST = $(SYNTH_DIR)/ttu.v
-SYNTH_LOG = $(SYNTH_DIR)/synth.log
-SYNTH_EQ_LOG = $(SYNTH_DIR)/equiv.log
+SYNTH_LOST_NETLIST = $(SYNTH_LOST_DIR)/ttu.v
+SYNTH_INPUTS = tools/synth.tcl constraints/ttu_func.sdc $(wildcard rtl/*.sv)
 
-.PHONY: synth synth-equiv place-equiv
+.PHONY: synth synth-lost synth-equiv synth-lost-equiv place-equiv
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/ttu_func.sdc $(wildcard rtl/*.sv)
-	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(THREADS) rtl $(SYNTH_DIR) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
-	grep 'FLOW-040' $(SYNTH_LOG)
+synth-lost: $(SYNTH_LOST_NETLIST)
+
+# synthesis of one netlist: folder, value of TTU_STATUS_LOST
+define synth_netlist
+$(1)/ttu.v: $(SYNTH_INPUTS)
+	mkdir -p $(1)
+	gatesyn tools/synth.tcl $(THREADS) rtl $(1) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep 'FLOW-040' $(1)/synth.log
+endef
+$(eval $(call synth_netlist,$(SYNTH_DIR),0))
+$(eval $(call synth_netlist,$(SYNTH_LOST_DIR),1))
 
 # EQUIVALENCE WITH THE RTL
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
 # so it runs in the real synthesis folder on the copies under eq/.
+define synth_equiv
+	gatesyn tools/eq.tcl $(THREADS) rtl $(1) $(2) > $(1)/equiv.log 2>&1 || { tail -20 $(1)/equiv.log; exit 1; }
+	cd "$$(realpath $(1))" && eqcheck --config eq/job.yaml >> $(abspath $(1))/equiv.log 2>&1 || { tail -20 $(abspath $(1))/equiv.log; exit 1; }
+	grep 'Verdict' $(1)/equiv.log
+endef
+
 synth-equiv: $(SYNTH_NETLIST)
-	gatesyn tools/eq.tcl $(THREADS) rtl $(SYNTH_DIR) > $(SYNTH_EQ_LOG) 2>&1 || { tail -20 $(SYNTH_EQ_LOG); exit 1; }
-	cd "$$(realpath $(SYNTH_DIR))" && eqcheck --config eq/job.yaml >> $(abspath $(SYNTH_EQ_LOG)) 2>&1 || { tail -20 $(abspath $(SYNTH_EQ_LOG)); exit 1; }
-	grep 'Verdict' $(SYNTH_EQ_LOG)
+	$(call synth_equiv,$(SYNTH_DIR),0)
+
+synth-lost-equiv: $(SYNTH_LOST_NETLIST)
+	$(call synth_equiv,$(SYNTH_LOST_DIR),1)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # The placed netlist (scan flops swapped and stitched, repaired) is written from
-# the layout, taps are dropped, and it is proved equal to the RTL with scan_en
+# the layout, taps are dropped, and it is proved equal to the base RTL with scan_en
 # held at 0. The synthesis stages serve as hints and are copied, because the
 # checker refuses a path through a symbolic link.
 PLACE_EQ_DIR = build/place_equiv
@@ -35,6 +52,4 @@ place-equiv: $(FLOW_DIR)/10_detail_place.odb
 	  $(PNR_RUN) scripts/placed_netlist.tcl > $(PLACE_EQ_DIR)/netlist.log 2>&1
 	grep -v 'TAPCELL_ASAP7_75t_R' $(PLACE_EQ_DIR)/ttu_layout.v > $(PLACE_EQ_DIR)/ttu.v
 	cp -r $(SYNTH_DIR)/stages $(PLACE_EQ_DIR)/stages
-	gatesyn tools/eq.tcl $(THREADS) rtl $(PLACE_EQ_DIR) > $(PLACE_EQ_DIR)/equiv.log 2>&1 || { tail -20 $(PLACE_EQ_DIR)/equiv.log; exit 1; }
-	cd "$$(realpath $(PLACE_EQ_DIR))" && eqcheck --config eq/job.yaml >> equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
-	grep 'Verdict' $(PLACE_EQ_DIR)/equiv.log
+	$(call synth_equiv,$(PLACE_EQ_DIR),0)
