@@ -1,10 +1,10 @@
-include = "signoff/ttu.limits.toml"
-design = "design.json"
+# The base layout carries release 1.2's function, and the metal-only change on it
+# the current RTL: -D variant=base judges the first, the default the second.
+include = ["signoff/ttu.limits.toml", "signoff/ttu_$variant.toml"]
+name = "ttu-$variant"
 
-[files]
-synth = "build/synth/ttu.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+[vars]
+variant = "eco"
 
 # MODES
 [[mode]]

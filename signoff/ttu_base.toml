@@ -1,0 +1,6 @@
+design = "designs/ttu_base.json"
+
+[files]
+synth = "build/synth/ttu.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
