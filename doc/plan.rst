@@ -1336,7 +1336,7 @@ reduction over a status field (four-input OR and AND), and one register.
      - 17
      - 1.88
    * - status
-     - logic with three more OR4x1
+     - logic with three more AND4x1
      - 20
      - 2.19
 
@@ -1393,9 +1393,11 @@ total near 1% of the cell area (7,357 um2 in release 1.2).
 The buffer's write side is covered by the packer's groups and its read side
 by the drain's. The register groups are sized for the widest status change of
 the register map, a summary bit over the 128 bits of LOSS_TOTAL0 to
-LOSS_TOTAL3 in one status copy: a tree of 32, 8 and 2 four-input ORs, a
-two-input OR and the gate into the read data, 44 cells. Twelve status groups
-hold 48 OR4x1. The plan comes to 41 groups, 733 cells and 80.8 um2, 1.1% of
+LOSS_TOTAL3 in one status copy. ASAP7's flops give QN alone, so such a tree
+sees every bit inverted, and "some bit set" is a NAND of the QN outputs: a tree
+of 32, 8 and 2 AND4 with a NAND2 at the root, and an AND2 and an OR2 into the
+read data, 45 cells, with up to five more for an address decode. Twelve status
+groups hold 48 AND4x1 and 12 OR4x1. The plan comes to 41 groups, 733 cells and 80.8 um2, 1.1% of
 the cell area and 1.8% of the cells.
 
 Spread
