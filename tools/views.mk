@@ -1,8 +1,10 @@
 # HAND-OFF VIEWS
+# The views come from the layout that is handed off, the one with the metal-only change.
+VIEWS_FLOW ?= $(ECO_DIR)
 VIEWS_DIR ?= build/views
 VIEWS_CORNERS = ss ff
 VIEWS_MODES = func shift
-VIEWS_LAYOUT = $(FLOW_DIR)/final.odb
+VIEWS_LAYOUT = $(VIEWS_FLOW)/final.odb
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SESSION = flow/views_session.tcl flow/timing.tcl flow/settings.tcl
@@ -22,13 +24,13 @@ define views_run
 @mkdir -p $(VIEWS_LOGS) $(VIEWS_WORK)
 @echo "Views: $(1)"
 @start=$$(date +%s); \
-  $(3) FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) -log $(VIEWS_LOGS)/$(1).log $(2) > /dev/null 2>&1 \
+  $(3) FLOW_DIR=$(VIEWS_FLOW) VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) -log $(VIEWS_LOGS)/$(1).log $(2) > /dev/null 2>&1 \
     || { tail -20 $(VIEWS_LOGS)/$(1).log; rm -f $@; exit 1; }; \
   echo "Views: $(1) took $$(( $$(date +%s) - $$start )) s"
 endef
 
 # GDS AS SIGNED OFF
-$(VIEWS_DIR)/ttu.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/ttu.gds: $(VIEWS_FLOW)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -69,12 +71,12 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call sdc_view,$(mode))))
 # port delays on the mean clock arrival, which is printed beside the comparison.
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CASES = $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(corner)_$(mode)))
-VIEWS_PIN_INPUTS = --def $(FLOW_DIR)/final.def --pins flow/pins.tcl --settings flow/settings.tcl
+VIEWS_PIN_INPUTS = --def $(VIEWS_FLOW)/final.def --pins flow/pins.tcl --settings flow/settings.tcl
 
 # views_case: side, corner, mode, timing model, results folder
 define views_case
 VIEWS_SIDE=$(1) VIEWS_CORNERS=$(2) VIEWS_MODE=$(3) VIEWS_SDC=$(VIEWS_SDC_$(3)) VIEWS_LIBERTY=$(4) \
-  VIEWS_OUTPUT=$(5)/$(1)_$(2)_$(3).tsv FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_OUTPUT=$(5)/$(1)_$(2)_$(3).tsv FLOW_DIR=$(VIEWS_FLOW) VIEWS_DIR=$(VIEWS_DIR) \
   $(PNR_RUN) -log $(5)/$(1)_$(2)_$(3).log flow/views_check.tcl > /dev/null 2>&1 \
   || echo "Views check: the $(1) session of $(2) $(3) failed, see $(5)/$(1)_$(2)_$(3).log";
 endef
