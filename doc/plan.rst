@@ -997,6 +997,79 @@ within the fclk registers' spread. They now come 30 ps after the drain's read
 address flops at FF, and the read address pins of bank 3 carry the block's
 worst hold, +6.6 ps.
 
+The small lead of the write clocks and the late read clocks have one cause,
+the shared trunk. The four write gates share the sclk root net, and in release
+1.2 their trunk hung on that net and put a stage in front of every feed
+buffer. A write pin then sat four stages below the root
+(trunk, feed buffer, bank gate, pin buffer), as many as the staging flops
+(leaf buffer, staging gate and two buffer levels), so the level gained by the
+tap was lost. The read trunk did the same to the read pins against the
+drain's address flops. The tree script now places a shared trunk beside the
+driver of its tap and connects it to that driver's input, so the trunk stands
+in for the driver and adds no stage. Each gated branch is again one stage
+shorter than the registers that it must lead. On sclk the trunk's input is
+the test mux output, and the mux then drives two root-size buffers at 47 ps
+of transition at SS. We also tried a trunk half way to the banks that drove
+the gates itself without feed buffers, but its long wires took as long as the
+feed buffers had, and the write pins came no earlier.
+
+Figures of release 1.2 and of its placed database routed again with the new
+tree (stages 11 to 16 and the final views, then the own checks, ``make
+sram-clocks`` and ``signoff run signoff/ttu.toml -D variant=base --only
+slack,clocks,electrical`` on that layout, with the sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - New tree
+   * - staging-bus hold cells (own check hold_table)
+     - 267
+     - 131
+   * - hold-fix cells in all
+     - 2,120 (2.00%)
+     - 1,937 (1.74%)
+   * - write clocks' lead on the staging flops at FF
+     - 2.8 to 11.7 ps
+     - 18.1 to 25.8 ps
+   * - read pins at SS
+     - 310 to 317 ps
+     - 286 to 295 ps
+   * - hold at the read address pins of bank 3, FF
+     - +6.6 ps
+     - +14.5 ps
+   * - worst hold of the block, FF (sign-off)
+     - +6.6 ps
+     - +8.0 ps
+   * - worst setup, SS (sign-off)
+     - +65.3 ps
+     - +55.2 ps
+   * - worst clock-pin transition at SS (own check clock_slew)
+     - 55 ps
+     - 53 ps
+   * - sclk insertion / skew at SS, SRAM pins included (own check)
+     - 313 / 35 ps
+     - 317 / 63 ps
+   * - fclk insertion / skew at SS (own check)
+     - 323 / 23 ps
+     - 323 / 37 ps
+   * - sign-off clock latency / skew
+     - 324.7 / 30.5 ps
+     - 325.4 / 27.1 ps
+
+The staging bus still takes more hold cells than the 97 of release 1.1.
+Before hold repair only 10 of the 512 write data pins lie under the repair's
+10 ps margin at FF (248 in release 1.2), but the repair also pads bits that
+meet the margin, on pins with up to 35 ps of slack before repair. The tree has no
+more lead to give, because the write pins are already the earliest sclk sinks
+and take the sclk skew at SS to 63 of the 80 ps allowed. The worst hold of the
+block is now a scan hop between two drain FIFO entries
+(``u_drain.g_fifo[5].entry_data[117]`` into ``u_drain.g_fifo[2].entry_data[110]``),
+which the ECO repaired to its 8 ps target and which read +9.6 ps in release
+1.2. The ECO's target is now 9 ps. The worst setup path is still a lane's filter into its tokenizer, now in
+lane 2.
+
 Port drivers and loads
 ======================
 

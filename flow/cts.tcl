@@ -153,10 +153,12 @@ foreach item $sram_gates {
 # SHARED TAPS
 # fclk has few nets near its root, so all four read gates take one. Their four long
 # wires pushed its slew over 60 ps, so where more than two gates share a tap, a
-# root-size buffer carries them. It stands half way from the tap to the centre of their
-# banks. At the tap, the bank nearest it, 11 um away, came 89 ps ahead of the latest
-# fclk register; at the centre, the tap's wire to the buffer reached 63 ps at SS when
-# the four write gates shared the sclk root net.
+# root-size buffer carries them. The trunk stands beside the tap's driver and takes
+# that driver's input, so it stands in for the driver and adds no stage. Hung on the
+# tap, it gave each gated branch as many stages as the registers that it must lead,
+# and the write clocks led the staging flops by only 3 to 12 ps at FF.
+# On sclk the trunk's input is the test mux output, so the mux drives two root-size
+# buffers, 47 ps at SS.
 set shared {}
 foreach item $sram_feeds {
   dict lappend shared [[lindex $item 2] getName] $item
@@ -165,19 +167,16 @@ set sram_feeds {}
 dict for {tap_name items} $shared {
   if {[llength $items] > 2} {
     set tap_net [$block findNet $tap_name]
-    set trunk [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${tap_name}_sram_trunk]
-    set trunk_x 0
-    set trunk_y 0
-    foreach item $items {
-      set trunk_x [expr {$trunk_x + [lindex $item 4] / double([llength $items])}]
-      set trunk_y [expr {$trunk_y + [lindex $item 5] / double([llength $items])}]
+    set tap_driver [[$tap_net getFirstOutput] getInst]
+    if {![string match BUF* [[$tap_driver getMaster] getName]]} {
+      error "Clock tree: $tap_name is driven by [$tap_driver getName], not by a buffer"
     }
-    lassign [driver_location $tap_net] tap_x tap_y
-    $trunk setLocation [expr {round(($tap_x + $trunk_x) / 2)}] [expr {round(($tap_y + $trunk_y) / 2)}]
+    set trunk [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${tap_name}_sram_trunk]
+    $trunk setLocation {*}[$tap_driver getLocation]
     $trunk setPlacementStatus PLACED
     set trunk_net [odb::dbNet_create $block ${tap_name}_sram_trunk_net]
     $trunk_net setSigType CLOCK
-    [$trunk findITerm A] connect $tap_net
+    [$trunk findITerm A] connect [[$tap_driver findITerm A] getNet]
     [$trunk findITerm Y] connect $trunk_net
     puts "Clock tree: [llength $items] SRAM gates share $tap_name, carried by [$trunk getName]"
     set items [lmap item $items {lreplace $item 2 2 $trunk_net}]

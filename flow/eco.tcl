@@ -125,7 +125,7 @@ puts [format "ECO: setup %.1f ps, hold %.1f ps, %d router violations" $setup_wor
 # stay, so a round can make a new hold miss on a neighbour, and only the next
 # extraction shows it. Unchanged cells are locked, so that only new and resized cells
 # move.
-set eco_hold_margin 8           ;# ps, 2 ps under the repair's margin
+set eco_hold_margin 9           ;# ps, 1 ps under the repair's margin
 set eco_rounds 4
 # Delay at FF in ps, then the cell.
 set delay_cells {
