@@ -37,8 +37,10 @@ $(CHECK_DIR)/cells/models.stamp:
 # NETLIST UNDER TEST
 # The final netlist once the layout has one, and the placed one until then. Nothing
 # here depends on a layout target, so a check never starts the flow.
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+
 define scan_netlist
-if [ -f $(FLOW_DIR)/final.v ]; then netlist=$(FLOW_DIR)/final.v; \
+if [ -f $(SCAN_NETLIST) ]; then netlist=$(SCAN_NETLIST); \
   else netlist=$(CHECK_DIR)/ttu_placed.v; mkdir -p $(CHECK_DIR); \
     CHECK_DEF=$(FLOW_DIR)/10_detail_place.def CHECK_NETLIST=$$netlist \
       $(PNR_RUN) scripts/placed_netlist.tcl > $(CHECK_DIR)/placed_netlist.log 2>&1 \
