@@ -26,6 +26,10 @@ def fail(message):
     print("FAIL " + message)
 
 
+def is_spare(name):
+    return name.startswith("spare_")
+
+
 def layer_number(name):
     match = re.fullmatch(r"M(\d+)", name)
     return int(match.group(1)) if match else 99
@@ -170,12 +174,15 @@ def check_floorplan(floorplan, cells, settings):
     left, bottom, right, top = core_box(floorplan["rows"])
     top += row_pitch(floorplan["rows"])
     core_area = (right - left) * (top - bottom)
-    used = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
-               for c in floorplan["components"].values()
-               if "WELLTAP" not in cells[c["master"]]["class"])
+    areas = {name: cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
+             for name, c in floorplan["components"].items() if "WELLTAP" not in cells[c["master"]]["class"]}
+    used = sum(area for name, area in areas.items() if not is_spare(name))
+    spare_area = sum(area for name, area in areas.items() if is_spare(name))
     utilization = 100.0 * used / core_area
     target = 100.0 * float(settings["core_utilization"])
     print("utilization at floorplan %.2f %% (target %.0f +/- 1)" % (utilization, target))
+    print("spare cells at floorplan %d, %.1f um2, not in the utilization" % (
+        sum(is_spare(name) for name in areas), spare_area))
     if abs(utilization - target) > 1.0:
         fail("utilization %.2f %% is off %.0f %%" % (utilization, target))
     for label, box in (("core", (left, bottom, right, top)), ("die", floorplan["die"])):
@@ -339,7 +346,13 @@ def check_chains(placed, cells, settings):
                 stops.extend(next_stops(output_net(inst), depth + 1, gates + ((inst, other),)))
         return stops
 
-    flops = {name for name, c in placed["components"].items() if c["master"].startswith("SDFH")}
+    # Spare flops stay plain flops, off the chains.
+    flops = {name for name, c in placed["components"].items() if c["master"].startswith("SDFH") and not is_spare(name)}
+    spare_flops = sorted(name for name, c in placed["components"].items()
+                         if is_spare(name) and c["master"].startswith(("DFF", "SDF")))
+    for name in spare_flops:
+        if placed["components"][name]["master"].startswith("SDF"):
+            fail("spare flop %s is a scan flop (%s)" % (name, placed["components"][name]["master"]))
     visited = set()
     count = int(settings["scan_chain_count"])
     first_stage = settings["synchronizer_first_stage"]
@@ -396,7 +409,8 @@ def check_chains(placed, cells, settings):
     unreached = sum(not traces_to_port(net_of.get((inst, "SE")), "scan_en") for inst in flops)
     if unreached:
         fail("%d scan enables are not driven from scan_en through buffers or inverter pairs" % unreached)
-    print("scan flops: %d, on chains: %d" % (len(flops), len(visited & flops)))
+    print("scan flops: %d, on chains: %d, spare flops off the chains: %d" % (
+        len(flops), len(visited & flops), len(spare_flops)))
 
 
 # ROUTING LAYERS

@@ -6,6 +6,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SPARES IN PLACE
+# The spare cells keep their legal sites from here on. Left free, one spare flop was
+# pushed 11.7 um out of the register region by the port buffers added after the tree.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # TIMING AT SS, FUNC MODE
 estimate_parasitics -placement
 report_worst_slack -max

@@ -176,6 +176,9 @@ foreach {name items} $regions {
   odb::dbRegion_destroy $region
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -55,4 +55,7 @@ set unit_regions_file flow/unit_regions.txt
 # take another reference register than sign-off does, and its paths read up to 10 ps
 # apart. Setup is repaired to this margin to cover that.
 set setup_margin 20                 ;# ps
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Spare flops cannot be dont_touch, because the tree builder stops at such a sink, so
+# every other size and flavour of their master is barred. Repair then has nothing to swap
+# them to. After scan swap no other cell uses these masters.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_SL}

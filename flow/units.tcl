@@ -13,6 +13,11 @@ proc unit_of_name {name} {
   return ""
 }
 
+# Spare cells belong to no unit. They neither take a unit nor vote for their neighbours.
+proc is_spare {name} {
+  return [string match spare_* [string map {\\ {}} $name]]
+}
+
 proc lane_of_unit {unit} {
   if {[regexp {^(lane\[[0-9]+\])} $unit -> lane]} {
     return $lane
@@ -32,6 +37,9 @@ proc assign_units {block {fanout_limit 32}} {
       continue
     }
     set name [$inst getName]
+    if {[is_spare $name]} {
+      continue
+    }
     set named [unit_of_name $name]
     if {$named ne ""} {
       dict set unit $name $named
@@ -47,7 +55,9 @@ proc assign_units {block {fanout_limit 32}} {
     }
     set members {}
     foreach iterm [$net getITerms] {
-      lappend members [[$iterm getInst] getName]
+      if {![is_spare [[$iterm getInst] getName]]} {
+        lappend members [[$iterm getInst] getName]
+      }
     }
     set members [lsort -unique $members]
     if {[llength $members] < 2 || [llength $members] > $fanout_limit + 1} {

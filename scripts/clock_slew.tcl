@@ -17,7 +17,7 @@ if {![info exists ::env(CHECK_MODE)]} {
     foreach text [split $output \n] {
       if {[string match "CHECK $check_name *" $text]} {
         set line $text
-      } elseif {[regexp {^(slew|limit|note) } $text]} {
+      } elseif {[regexp {^(slew|spares|limit|note) } $text]} {
         puts $text
       }
     }
@@ -37,6 +37,7 @@ if {![info exists ::env(CHECK_MODE)]} {
 }
 
 source scripts/layout_session.tcl
+source flow/units.tcl
 set mode $::env(CHECK_MODE)
 set sdc_file [setting CHECK_SDC constraints/ttu_$mode.sdc]
 
@@ -145,8 +146,12 @@ run_check {
       lappend failures "$name has no tree"
       continue
     }
+    # The clock pins of spare flops are loads of the tree like any other, so they stay
+    # under the limit, and their worst slew is also reported on its own line.
     foreach corner $check_corners {
       set worst ""
+      set spare_worst ""
+      set spare_pins 0
       foreach pin $pins {
         set slew [worst_slew $pin $corner]
         if {$slew eq ""} {
@@ -154,6 +159,12 @@ run_check {
         }
         if {$worst eq "" || $slew > [lindex $worst 0]} {
           set worst [list $slew [get_full_name $pin]]
+        }
+        if {[is_spare [get_full_name [$pin instance]]]} {
+          incr spare_pins
+          if {$spare_worst eq "" || $slew > [lindex $spare_worst 0]} {
+            set spare_worst [list $slew [get_full_name $pin]]
+          }
         }
         if {$limit ne "" && $slew > $limit} {
           lappend failures "$name/$corner [get_full_name $pin] [format %.0f $slew] ps"
@@ -166,6 +177,10 @@ run_check {
       puts [format "slew %-5s %-8s %-3s %6d pins, worst %7.1f ps at %s, limit %s" $mode $name $corner \
         [llength $pins] [lindex $worst 0] [lindex $worst 1] [expr {$limit eq "" ? "none" : "$limit ps"}]]
       lappend figures [format "%s/%s %.0f" $name $corner [lindex $worst 0]]
+      if {$spare_pins > 0} {
+        puts [format "spares %-5s %-8s %-3s %6d spare flop pins, worst %7.1f ps at %s" $mode $name $corner \
+          $spare_pins [lindex $spare_worst 0] [lindex $spare_worst 1]]
+      }
     }
   }
 

@@ -1,5 +1,6 @@
 set check_name clock_tree
 source scripts/layout_session.tcl
+source flow/units.tcl
 
 set max_insertion_ps 350.0
 set max_skew_ps 80.0
@@ -24,13 +25,19 @@ proc rise_arrival {pin clock scene} {
 
 # SINKS OF A CLOCK
 # Registers on the rising edge and the SRAM clock pins. Clock gates drive the tree and
-# are no sinks of it.
+# are no sinks of it. Spare flops are returned apart, because they clock nothing yet
+# and must not set the skew of the design's registers.
 proc clock_sinks {clock} {
   global macro_master
   set sinks {}
+  set spares {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [$pin instance]
     if {[get_property $cell ref_name] eq $macro_master} {
+      continue
+    }
+    if {[is_spare [get_full_name $cell]]} {
+      lappend spares $pin
       continue
     }
     set drives_clock 0
@@ -49,7 +56,7 @@ proc clock_sinks {clock} {
   foreach pin [get_pins -hierarchical */rclk] {
     lappend sinks $pin
   }
-  return $sinks
+  return [list $sinks $spares]
 }
 
 run_check {
@@ -59,7 +66,7 @@ run_check {
   set failures {}
   set figures {}
   foreach clock $functional_clocks {
-    set sinks [clock_sinks $clock]
+    lassign [clock_sinks $clock] sinks spares
     foreach corner $check_corners {
       set arrivals {}
       set latest ""
@@ -98,6 +105,20 @@ run_check {
         lappend failures "$clock/$corner skew"
       }
       lappend figures [format "%s/%s %.0f/%.0f" $clock $corner $insertion $skew]
+
+      # SPARE FLOPS
+      set spare_arrivals {}
+      foreach pin $spares {
+        set arrival [rise_arrival $pin $clock $corner]
+        if {$arrival ne ""} {
+          lappend spare_arrivals $arrival
+        }
+      }
+      if {[llength $spares] > 0} {
+        puts [format "%-5s %-3s spares %5d  %s" $clock $corner [llength $spares] \
+          [expr {[llength $spare_arrivals] == 0 ? "no arrival" : [format "arrival %.1f to %.1f ps, not in the skew" \
+            [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals]]}]]
+      }
     }
   }
 

@@ -1,5 +1,6 @@
 set check_name hold_table
 source scripts/layout_session.tcl
+source flow/units.tcl
 
 set budget_pct 8.0
 set hold_name_pattern [setting HOLD_FIX_PATTERN {hold[0-9]*}]
@@ -118,7 +119,7 @@ proc generating_command {} {
   if {$sdc_file ne "constraints/ttu_func.sdc"} {
     append command " CHECK_SDC=$sdc_file"
   }
-  if {$spef_dir ne "build/signoff/ttu/parasitics"} {
+  if {$spef_dir ne "build/signoff/ttu-base/parasitics"} {
     append command " CHECK_SPEF_DIR=$spef_dir"
   }
   return $command
@@ -138,13 +139,22 @@ run_check {
   set dbu [$block getDefUnits]
 
   # STANDARD-CELL AREA
+  # Spare cells are counted apart, so that they do not dilute the share of the hold fixes.
   set cell_area 0.0
+  set spare_count 0
+  set spare_area 0.0
   foreach instance [$block getInsts] {
     set master [$instance getMaster]
     if {[$master isBlock] || [is_physical_only $master]} {
       continue
     }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[is_spare [$instance getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
   }
   if {$cell_area == 0.0} {
     check_result FAIL "no standard cells"
@@ -165,7 +175,7 @@ run_check {
   foreach instance [$block getInsts] {
     set master [$instance getMaster]
     set name [$instance getName]
-    if {![is_hold_fix $name [$master getName]]} {
+    if {[is_spare $name] || ![is_hold_fix $name [$master getName]]} {
       continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -211,7 +221,7 @@ run_check {
   lappend lines "on the staging bus. A fix whose endpoints are all scan inputs, lockup latches or scan"
   lappend lines "outputs is counted in shift mode. The domain is the functional clock at the capturing"
   lappend lines "register or SRAM port. Shares are of [format %.1f $cell_area] um2 of standard cells, which"
-  lappend lines "leaves out taps, fillers, decaps and the SRAMs." ""
+  lappend lines "leaves out taps, fillers, decaps, the SRAMs and the spare cells ([format "%d cells, %.1f um2" $spare_count $spare_area])." ""
   lappend lines $rule "Mode   Domain      Paths            Instances Area (um2)    Share  Limit" $rule
   set shift_count 0
   set shift_area 0.0
@@ -236,8 +246,8 @@ run_check {
 
   lassign [dict get $rows {func sclk staging}] staging_count staging_area
   set figure [format "%.2f %% of standard-cell area (%d instances, %.1f of %.1f um2, limit %.0f %%),\
-    staging bus %d, scan %d, table %s" $share $fix_count $fix_area $cell_area $budget_pct \
-    $staging_count $shift_count $table_file]
+    staging bus %d, scan %d, %d spare cells apart, table %s" $share $fix_count $fix_area $cell_area $budget_pct \
+    $staging_count $shift_count $spare_count $table_file]
   if {$share > $budget_pct} {
     check_result FAIL $figure
   }

@@ -24,7 +24,7 @@ proc run_check {body} {
 # INPUTS
 set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set layout_def [setting CHECK_DEF build/flow/final.def]
-set spef_dir [setting CHECK_SPEF_DIR build/signoff/ttu/parasitics]
+set spef_dir [setting CHECK_SPEF_DIR build/signoff/ttu-base/parasitics]
 set check_corners [setting CHECK_CORNERS {ss ff}]
 set macro_master fakeregfile_128x64
 if {![file exists $layout_def]} {

@@ -9,8 +9,8 @@ import tomllib
 from pathlib import Path
 
 UNITS = ["lane[0]", "lane[1]", "lane[2]", "lane[3]", "merge", "packer", "buffer", "drain",
-         "registers", "timestamp", "clock tree", "top", "sram"]
-UNIT_TITLES = {"sram": "SRAM macros"}
+         "registers", "timestamp", "clock tree", "top", "spares", "sram"]
+UNIT_TITLES = {"sram": "SRAM macros", "spares": "spare cells"}
 KINDS = ["sram clock", "sram fixed", "clock", "flop", "logic"]
 KIND_TITLES = {"sram clock": "SRAM clock pins", "sram fixed": "SRAM fixed part",
                "clock": "Clock buffers and gates", "flop": "Flops", "logic": "Logic"}
@@ -326,7 +326,8 @@ def main():
         "lane holds its filter, tokenizer and window. The clock tree holds every buffer on a clock net, the "
         "SRAM clock buffers and the four test muxes at the clock roots, while each clock gate stays in the "
         "unit that it gates. The top holds the reset synchronizers and the few cells that no unit claims, "
-        "such as port buffers, scan enable buffers and rebuffers between units.")
+        "such as port buffers, scan enable buffers and rebuffers between units. The spare cells of the "
+        "metal-only changes belong to no unit and have a row of their own.")
     fixed_text = ", ".join(f"{value} mW for each {key}" for key, value in macro_mw.items())
     out += paragraph(
         "The power of an SRAM clock pin is its toggle rate times the pin energy of the macro's Liberty view. "
@@ -411,7 +412,7 @@ def main():
     # REGISTER GROUPS
     groups = {}
     for name, (master, unit, kind) in units.items():
-        if kind != "flop":
+        if kind != "flop" or unit == "spares":
             continue
         clock_rate = density(activity, f"{name}.CLK")
         outputs = [activity[f"{name}.{pin}"][0] for pin in ("Q", "QN") if f"{name}.{pin}" in activity]

@@ -92,7 +92,10 @@ if {[catch {
     set master [$inst getMaster]
     set master_name [$master getName]
     set named [expr {[dict exists $unit $name] ? [dict get $unit $name] : ""}]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    if {[is_spare $name]} {
+      set row_unit spares
+      set kind [expr {[is_flop $name $master_name] ? "flop" : "logic"}]
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       set row_unit -
       set kind physical
     } elseif {[$master isBlock]} {

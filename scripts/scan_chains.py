@@ -121,6 +121,17 @@ def main():
         lengths.append(flops)
         inverts.append(inversions % 2)
 
+    # SPARE FLOPS
+    # They are plain flops off the chains. The bench checks that each one takes its tie on
+    # the scan clock, which shows that it hangs on a clock tree.
+    spare_flops = sorted(name for name, master in masters.items()
+                         if name.startswith("spare_") and master.startswith(("DFF", "SDF")))
+    scan_spares = [name for name in spare_flops if masters[name].startswith("SDF")]
+    if scan_spares:
+        print("CHECK scan_shift FAIL spare flop %s is a scan flop" % scan_spares[0])
+        return 1
+    print("spare flops: %d, off the chains" % len(spare_flops))
+
     for path in (args.stubs, args.header):
         os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
 
@@ -133,6 +144,11 @@ def main():
     with open(args.header, "w") as header:
         header.write("localparam int CHAIN_LENGTH [%d] = '{%s};\n" % (CHAIN_COUNT, ", ".join(map(str, lengths))))
         header.write("localparam bit CHAIN_INVERTS [%d] = '{%s};\n" % (CHAIN_COUNT, ", ".join(map(str, inverts))))
+        header.write("localparam int SPARE_FLOPS = %d;\n" % len(spare_flops))
+        header.write("function automatic int spare_flops_untied();\n  int count = 0;\n")
+        for name in spare_flops:
+            header.write("  count += int'(dut.%s.QN !== 1'b1);\n" % name)
+        header.write("  return count;\nendfunction\n")
     return 0
 
 

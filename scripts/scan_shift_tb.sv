@@ -103,9 +103,15 @@ module scan_shift_tb;
     // RESULT
     begin
       int failed_chains;
+      int untied_spares;
       string figure;
       failed_chains = 0;
       figure = "";
+      untied_spares = spare_flops_untied();
+      $display("spare flops: %0d off the chains, %0d without their tie value", SPARE_FLOPS, untied_spares);
+      if (untied_spares != 0) begin
+        $error("%0d spare flops do not hold their tie value after the shift", untied_spares);
+      end
       for (int k = 0; k < CHAINS; k++) begin
         $display("chain %0d: %0d flops, %s, %0d of %0d bits wrong, %0d known too early", k, CHAIN_LENGTH[k],
                  CHAIN_INVERTS[k] ? "inverting" : "true", mismatches[k], PATTERN_BITS, early_known[k]);
@@ -114,9 +120,11 @@ module scan_shift_tb;
           $error("chain %0d does not shift", k);
         end
       end
-      if (failed_chains == 0) begin
-        $display("CHECK scan_shift PASS 8 chains of %0d to %0d flops shift %0d bits intact",
-                 shortest, longest, PATTERN_BITS);
+      if (failed_chains == 0 && untied_spares == 0) begin
+        $display("CHECK scan_shift PASS 8 chains of %0d to %0d flops shift %0d bits intact, %0d spare flops hold their tie",
+                 shortest, longest, PATTERN_BITS, SPARE_FLOPS);
+      end else if (failed_chains == 0) begin
+        $display("CHECK scan_shift FAIL %0d of %0d spare flops do not hold their tie", untied_spares, SPARE_FLOPS);
       end else begin
         $display("CHECK scan_shift FAIL %0d of 8 chains do not shift %0d bits intact", failed_chains, PATTERN_BITS);
       end

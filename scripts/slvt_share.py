@@ -25,8 +25,10 @@ def main():
     layout = reader.read_def(args.layout)
 
     # COUNT BY THRESHOLD VOLTAGE
-    # Taps, fillers and decaps carry no logic and are left out, as are the SRAMs.
+    # Taps, fillers and decaps carry no logic and are left out, as are the SRAMs. Spare
+    # cells are counted on their own line, so that they do not dilute the design's share.
     counts = {"R": 0, "L": 0, "SL": 0}
+    spares = {"R": 0, "L": 0, "SL": 0}
     for name, component in layout["components"].items():
         master = component["master"]
         if master not in cells:
@@ -38,7 +40,7 @@ def main():
         if flavour not in counts:
             print("CHECK slvt_share FAIL %s (%s) is no ASAP7 standard cell" % (master, name))
             return 1
-        counts[flavour] += 1
+        (spares if name.startswith("spare_") else counts)[flavour] += 1
 
     total = sum(counts.values())
     if total == 0:
@@ -46,6 +48,8 @@ def main():
         return 1
     share = 100.0 * counts["SL"] / total
     print("standard cells %d: RVT %d, LVT %d, SLVT %d" % (total, counts["R"], counts["L"], counts["SL"]))
+    print("spare cells %d: RVT %d, LVT %d, SLVT %d, not in the share" % (
+        sum(spares.values()), spares["R"], spares["L"], spares["SL"]))
     verdict = "PASS" if share <= MAX_SHARE_PCT else "FAIL"
     print("CHECK slvt_share %s %.1f %% SLVT (%d of %d, limit %.0f %%)" % (verdict, share, counts["SL"], total, MAX_SHARE_PCT))
     return 0 if verdict == "PASS" else 1

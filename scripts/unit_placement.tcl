@@ -277,8 +277,21 @@ run_check {
     lappend failures [format "timestamp %.1f um from the west edge" $timestamp_edge]
   }
 
-  set figure [format "least lane share %.3f, merge %.1f um, drain %.1f um, registers %.1f um, timestamp %.1f um" \
-    $least_share $merge_distance $drain_axi $regs_edge $timestamp_edge]
+  # SPARES
+  # Spare cells take no unit, so they stand apart from every unit's share and centroid.
+  set spare_count 0
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {[is_spare [$inst getName]]} {
+      set box [$inst getBBox]
+      incr spare_count
+      set spare_area [expr {$spare_area + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+    }
+  }
+  puts [format "spares    %6d cells  %.1f um2 in no unit" $spare_count $spare_area]
+
+  set figure [format "least lane share %.3f, merge %.1f um, drain %.1f um, registers %.1f um, timestamp %.1f um,\
+    %d spares apart" $least_share $merge_distance $drain_axi $regs_edge $timestamp_edge $spare_count]
   if {[llength $failures] > 0} {
     check_result FAIL "$figure; [join $failures {, }]"
   }
