@@ -12,7 +12,7 @@ include tools/flow.mk
 export THREADS PLATFORM_DIR FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT
 
 .PHONY: all floorplan place cts route eco final gds picture check-floorplan clean FORCE
-all: place
+all: final gds
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -49,7 +49,7 @@ $(eval $(call layout_stage,3_macros,macros,2_scan_swap))
 $(eval $(call layout_stage,4_pins,pins,3_macros,flow/pin_positions.txt))
 $(eval $(call layout_stage,5_taps,taps,4_pins))
 $(eval $(call layout_stage,6_pdn,pdn,5_taps))
-$(eval $(call layout_stage,7_global_place,global_place,6_pdn,flow/units.tcl $(UNIT_REGIONS)))
+$(eval $(call layout_stage,7_global_place,global_place,6_pdn,flow/units.tcl $(UNIT_REGIONS) flow/spares.tcl flow/spare_plan.txt))
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch,7_global_place,flow/units.tcl))
 $(eval $(call layout_stage,9_repair,repair,8_scan_stitch))
 $(eval $(call layout_stage,10_detail_place,detail_place,9_repair))
@@ -89,6 +89,47 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
 gds: $(FLOW_DIR)/final.gds
+
+# METAL-ONLY CHANGE
+# The change starts from the base's routed database and connects spares. The touched nets
+# are then routed in a scratch design in which every other net is a fixed special net, on
+# M2 to M4 alone, and their wiring is spliced back into the changed layout, so M5 and the
+# layers above keep every shape of the base. Like the layout stages the change runs again
+# when the content of its inputs changes.
+ECO_DIR ?= build/eco
+ECO_SCRIPTS = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl flow/eco_scratch.py
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# eco_session: log name, script
+define eco_session
+BASE_DIR=$(FLOW_DIR) FLOW_DIR=$(ECO_DIR) ECO_HIGH_NETS=$(ECO_DIR)/nets_high.txt \
+	  $(PNR_RUN) -log $(ECO_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(ECO_DIR)/$(1).log; rm -f $(ECO_DIR)/metal_eco.stamp; exit 1; }
+endef
+
+$(ECO_DIR)/metal_eco.stamp: $(FLOW_DIR)/final.def FORCE
+	$(call write_stamp,$@,$(LAYOUT_COMMON) $(ECO_SCRIPTS) $(TIMED_COMMON) $(FLOW_DIR)/final.def)
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/metal_eco.stamp
+	@echo "Metal-only change"
+	@start=$$(date +%s); \
+	  python3 flow/eco_scratch.py high --changed $(FLOW_DIR)/final.def --out $(ECO_DIR)/nets_high.txt || exit 1; \
+	  $(call eco_session,metal_eco); \
+	  python3 flow/eco_scratch.py scratch --changed $(ECO_DIR)/eco_changed.def --touched $(ECO_DIR)/nets_touched.txt \
+	    --lef $(TECH_LEF) --out $(ECO_DIR)/eco_scratch.def || exit 1; \
+	  $(call eco_session,metal_eco_route); \
+	  python3 flow/eco_scratch.py splice --changed $(ECO_DIR)/eco_changed.def --touched $(ECO_DIR)/nets_touched.txt \
+	    --routed $(ECO_DIR)/eco_scratch_routed.def --out $(ECO_DIR)/eco_routed.def || exit 1; \
+	  $(call eco_session,metal_eco_final); \
+	  echo "Metal-only change took $$(( $$(date +%s) - $$start )) s"
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.v: $(ECO_DIR)/final.def
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+	FLOW_DIR=$(ECO_DIR) $(PYTHON) flow/gds.py > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+.PHONY: metal-eco
+metal-eco: $(ECO_DIR)/final.gds
 
 # PICTURES
 # The placed picture colours every cell by its unit, the routed one shows the cells
@@ -131,7 +172,7 @@ endef
 
 include tools/checks.mk
 
-LAYOUT_CHECKS = clock-tree clock-slew hold-table gray-skew unit-placement
+LAYOUT_CHECKS = clock-tree clock-slew hold-table gray-skew unit-placement spares
 .PHONY: checks check-slvt-share check-outline $(foreach name,$(LAYOUT_CHECKS) slvt-share outline,check-$(name)-bad)
 .PHONY: $(addprefix check-,$(LAYOUT_CHECKS))
 checks: $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-outline check-floorplan check-scan-shift check-xprop
@@ -174,7 +215,7 @@ merge-loop:
 	@grep -A7 '^Startpoint' $(CHECK_DIR)/merge_loop.log; grep '^MERGE_LOOP' $(CHECK_DIR)/merge_loop.log
 
 worst-paths:
-	@python3 scripts/worst_paths.py --signoff build/signoff/ttu
+	@python3 scripts/worst_paths.py --signoff $(SIGNOFF_DIR)
 
 # SRAM CLOCK ARRIVALS
 # Write and read clock arrivals bank by bank against the staging flops, from the layout
@@ -189,8 +230,8 @@ sram-clocks:
 # POWER TABLE
 # The sign-off's power of every instance, summed by unit and by kind of cell. Nothing
 # here depends on a layout or sign-off target, so the table never starts either.
-SIGNOFF_DIR ?= build/signoff/ttu
-LAYOUT ?= $(FLOW_DIR)/final.def
+SIGNOFF_DIR ?= build/signoff/ttu-eco
+LAYOUT ?= $(ECO_DIR)/final.def
 POWER_DIR ?= build/power_table
 POWER_COMMIT ?= $(shell git rev-parse --short HEAD)
 POWER_TABLE ?= doc/power_table.rst
@@ -257,7 +298,9 @@ power-stopped: $(STRETCH_BENCH)
 	@rm -rf $(STOPPED_ROOT); mkdir -p $(STOPPED_ROOT)/build/synth
 	@for entry in $(filter-out build,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(STOPPED_ROOT)/$$entry; done
 	@ln -s $(abspath $(FLOW_DIR)) $(STOPPED_ROOT)/build/flow
+	@ln -s $(abspath $(ECO_DIR)) $(STOPPED_ROOT)/build/eco
 	@ln -s $(abspath $(NETLIST)) $(STOPPED_ROOT)/build/synth/ttu.v
+	@ln -s $(abspath $(SYNTH_LOST_DIR)) $(STOPPED_ROOT)/build/synth_lost
 	@cd $(STOPPED_ROOT) && signoff run $(abspath $(STOPPED_CONFIG)) --only power --out $(CURDIR)/$(STOPPED_DIR)/so-power \
 	  -j $(STOPPED_JOBS) > $(CURDIR)/$(STOPPED_DIR)/so-power.log 2>&1; status=$$?; \
 	  tail -3 $(CURDIR)/$(STOPPED_DIR)/so-power.log; [ $$status -eq 0 ]
@@ -310,8 +353,29 @@ check-unit-placement-bad:
 	       tail -5 $(CHECK_DIR)/bad/unit-placement.log; exit 1; }; \
 	echo "check-unit-placement fails on units_lanes_swapped: $$(grep -o 'lane order: [^,]*' $(CHECK_DIR)/bad/unit-placement.log)"
 
+# Each bad layout is made from the good one and must fail for its own fault: a spare
+# removed, a spare resized and a spare input taken off its tie net.
+SPARES_BAD = $(CHECK_DIR)/bad/spares
+SPARES_BAD_CASES = removed:missing.spare.spare_regs_03_or4_0 resized:is.OR4x2_ASAP7_75t_L,.planned.OR4x1 \
+  untied:spare_lane1_02_nand2_0/B.is.on.no.net,.not.on.its.tie.net
+
+check-spares-bad:
+	@mkdir -p $(SPARES_BAD)
+	@awk -v name=spare_regs_03_or4_0 '$$1 == "COMPONENTS" { $$2 = $$2 - 1 } $$1 == "-" && $$2 == name { next } \
+	  { gsub("[(] " name " [A-Z0-9]+ [)]", ""); print }' $(CHECK_DEF) > $(SPARES_BAD)/removed.def
+	@sed '/^ *- spare_regs_03_or4_0 /s/OR4x1_ASAP7_75t_L/OR4x2_ASAP7_75t_L/' $(CHECK_DEF) > $(SPARES_BAD)/resized.def
+	@sed 's/ ( spare_lane1_02_nand2_0 B )//' $(CHECK_DEF) > $(SPARES_BAD)/untied.def
+	@for item in $(SPARES_BAD_CASES); do \
+	  case=$${item%%:*}; fault=$$(echo $${item#*:} | tr . ' '); \
+	  if CHECK_DEF=$(SPARES_BAD)/$$case.def $(CHECK_RUN) scripts/spares.tcl > $(SPARES_BAD)/$$case.log 2>&1; then \
+	    echo "check-spares passed the bad input $$case"; exit 1; fi; \
+	  grep -q "^CHECK spares FAIL" $(SPARES_BAD)/$$case.log && grep -q "^FAIL .*$$fault" $(SPARES_BAD)/$$case.log \
+	    || { echo "check-spares failed $$case without naming: $$fault"; tail -5 $(SPARES_BAD)/$$case.log; exit 1; }; \
+	  echo "check-spares fails on $$case: $$(grep -m1 "^FAIL .*$$fault" $(SPARES_BAD)/$$case.log)"; \
+	done
+
 checks-bad: check-unit-placement-bad check-place-bad check-floorplan-bad check-clock-tree-bad check-clock-slew-bad check-hold-table-bad \
-  check-gray-skew-bad check-slvt-share-bad check-outline-bad check-scan-shift-bad check-xprop-bad
+  check-gray-skew-bad check-slvt-share-bad check-outline-bad check-scan-shift-bad check-xprop-bad check-spares-bad
 
 # SIGN-OFF
 # The signoff command judges the whole block; the own checks above cover the targets
@@ -322,9 +386,35 @@ SIGNOFF = signoff run signoff/ttu.toml
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
-signoff: final gds picture
-	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; status=$$?; tail -40 build/signoff.log; \
-	  $(MAKE) --no-print-directory -k checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+# The base and the layout with the metal-only change are signed off one after the other,
+# and the own checks run on both.
+signoff: final gds picture metal-eco
+	$(SIGNOFF) -D variant=base $(SIGNOFF_FLAGS) > build/signoff-base.log 2>&1; base=$$?; tail -40 build/signoff-base.log; \
+	  $(MAKE) --no-print-directory -k checks; base_checks=$$?; \
+	  $(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; eco=$$?; tail -40 build/signoff.log; \
+	  $(MAKE) --no-print-directory -k checks-eco; eco_checks=$$?; \
+	  [ $$base -eq 0 ] && [ $$base_checks -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_checks -eq 0 ]
+
+# OWN CHECKS OF THE CHANGED LAYOUT
+# The layout checks and the scan shift judge the changed layout, with the spares that the
+# change used listed. Like those of the base, they time the layout on the parasitics that
+# its own sign-off extracted, so they run after it. The floorplan and outline checks read the base's stages, which the
+# change leaves as they are.
+ECO_CHECK_DIR = build/checks_eco
+ECO_CHECKS = $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-scan-shift
+
+.PHONY: checks-eco
+checks-eco:
+	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) CHECK_DEF=$(ECO_DIR)/final.def CHECK_DIR=$(ECO_CHECK_DIR) \
+	  CHECK_SPEF_DIR=build/signoff/ttu-eco/parasitics SPARES_USED=$(abspath $(ECO_DIR))/spares_used.txt \
+	  SCAN_NETLIST=$(ECO_DIR)/final.v
+
+# MASKS OF THE CHANGE
+# Routing shapes of the changed layout against the base, layer by layer.
+.PHONY: masks
+masks:
+	@python3 scripts/mask_diff.py --lef $(TECH_LEF) \
+	  --base $(FLOW_DIR)/final.def --changed $(ECO_DIR)/final.def
 
 # CONTINUOUS INTEGRATION
 ci: ci-signoff ci-flow ci-early
@@ -335,7 +425,7 @@ ci-signoff:
 ci-flow: place check-place check-place-bad check-floorplan check-floorplan-bad check-unit-placement-bad place-equiv
 
 ci-early: place
-	signoff run signoff/ttu.toml --early $(FLOW_DIR)/10_detail_place.def --out build/ci/early
+	signoff run signoff/ttu.toml -D variant=base --early $(FLOW_DIR)/10_detail_place.def --out build/ci/early
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_DIR)/10_detail_place.odb
