@@ -167,33 +167,55 @@ proc is_high {net} {
   return [dict exists $high [$net getName]]
 }
 
-proc low_inverted {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match "INV*" [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && ![is_high $output]} {
-        return $output
+# A low copy of a signal: the net itself, or a net behind the buffers and inverters that
+# it drives, three levels deep at most. Returns the net and whether it is inverted.
+proc low_copy {net} {
+  set level [list [list $net 0]]
+  for {set depth 0} {$depth <= 3} {incr depth} {
+    set next {}
+    foreach item $level {
+      lassign $item candidate inverted
+      if {![is_high $candidate]} {
+        return $item
+      }
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master -> kind]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next [list $output [expr {$inverted ^ ($kind eq "INV")}]]
+        }
       }
     }
+    set level $next
   }
   return ""
+}
+
+# The signal of a net, or its complement, on a net that stays on M4 and below. A copy of
+# the wrong polarity passes a spare inverter.
+proc low_signal {net want_inverted point name} {
+  set copy [low_copy $net]
+  if {$copy eq ""} {
+    puts "METAL_ECO: $name is taken from [$net getName], whose wires reach above M4"
+    set copy [list $net 0]
+  }
+  lassign $copy found inverted
+  if {$inverted != $want_inverted} {
+    set gate [place_gate inv [list $found] $point $name]
+    set found [[$gate findITerm Y] getNet]
+  }
+  return $found
 }
 
 set bits {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_regs\.status_loss_total\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]
       && [string match "SDF*" [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm QN] getNet]
-    if {[is_high $net]} {
-      set inverted [low_inverted $net]
-      if {$inverted ne ""} {
-        set gate [place_gate inv [list $inverted] [centre $inst] eco_lost_bit_$bit]
-        set net [[$gate findITerm Y] getNet]
-      } else {
-        puts "METAL_ECO: bit $bit is taken from [$net getName], whose wires reach above M4"
-      }
-    }
+    set net [low_signal [[$inst findITerm QN] getNet] 0 [centre $inst] eco_lost_bit_$bit]
     lappend bits [list $net {*}[centre $inst]]
   }
 }
@@ -221,24 +243,20 @@ set root [place_gate nand2 [lmap item $items {lindex $item 0}] $point eco_lost]
 set lost_net [[$root findITerm Y] getNet]
 
 # STATUS ADDRESS
-# STATUS is word 1: paddr[2] set, paddr[11:3] clear. The port nets run from the pins to
-# their input buffers on M4 and below, while the buffered nets fan out higher.
-proc input_net {port} {
+# STATUS is word 1: paddr[2] set, paddr[11:3] clear. Each input is taken from its port
+# net, or from a low copy behind its input buffer.
+proc input_net {port point} {
   global block
-  set net [[$block findBTerm $port] getNet]
-  if {[is_high $net]} {
-    puts "METAL_ECO: $port is taken from [$net getName], whose wires reach above M4"
-  }
-  return $net
+  return [low_signal [[$block findBTerm $port] getNet] 0 $point eco_[string map {[ _ ] {}} $port]]
 }
 
 set point [centre $root]
-set high_a [place_gate or4 [lmap bit {3 4 5 6} {input_net "apb_paddr\[$bit\]"}] $point eco_status_high_a]
-set high_b [place_gate or4 [lmap bit {7 8 9 10} {input_net "apb_paddr\[$bit\]"}] $point eco_status_high_b]
+set high_a [place_gate or4 [lmap bit {3 4 5 6} {input_net "apb_paddr\[$bit\]" $point}] $point eco_status_high_a]
+set high_b [place_gate or4 [lmap bit {7 8 9 10} {input_net "apb_paddr\[$bit\]" $point}] $point eco_status_high_b]
 set high_clear [place_gate nor2 [list [[$high_a findITerm Y] getNet] [[$high_b findITerm Y] getNet]] \
   $point eco_status_high_clear]
-set top_clear [place_gate inv [list [input_net "apb_paddr\[11\]"]] $point eco_status_top_clear]
-set select [place_gate and4 [list [input_net apb_psel] [input_net "apb_paddr\[2\]"] \
+set top_clear [place_gate inv [list [input_net "apb_paddr\[11\]" $point]] $point eco_status_top_clear]
+set select [place_gate and4 [list [input_net apb_psel $point] [input_net "apb_paddr\[2\]" $point] \
   [[$high_clear findITerm Y] getNet] [[$top_clear findITerm Y] getNet]] $point eco_status_select]
 
 # READ DATA BIT 8
