@@ -388,7 +388,7 @@ SIGNOFF_FLAGS ?=
 
 # The base and the layout with the metal-only change are signed off one after the other,
 # and the own checks run on both.
-signoff: final gds picture metal-eco
+signoff: final gds picture metal-eco synth-lost
 	$(SIGNOFF) -D variant=base $(SIGNOFF_FLAGS) > build/signoff-base.log 2>&1; base=$$?; tail -40 build/signoff-base.log; \
 	  $(MAKE) --no-print-directory -k checks; base_checks=$$?; \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; eco=$$?; tail -40 build/signoff.log; \
