@@ -1518,6 +1518,39 @@ sign-off judges the base with the same define and the layout with the change
 without it. The change itself is a script on the base's routed database that
 only connects spares (section Metal-only change).
 
+Metal-only change
+=================
+
+Release 1.3 adds STATUS bit 8, LOST, on the base layout of release 1.2's
+function, with the base's cells, fill and places unchanged. LOST is the OR of
+the 128 bits of the sclk status copy of LOSS_TOTAL0 to LOSS_TOTAL3 in pclk,
+read through the STATUS word of the APB read data. It needs no register and
+no new crossing, so it follows the copy's freshness exactly as the counters
+do, and it runs at pclk, where wire costs no timing.
+
+The change is a script on the base's routed database (``make metal-eco``),
+which connects spares of the register groups:
+
+- The flops give QN alone, so "some bit set" is the NAND of the 128 QN
+  nets, a tree of 32, 8 and 2 AND4 closed by a NAND2. Each AND4 takes the
+  four nearest bits or gates of the level below.
+- STATUS is word 1, so the select is psel AND paddr[2] AND NOT paddr[11:3],
+  two OR4, a NOR2, an inverter and an AND4.
+- An AND2 of the select and LOST and an OR2 with the old bit 8 join the read
+  data ahead of the prdata[8] port buffer, so the port's own net keeps its
+  wires.
+
+The touched nets are routed again in a scratch design in which every other
+net is a fixed special net, on M2 to M4 alone, and their wiring is spliced
+back into the layout. A routed database cannot take a lower top layer, since
+the router then routes every net above it anew, and an ordinary incremental
+route of the touched nets on a trial base put 27 of them on M7. A touched net whose base wiring reaches above
+M4 would change those layers as well, so such an input is taken from the
+nearest copy behind its buffers and inverters that stays on M4 and below,
+through a spare inverter where the copy is inverted. The change therefore
+alters M1 to M4 and V1 to V3, and the sign-off's frozen check holds V4 to V8
+and M5 to M9 with the base's cells, pins and outline.
+
 Reference model
 ===============
 
