@@ -1,4 +1,5 @@
 import argparse
+import re
 import statistics
 import sys
 from pathlib import Path
@@ -30,10 +31,44 @@ def window_centre(path, tile_width, tile_height):
     return statistics.median(xs), statistics.median(ys)
 
 
+# WINDOWS OF A SET OF NETS
+# Every tile that a wire segment of the named nets crosses, from the routed DEF.
+def net_tiles(def_path, names, tile_width, tile_height, columns, rows):
+    text = open(def_path).read()
+    start = text.index("\nNETS ")
+    end = text.index("END NETS", start)
+    tiles = set()
+    found = set()
+    for block in re.split(r"\n\s*- ", text[start:end])[1:]:
+        name = block.split()[0]
+        if name not in names:
+            continue
+        found.add(name)
+        for statement in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
+            statement = re.sub(r"RECT \([^)]*\)", "", statement)
+            previous = None
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", statement):
+                x = previous[0] if x == "*" else int(x) / 1000
+                y = previous[1] if y == "*" else int(y) / 1000
+                steps = 50 if previous else 0
+                for step in range(steps + 1):
+                    fraction = step / steps if steps else 1
+                    px = previous[0] + (x - previous[0]) * fraction if previous else x
+                    py = previous[1] + (y - previous[1]) * fraction if previous else y
+                    tiles.add((min(columns - 1, int(px / tile_width)), min(rows - 1, int(py / tile_height))))
+                previous = (x, y)
+    missing = names - found
+    if missing:
+        sys.exit(f"{def_path}: nets not found: {' '.join(sorted(missing)[:5])}")
+    return tiles
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--def", dest="def_path", help="routed DEF, with --nets")
+    parser.add_argument("--nets", help="file of net names whose windows must be judged")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -53,6 +88,13 @@ def main():
         union |= tiles
         print(f"{folder}: {len(files)} windows")
     print(f"WINDOWS {len(union)} of {columns * rows} distinct windows judged")
+    if args.nets:
+        names = set(open(args.nets).read().split())
+        wanted = net_tiles(args.def_path, names, width / columns, height / rows, columns, rows)
+        judged = wanted & union
+        print(f"NETS {len(names)} nets on {len(wanted)} windows, {len(judged)} judged")
+        for tile in sorted(wanted):
+            print(f"window column {tile[0]} row {tile[1]}: {'judged' if tile in judged else 'not judged'}")
 
 
 main()
