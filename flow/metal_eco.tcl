@@ -167,7 +167,7 @@ proc is_high {net} {
   return [dict exists $high [$net getName]]
 }
 
-# A low copy of a signal: the net itself, or a net behind the buffers and inverters that
+# A low copy of a signal: the net itself, or a net behind the buffers, delay cells and inverters that
 # it drives, three levels deep at most. Returns the net and whether it is inverted.
 proc low_copy {net} {
   set level [list [list $net 0]]
@@ -181,7 +181,7 @@ proc low_copy {net} {
       foreach iterm [$candidate getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master -> kind]} {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $master -> kind]} {
           continue
         }
         set output [[$inst findITerm Y] getNet]
@@ -243,11 +243,22 @@ set root [place_gate nand2 [lmap item $items {lindex $item 0}] $point eco_lost]
 set lost_net [[$root findITerm Y] getNet]
 
 # STATUS ADDRESS
-# STATUS is word 1: paddr[2] set, paddr[11:3] clear. Each input is taken from its port
-# net, or from a low copy behind its input buffer.
+# STATUS is word 1: paddr[2] set, paddr[11:3] clear. Every input port must meet a buffer
+# before any logic, so each input is taken behind its input buffer or delay cell.
 proc input_net {port point} {
   global block
-  return [low_signal [[$block findBTerm $port] getNet] 0 $point eco_[string map {[ _ ] {}} $port]]
+  set port_net [[$block findBTerm $port] getNet]
+  set buffered ""
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set buffered [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$buffered eq ""} {
+    error "$port meets no input buffer"
+  }
+  return [low_signal $buffered 0 $point eco_[string map {[ _ ] {}} $port]]
 }
 
 set point [centre $root]
