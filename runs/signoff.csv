@@ -1,1 +1,33 @@
 name,figure,value
+ttu-base,bench_drain_beats_per_kcycle,1000
+ttu-base,bench_loss_rate_ppm,405605
+ttu-base,bench_merge_tokens_per_kcycle,2000
+ttu-base,cell_area_um2,7389.61
+ttu-base,core_area_um2,16462
+ttu-base,die_area_um2,17847.7
+ttu-base,excepted_endpoints,1420
+ttu-base,exceptions,24
+ttu-base,hold_slack_ns,0.008693
+ttu-base,max_delays_ns,0.909
+ttu-base,period_ns,0.943
+ttu-base,power_mw,43.4114
+ttu-base,setup_slack_ns,0.060684
+ttu-base,synth_cells,32300
+ttu-base,timed_endpoints,52957
+ttu-base,wire_length_um,363655
+ttu-eco,bench_drain_beats_per_kcycle,1000
+ttu-eco,bench_loss_rate_ppm,405605
+ttu-eco,bench_merge_tokens_per_kcycle,2000
+ttu-eco,cell_area_um2,7389.61
+ttu-eco,core_area_um2,16462
+ttu-eco,die_area_um2,17847.7
+ttu-eco,excepted_endpoints,1420
+ttu-eco,exceptions,24
+ttu-eco,hold_slack_ns,0.008693
+ttu-eco,max_delays_ns,0.909
+ttu-eco,period_ns,0.943
+ttu-eco,power_mw,43.4127
+ttu-eco,setup_slack_ns,0.060685
+ttu-eco,synth_cells,32203
+ttu-eco,timed_endpoints,52957
+ttu-eco,wire_length_um,367236
