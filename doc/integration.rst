@@ -7,33 +7,93 @@ four SIMDs of its workgroup processor on its south edge and reaching the L2
 across a channel on its north edge. The block is flat and carries its own
 clock trees, power grid and scan chains.
 
-Every figure below comes from release 1.2, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout at commit c254f9f, with its
-report in ``build/signoff/ttu``, its own checks in ``build/checks`` and its
-layout in ``build/flow`` (run record "Release 1.2"). Release 1.2 gates the
-clocks of the trace buffer and of the register shadows. Each bank's write
-clock (sclk) and read clock (fclk) passes a clock gate of its own
-(``u_buffer.g_bank[b].u_write_gate`` and ``u_read_gate``, ICGx2 after
-layout), enabled by the bank's write and read. The sclk and fclk
+Every figure below comes from release 1.3, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout at commit dc90309, with the
+reports of the layout that is handed off in ``build/signoff/ttu-eco``, its
+own checks in ``build/checks_eco`` and its layout in ``build/eco`` (run record
+"Release 1.3"), unless a line names release 1.2.
+
+Release 1.3 changes one register bit, and only in metal (section Register
+change of release 1.3). The ports, their function apart from STATUS bit 8,
+the outline, the supply pins and every signal pin position are those of
+release 1.2, and the LEF is unchanged (section Hand-off views).
+
+Release 1.2 gated the clocks of the trace buffer and of the register
+shadows. Each bank's write clock (sclk) and read clock (fclk) passes a clock
+gate of its own (``u_buffer.g_bank[b].u_write_gate`` and ``u_read_gate``,
+ICGx2 after layout), enabled by the bank's write and read. The sclk and fclk
 configuration shadows and status holds have a gate each
 (``u_regs.u_scfg_gate``, ``u_sstat_gate``, ``u_fcfg_gate`` and
-``u_fstat_gate``). The constraints of both modes now hold every clock path to
-a 60 ps transition. The ports, their function, the outline, the supply pins
-and every signal pin position are those of release 1.1 (plan, section Power,
-and section Pins below).
+``u_fstat_gate``). The constraints of both modes hold every clock path to
+a 60 ps transition.
 
-Two earlier builds of 1.2 were not released (run record "Release 1.2"). The
-first, at commit bef8410, moved 451 of the 551 signal pins within their
-regions. The second, at commit 6fd6363, put the pins back and failed the own
-clock-slew check.
+Register change of release 1.3
+==============================
 
-The sign-off ended SIGNOFF PASS with 28 checks passed, and every own check
-passed. The sign-off with ``--release`` that followed in the same checkout
-(``build/signoff-release``) also ended SIGNOFF PASS, with 29 checks passed,
-the 18 recorded figures among them. The view figures come from the ``make
-views`` and ``make views-check`` of the same checkout, on the same routed
-layout (views in ``build/views``, run record "Hand-off views against the
-routed layout").
+STATUS (offset 0x004) gains bit 8, LOST, read-only with reset value 0. It is
+1 when some LOSS_TOTALn of the same sclk status copy is not zero, so a driver
+reads one word after a trace instead of the four LOSS_TOTALn to learn whether
+the trace is complete. It clears with the counters when the next trace start
+begins, follows the copy's freshness as LOSS_TOTALn do, and ignores writes
+(interface specification, section Registers). Software that masked STATUS to
+bits 7:0 sees no change.
+
+The bit is a combinational OR of the status copy in pclk into the APB read
+data, so no register, clock, crossing or constraint was added. The new paths
+run from ``apb_psel`` and ``apb_paddr[11:2]``, and from the status copy's
+flops, into ``apb_prdata[8]``. They keep about 1 ns of setup against the APB
+budgets, and hold at the port falls from +68.5 to +40.6 ps at FF in func mode
+(run record "Metal-only ECO").
+
+Spare cells
+===========
+
+The base carries 733 spare cells in 41 groups, every input tied low, every
+output open, each group with a flop on its unit's clock (plan, section Spare
+cells). The change used 54 of them, all in the register region. Left for a
+next change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Spares left
+     - Flops left
+   * - each lane
+     - 5
+     - 85
+     - 5 sclk
+   * - merge
+     - 1
+     - 17
+     - 1 sclk
+   * - packer
+     - 2
+     - 34
+     - 2 sclk
+   * - drain
+     - 4
+     - 68
+     - 4 fclk
+   * - registers
+     - 12
+     - 186: 5 AND4x1, 10 OR4x1, 19 INVx1, 11 each of NAND2x1, NOR2x1,
+       AND2x2, OR2x2, 12 each of BUFx2, XOR2x1, AO22x1, AOI21x1, OAI21x1,
+       AOI22x1, OAI22x1, and the 12 ties
+     - 8 pclk, 2 sclk, 2 fclk
+   * - timestamp
+     - 2
+     - 34
+     - 1 tclk, 1 sclk
+   * - all
+     - 41
+     - 679
+     - 41
+
+Spare flops are plain DFFHQNx1 outside the scan chains, so a register made
+from one is not scanned. ``make check-spares`` with ``SPARES_USED`` naming
+the used spares proves the rest still tied and open.
 
 Clocks
 ======
@@ -458,29 +518,37 @@ The layout flow rebuilds that database from a clean checkout.
 
 - The SDC views name register clock pins inside the block as references, so
   they serve flat timing with the netlist and SPEF, not the timing models.
-- In release 1.2 the models read within 1.8 ps of flat timing at every
-  budgeted port, at SS and FF in both modes, and the views check passes. The
+- Release 1.3 changes the GDS, the netlists, the SPEF and the timing models,
+  which gain the paths from ``apb_psel`` and ``apb_paddr[11:2]`` into
+  ``apb_prdata[8]``. The LEF holds the same 553 pins and obstructions, line
+  for line, as that of release 1.2, with the supply pins now listed first.
+  The SDC views differ only in the reference register that each port budget
+  names, because the clock tree of the base is new.
+- In release 1.3 the models read within 1.4 ps of flat timing at every
+  budgeted port, at SS and FF in both modes, and the views check passes
+  (1.8 ps in release 1.2). The
   reset arcs into the synchronizers in func mode are the one exception, and
   the check prints them without judging them (section Resets).
 - Every signal pin of the LEF matches the routed layout, lies on the edge,
   layer and region that the floorplan sets, and stands where it stood in
   release 1.1.
-- The block keeps +6.6 ps of hold at FF on its internal paths, in func and
-  in shift mode alike (sign-off of release 1.2, at the read address of a
-  register file, +8.6 ps in release 1.1). We did not time it flat inside a
+- The block keeps +8.7 ps of hold at FF on its internal paths, in func and
+  in shift mode alike (sign-off of release 1.3, a scan hop inside lane 3's
+  window; +6.6 ps in release 1.2, +8.6 ps in release 1.1). We did not time it flat inside a
   chip, so that margin is all there is for any hold that chip-level flat
   timing reads worse than the block alone.
 
 Pins
 ====
 
-Pin centres from the LEF of release 1.2, x from the west edge on the north
+Pin centres from the LEF of release 1.3, the same as those of release 1.2, x from the west edge on the north
 and south edges and y from the south edge on the east and west edges.
 Every pin is 0.024 um wide and 0.084 um deep, and the pins of a group stand
 0.096 um apart with bit 0 first. The pin stage of the layout places every
 signal pin from a table of the release 1.1 positions, so the pins no longer
 follow the netlist from one layout to the next. The LEF of release 1.2 is
-identical to that of release 1.1, byte for byte.
+identical to that of release 1.1, byte for byte, and that of release 1.3
+holds the same pins and obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -608,20 +676,24 @@ The same totals by kind of power:
   both lay at SRAM clock buffers, which now switch only with their bank. This
   is the block's own share. The chip grid above the block adds its own drop,
   and the 3% per rail must cover both.
+- In release 1.3 the drop is 5.72 mV (0.82%) on VDD and 6.33 mV (0.90%) on
+  VSS, the worst VSS point at the fclk SRAM trunk buffer, x 33.0 um,
+  y 97.2 um.
 
 Known limits
 ============
 
 - The register file has a typical view only. It is used at SS and FF with a
   10% derate, so every SRAM path, the hold at its pins and its power are
-  estimates. The hold repair placed 267 of its 2,120 cells on the staging bus
-  to the SRAM write data (Hold-fix instances), against 97 in release 1.1,
-  because the bank gates use up part of the time by which the write clocks
-  precede the staging flops (plan, section SRAM hold budget).
+  estimates. The hold repair placed 195 of its 2,076 cells on the staging bus
+  to the SRAM write data (Hold-fix instances), against 267 in release 1.2 and
+  97 in release 1.1, because the bank gates use up part of the time by which
+  the write clocks precede the staging flops (plan, section SRAM hold
+  budget).
 - The kit has no layout of the register file. The GDS holds the eight
   ``fakeregfile_128x64`` cells empty, and DRC and LVS took them as their LEF
   pins.
-- DRC: see run record "Release 1.2". In the windows of the sign-off's own
+- DRC: see run record "Release 1.3". In the windows of the sign-off's own
   draw the deck found no marker. Another 30,310 markers lie in 13 rules that
   stock blocks break too, the same rules as in release 1.1, and were not
   judged.

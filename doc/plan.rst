@@ -1070,6 +1070,13 @@ which the ECO repaired to its 8 ps target and which read +9.6 ps in release
 1.2. The ECO's target is now 9 ps. The worst setup path is still a lane's filter into its tokenizer, now in
 lane 2.
 
+The base of release 1.3 carries the spare cells as well, and its tree came
+out different: the staging bus took 195 hold cells, the block's worst hold
+is +8.7 ps at FF on a scan hop inside lane 3's window, and fclk's skew in the
+own check is 79 ps, because the read gates then take the root-level fclk tap
+beside bank 0 (run record "Metal-only ECO"). The staging bus therefore still
+takes twice release 1.1's 97 cells.
+
 Port drivers and loads
 ======================
 
@@ -1266,8 +1273,9 @@ of their own domain (``word_valid``, ``bank_enable``, ``rd_en``,
   bank, so that the write clocks keep their lead on the staging flops. A
   read gate is fed from one level above the net of the drain's FIFO gates.
   Where more than two gates share a tap, as the four read gates do on fclk,
-  one root-size buffer carries them, half way from the tap to the centre of
-  their banks.
+  one root-size buffer carries them. From release 1.3 it stands beside the
+  tap's driver and takes that driver's input (section SRAM hold budget); in
+  release 1.2 it stood half way from the tap to the centre of their banks.
 - Balance: the tree builder does not see the bank gates, which are taken off
   before the tree is built and hung on it afterwards, so the gated branches
   are balanced by the choice of tap. The insertion and skew limits hold with
@@ -1278,7 +1286,8 @@ of their own domain (``word_valid``, ``bank_enable``, ``rd_en``,
   1.1. In the release layout the net one level above the staging gate's is
   the sclk root net, so the four write gates share it through a trunk,
   which takes back most of the level gained, and the staging bus takes 267
-  hold cells against 97 (run record "Power recovery").
+  hold cells against 97 (run record "Power recovery"). Release 1.3 removes
+  that stage (section SRAM hold budget).
 - Shift mode: ``scan_en`` on the test enable opens every bank gate, as it
   opens every other gate of the block, so the register files see the scan
   clock of their domain exactly as in 1.1, and their pins keep their
@@ -1507,6 +1516,16 @@ the tree builder stops on a don't-touch sink, so the own spares check
 there with its planned cell, inside its region, tied and open, and that every
 flop is on its domain's tree. The other own checks count the spares as
 spares, apart from the units' cells.
+
+Use in release 1.3
+------------------
+
+The change of release 1.3 took 54 spares, all from the register groups: 43
+AND4, 2 OR4, 5 inverters, a NAND2, a NOR2, an AND2 and an OR2. The tree took
+the AND4 as planned, but five inverters were needed where a bit or an input
+had to be taken from a copy on M4 and below (section Metal-only change). Five
+AND4 of 48 are left there, so the next base should give the register groups
+more AND4 if another summary over a wide field is likely.
 
 The base RTL
 ------------

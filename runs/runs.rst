@@ -168,3 +168,36 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 2 gcell edges one track over at global route, 0 after detailed routing
      - 0 deck markers judged (168 of 187 windows with 16 seeds)
      - 7,357.1 cells, die 17,848, hold cells 2.00%, power 43.47 mW
+   * - Metal-only change on a trial base (spares, tree of the 1.2 placement run), incremental
+       route of the routed database
+     - change routed; frozen, equiv, rtl, routing, structure, placement PASS
+     - not timed
+     - n/a
+     - not timed
+     - 0 router violations
+     - not run
+     - 205 nets touched; 13 masks changed (M1 to M7), V7 to M9 held
+   * - Metal-only change on the trial base, scratch routing on M2 to M4
+     - change routed
+     - +1,034.9 on ``apb_prdata[8]`` (flow extraction)
+     - n/a
+     - +25.6 on ``apb_prdata[8]``
+     - 0 router violations
+     - not run
+     - 204 nets touched; M1 to M4 and V1 to V3 changed with the low copies, V4 to M9 held
+   * - Release 1.3, first build, clean checkout (309adef), not released
+     - base sign-off (SIGNOFF PASS); changed layout FAIL electrical (port_buffers)
+     - +60.7 (base)
+     - 0
+     - +8.7 (base, FF)
+     - 0 router violations
+     - 0 deck markers judged (base)
+     - base 7,389.6 cells, hold cells 1.92%, power 43.41 mW
+   * - Release 1.3, clean checkout (dc90309): base and metal-only change
+     - both sign-offs (SIGNOFF PASS), views, release; every own check PASS on both
+     - +60.7
+     - 0
+     - +8.7 (FF)
+     - 0 router violations in the change
+     - 0 deck markers judged (see run record "Metal-only ECO")
+     - 7,389.6 cells with 80.8 of spares, hold cells 1.92%, power 43.41 mW, 205 nets rerouted
