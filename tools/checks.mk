@@ -69,10 +69,12 @@ check-scan-shift-bad: $(CHECK_DIR)/cells/models.stamp
 # the power window must fall in the timeline of the run that the sign-off simulates. SIM_RUN
 # draws other random numbers, so its workload run stops the trace 9.4 ns later and ends 20 ns
 # later, past the end that the sign-off accepts for the window.
-STRETCH_FILES = $(RTL_FILES) $(XPROP_VIEWS) tb/ttu_tb_axi_memory.sv tb/ttu_tb.sv scripts/stretch_observer.sv
+# It simulates the sources of the change, since the power is that of the changed layout.
+STRETCH_FILES = $(ECO_SRC)/rtl/ttu_pkg.sv $(filter-out %/ttu_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv))) \
+  $(XPROP_VIEWS) $(ECO_SRC)/tb/ttu_tb_axi_memory.sv $(ECO_SRC)/tb/ttu_tb.sv scripts/stretch_observer.sv
 STRETCH_BENCH = $(STOPPED_DIR)/observer/bench
 
-$(STRETCH_BENCH): $(STRETCH_FILES)
+$(STRETCH_BENCH): $(ECO_SRC_DONE) $(XPROP_VIEWS) scripts/stretch_observer.sv
 	@mkdir -p $(dir $@)
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module ttu_tb -j $(STOPPED_JOBS) \

@@ -3,7 +3,6 @@ if {[info exists env(THREADS)]} { set threads $env(THREADS) }
 if {[llength $argv] > 0} { set threads [lindex $argv 0] }
 set rtl_dir [expr {[llength $argv] > 1 ? [lindex $argv 1] : "rtl"}]
 set out_dir [expr {[llength $argv] > 2 ? [lindex $argv 2] : "build/synth"}]
-set status_lost [expr {[llength $argv] > 3 ? [lindex $argv 3] : 1}]
 set eq_dir $out_dir/eq
 file mkdir $eq_dir
 set_thread_count $threads
@@ -26,7 +25,7 @@ read_liberty $libs
 # The scan outputs are left out of the comparison, because the chains are
 # stitched after synthesis.
 set sources [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] */ttu_pkg.sv]
-read_rtl -top ttu -define TTU_STATUS_LOST=$status_lost $rtl_dir/ttu_pkg.sv {*}$sources
+read_rtl -top ttu $rtl_dir/ttu_pkg.sv {*}$sources
 remove_ports scan_out
 write_reference -findings $eq_dir/ttu_ref.findings $eq_dir/ttu_ref.v
 

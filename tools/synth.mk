@@ -1,12 +1,14 @@
 # SYNTHESIS
-# The base netlist carries release 1.2's function (STATUS bit 8 reads 0), the netlist
-# of the current RTL the LOST bit. The metal-only change is proved against the second.
+# The base netlist comes from the frozen RTL in rtl/, which carries release 1.2's function
+# (STATUS bit 8 reads 0). The netlist of the change comes from the patched copy of that RTL
+# under $(ECO_SRC) (Makefile, section Sources of the change), and the metal-only change is
+# proved against it.
 THREADS ?= 8
 SYNTH_DIR = build/synth
 SYNTH_LOST_DIR = build/synth_lost
 SYNTH_NETLIST = $(SYNTH_DIR)/ttu.v
 SYNTH_LOST_NETLIST = $(SYNTH_LOST_DIR)/ttu.v
-SYNTH_INPUTS = tools/synth.tcl constraints/ttu_func.sdc $(wildcard rtl/*.sv)
+SYNTH_COMMON = tools/synth.tcl constraints/ttu_func.sdc
 
 .PHONY: synth synth-lost synth-equiv synth-lost-equiv place-equiv
 
@@ -14,30 +16,30 @@ synth: $(SYNTH_NETLIST)
 
 synth-lost: $(SYNTH_LOST_NETLIST)
 
-# synthesis of one netlist: folder, value of TTU_STATUS_LOST
+# synthesis of one netlist: folder, RTL folder, further inputs
 define synth_netlist
-$(1)/ttu.v: $(SYNTH_INPUTS)
+$(1)/ttu.v: $(SYNTH_COMMON) $(3)
 	mkdir -p $(1)
-	gatesyn tools/synth.tcl $(THREADS) rtl $(1) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl $(THREADS) $(2) $(1) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep 'FLOW-040' $(1)/synth.log
 endef
-$(eval $(call synth_netlist,$(SYNTH_DIR),0))
-$(eval $(call synth_netlist,$(SYNTH_LOST_DIR),1))
+$(eval $(call synth_netlist,$(SYNTH_DIR),rtl,$(wildcard rtl/*.sv)))
+$(eval $(call synth_netlist,$(SYNTH_LOST_DIR),$(ECO_SRC)/rtl,$(ECO_SRC_DONE)))
 
 # EQUIVALENCE WITH THE RTL
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
 # so it runs in the real synthesis folder on the copies under eq/.
 define synth_equiv
-	gatesyn tools/eq.tcl $(THREADS) rtl $(1) $(2) > $(1)/equiv.log 2>&1 || { tail -20 $(1)/equiv.log; exit 1; }
+	gatesyn tools/eq.tcl $(THREADS) $(2) $(1) > $(1)/equiv.log 2>&1 || { tail -20 $(1)/equiv.log; exit 1; }
 	cd "$$(realpath $(1))" && eqcheck --config eq/job.yaml >> $(abspath $(1))/equiv.log 2>&1 || { tail -20 $(abspath $(1))/equiv.log; exit 1; }
 	grep 'Verdict' $(1)/equiv.log
 endef
 
 synth-equiv: $(SYNTH_NETLIST)
-	$(call synth_equiv,$(SYNTH_DIR),0)
+	$(call synth_equiv,$(SYNTH_DIR),rtl)
 
 synth-lost-equiv: $(SYNTH_LOST_NETLIST)
-	$(call synth_equiv,$(SYNTH_LOST_DIR),1)
+	$(call synth_equiv,$(SYNTH_LOST_DIR),$(ECO_SRC)/rtl)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # The placed netlist (scan flops swapped and stitched, repaired) is written from
@@ -52,4 +54,4 @@ place-equiv: $(FLOW_DIR)/10_detail_place.odb
 	  $(PNR_RUN) scripts/placed_netlist.tcl > $(PLACE_EQ_DIR)/netlist.log 2>&1
 	grep -v 'TAPCELL_ASAP7_75t_R' $(PLACE_EQ_DIR)/ttu_layout.v > $(PLACE_EQ_DIR)/ttu.v
 	cp -r $(SYNTH_DIR)/stages $(PLACE_EQ_DIR)/stages
-	$(call synth_equiv,$(PLACE_EQ_DIR),0)
+	$(call synth_equiv,$(PLACE_EQ_DIR),rtl)

@@ -3,7 +3,6 @@ if {[info exists env(THREADS)]} { set threads $env(THREADS) }
 if {[llength $argv] > 0} { set threads [lindex $argv 0] }
 set rtl_dir [expr {[llength $argv] > 1 ? [lindex $argv 1] : "rtl"}]
 set out_dir [expr {[llength $argv] > 2 ? [lindex $argv 2] : "build/synth"}]
-set status_lost [expr {[llength $argv] > 3 ? [lindex $argv 3] : 1}]
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -28,7 +27,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_R
 
 # DESIGN
 set sources [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] */ttu_pkg.sv]
-read_rtl -top ttu -define TTU_STATUS_LOST=$status_lost $rtl_dir/ttu_pkg.sv {*}$sources
+read_rtl -top ttu $rtl_dir/ttu_pkg.sv {*}$sources
 
 # Registers keep their names and polarity, constant and equal ones included,
 # so that the check against the RTL can pair every flop.
