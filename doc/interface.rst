@@ -616,7 +616,7 @@ value written, whether or not it has reached its domain yet.
      - STATUS
      - ro
      - [0] TRACING, [1] STOPPED, [2] DRAINED, [3] MEM_FULL, [4] AXI_ERROR,
-       [5] RESTARTED, [6] CFG_BUSY, [7] STARTED, [8] LOST
+       [5] RESTARTED, [6] CFG_BUSY, [7] STARTED, [8] LOST (from release 1.3)
    * - 0x008
      - TRACE_WORDS
      - ro
@@ -721,8 +721,9 @@ value written, whether or not it has reached its domain yet.
      - some LOSS_TOTALn of the same sclk status copy is not zero: a SIMD has
        lost an event since the trace start. It clears with the counters when
        the next trace start begins, and like LOSS_TOTALn it shows the last
-       sclk copy, fresh or not. Writes are ignored. Added in release 1.3
-       (section Release history)
+       sclk copy, fresh or not. Writes are ignored. The bit reads LOST from
+       release 1.3 on and 0 in releases 1.0 to 1.2 and in the base layout of
+       release 1.3 (section Release history)
      - 0
 
 Status comes from the sclk and fclk domains (section Configuration and status
@@ -1296,3 +1297,6 @@ Release history
    * - 1.3
      - STATUS bit 8, LOST (section Registers). The layout carries it as a
        metal-only change on a base of release 1.2's function
+   * - 1.3.1
+     - the function of release 1.3. The base layout keeps release 1.2's
+       function, and LOST comes only with the metal-only change on it

@@ -200,8 +200,6 @@ def main():
     decoded, result = case("loss", events, config)
     if not all(source.losses for source in decoded.sources):
         failures.append("loss: some SIMD wrote no LOSS token")
-    if result.status_lost != 1:
-        failures.append("loss: STATUS LOST is 0 with events lost")
     for simd, tokens in enumerate(result.tokens):
         kinds = [token.kind for token in tokens if token.kind != "ANCHOR"]
         if any(a == b == "LOSS" for a, b in zip(kinds, kinds[1:])):
@@ -212,8 +210,6 @@ def main():
     decoded, result = case("idle_anchor", events, config)
     if sum(result.loss_total):
         failures.append("idle_anchor: events were lost")
-    if result.status_lost != 0:
-        failures.append("idle_anchor: STATUS LOST is 1 with no event lost")
     anchors = [sum(1 for token in result.tokens[simd] if token.kind == "ANCHOR")
                for simd in (2, 3)]
     if min(anchors) < 5:

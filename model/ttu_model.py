@@ -216,16 +216,6 @@ class Tokenizer:
         return token
 
 
-def status_lost(loss_totals):
-    """STATUS bit 8 (LOST) of one sclk status copy, from its LOSS_TOTALn.
-
-    LOST is 1 when some LOSS_TOTALn of the same copy is not zero. The counters
-    saturate and clear only at a trace start, so LOST is 1 from the first lost
-    event of any SIMD until the next trace start.
-    """
-    return int(any(total != 0 for total in loss_totals))
-
-
 @dataclass
 class Result:
     tokens: list            # per SIMD, in decision order
@@ -234,7 +224,6 @@ class Result:
     written: list           # per SIMD (time, event) written as tokens
     lost: list              # per SIMD (time, event) lost
     loss_total: list
-    status_lost: int        # STATUS bit 8 (LOST) of a status copy taken at the end
     pops_per_cycle: list
     stop: int
     end_cycle: int
@@ -364,5 +353,4 @@ def run(events, config):
                   image=image, written=[t.written for t in tokenizers],
                   lost=[t.lost for t in tokenizers],
                   loss_total=[t.loss_total for t in tokenizers],
-                  status_lost=status_lost([t.loss_total for t in tokenizers]),
                   pops_per_cycle=pops_per_cycle, stop=stop, end_cycle=cycle)

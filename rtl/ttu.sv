@@ -1,17 +1,6 @@
 // Shader thread-trace unit for the four SIMDs of one workgroup processor.
-
-// STATUS bit 8 (LOST) is part of the function from release 1.3 on. The base layout
-// of release 1.3 carries release 1.2's function, in which the bit reads 0: it is
-// built with TTU_STATUS_LOST defined as 0 (plan, section Spare cells).
-`ifndef TTU_STATUS_LOST
-`define TTU_STATUS_LOST 1
-`endif
-
 module ttu
   import ttu_pkg::*;
-#(
-  parameter bit STATUS_LOST = `TTU_STATUS_LOST
-)
 (
   // SIMD EVENT PORTS
   input  logic         simd0_valid,
@@ -448,9 +437,7 @@ module ttu
   );
 
   // REGISTERS
-  ttu_regs #(
-    .STATUS_LOST (STATUS_LOST)
-  ) u_regs (
+  ttu_regs u_regs (
     .pclk              (pclk_tree),
     .pclk_rst_n        (pclk_reset_n),
     .psel              (apb_psel),

@@ -1,4 +1,4 @@
-design = "designs/ttu_base.json"
+design = "design.json"
 
 [files]
 synth = "build/synth/ttu.v"

@@ -1,4 +1,4 @@
-design = "design.json"
+design = "designs/ttu_eco.json"
 
 [files]
 synth = "build/synth_lost/ttu.v"
@@ -10,3 +10,37 @@ start = "build/flow/final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "STATUS bit 8 is carried by spare cells of the base in metal only"
+
+# GOALS OF THE CHANGE
+# The plan, section Metal-only change, gives the bounds. The base holds 363,655 um of
+# signal wire and 445,126 vias. The spares used, the cells beside them and the paths through
+# the changed nets have no figure here and are bounded by the own checks of the change.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 240
+
+[[goal]]
+figure = "wire_added_um"
+value = "wire_length_um - 363655.044"
+max = 5000
+
+[[goal]]
+figure = "vias_added"
+value = "vias - 445126"
+max = 4000

@@ -1,22 +1,22 @@
 {
   "top": "ttu",
   "files": [
-    "rtl/ttu_pkg.sv",
-    "rtl/ttu_clock_gate.sv",
-    "rtl/ttu_clock_mux.sv",
-    "rtl/ttu_sync.sv",
-    "rtl/ttu_reset_sync.sv",
-    "rtl/ttu_filter.sv",
-    "rtl/ttu_tokenizer.sv",
-    "rtl/ttu_window.sv",
-    "rtl/ttu_merge.sv",
-    "rtl/ttu_packer.sv",
-    "rtl/ttu_sram.sv",
-    "rtl/ttu_buffer.sv",
-    "rtl/ttu_drain.sv",
-    "rtl/ttu_timestamp.sv",
-    "rtl/ttu_regs.sv",
-    "rtl/ttu.sv"
+    "build/eco/src/rtl/ttu_pkg.sv",
+    "build/eco/src/rtl/ttu_clock_gate.sv",
+    "build/eco/src/rtl/ttu_clock_mux.sv",
+    "build/eco/src/rtl/ttu_sync.sv",
+    "build/eco/src/rtl/ttu_reset_sync.sv",
+    "build/eco/src/rtl/ttu_filter.sv",
+    "build/eco/src/rtl/ttu_tokenizer.sv",
+    "build/eco/src/rtl/ttu_window.sv",
+    "build/eco/src/rtl/ttu_merge.sv",
+    "build/eco/src/rtl/ttu_packer.sv",
+    "build/eco/src/rtl/ttu_sram.sv",
+    "build/eco/src/rtl/ttu_buffer.sv",
+    "build/eco/src/rtl/ttu_drain.sv",
+    "build/eco/src/rtl/ttu_timestamp.sv",
+    "build/eco/src/rtl/ttu_regs.sv",
+    "build/eco/src/rtl/ttu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -67,8 +67,8 @@
     "top": "ttu_tb",
     "files": [
       "views/fakeregfile_128x64.sv",
-      "tb/ttu_tb_axi_memory.sv",
-      "tb/ttu_tb.sv"
+      "build/eco/src/tb/ttu_tb_axi_memory.sv",
+      "build/eco/src/tb/ttu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -89,7 +89,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/ttu_model.py",
+  "model": "build/eco/src/model/ttu_model.py",
   "macros": [
     "fakeregfile_128x64"
   ],
@@ -107,8 +107,5 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  },
-  "defines": [
-    "TTU_STATUS_LOST=0"
-  ]
+  }
 }
