@@ -23,6 +23,33 @@ define write_stamp
   if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo $$hash > $(1); fi
 endef
 
+# SOURCES OF THE CHANGE
+# rtl/, tb/ and model/ hold the frozen base's sources, release 1.2's function. The metal-only
+# change of release 1.3 is a set of patches in eco/: each is applied with patch -p1, in name
+# order, to a copy of those folders under $(ECO_SRC), which the change's synthesis, its
+# sign-off design file and the stopped-trace observer read. The copy is made again when the
+# content of the sources or the patches changes.
+ECO_DIR ?= build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SRC_INPUTS = $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py))
+ECO_SRC_DONE = $(ECO_SRC)/applied
+
+$(ECO_SRC)/inputs.stamp: FORCE
+	$(call write_stamp,$@,$(ECO_SRC_INPUTS))
+
+$(ECO_SRC_DONE): $(ECO_SRC)/inputs.stamp
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $@
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for p in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$p || { echo "Patch $$p does not apply"; exit 1; }; \
+	  echo "Applied $$p: $$(head -1 $$p)"; \
+	done
+	@printf '%s\n' $(ECO_PATCHES) > $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC_DONE)
+
 # SYNTHESIS
 include tools/synth.mk
 
@@ -96,7 +123,6 @@ gds: $(FLOW_DIR)/final.gds
 # M2 to M4 alone, and their wiring is spliced back into the changed layout, so M5 and the
 # layers above keep every shape of the base. Like the layout stages the change runs again
 # when the content of its inputs changes.
-ECO_DIR ?= build/eco
 ECO_SCRIPTS = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl flow/eco_scratch.py
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -173,7 +199,7 @@ endef
 include tools/checks.mk
 
 LAYOUT_CHECKS = clock-tree clock-slew hold-table gray-skew unit-placement spares
-.PHONY: checks check-slvt-share check-outline $(foreach name,$(LAYOUT_CHECKS) slvt-share outline,check-$(name)-bad)
+.PHONY: checks check-slvt-share check-outline $(foreach name,$(LAYOUT_CHECKS) slvt-share outline parasitics-base parasitics-eco,check-$(name)-bad)
 .PHONY: $(addprefix check-,$(LAYOUT_CHECKS))
 checks: $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-outline check-floorplan check-scan-shift check-xprop
 
@@ -291,7 +317,7 @@ STOPPED_ROOT = $(STOPPED_DIR)/root
 
 .PHONY: power-stopped
 power-stopped: $(STRETCH_BENCH)
-	@$(STRETCH_BENCH) $$(python3 scripts/stopped_stretch.py plusargs) > $(STOPPED_DIR)/observer.log 2>&1 \
+	@$(STRETCH_BENCH) $$(python3 scripts/stopped_stretch.py plusargs --design designs/ttu_eco.json) > $(STOPPED_DIR)/observer.log 2>&1 \
 	  || { tail -20 $(STOPPED_DIR)/observer.log; exit 1; }
 	@python3 scripts/stopped_stretch.py window --log $(STOPPED_DIR)/observer.log --config $(STOPPED_CONFIG) \
 	  --rtl $$(git describe --always --dirty) --out $(STOPPED_DIR)/stretch.txt
@@ -309,17 +335,32 @@ power-stopped: $(STRETCH_BENCH)
 	  [ $$status -eq 0 ]
 
 # BAD INPUTS
-# Every one of these must fail. The placed database has no clock tree yet.
+# Every one of these must fail. The placed database has no clock tree yet, and it is timed
+# on placement estimates, since no extracted parasitics belong to it.
+NO_PARASITICS = CHECK_SPEF_DIR=build/no_parasitics
+
 check-clock-tree-bad check-gray-skew-bad: check-%-bad:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$* CHECK_DEF=$(FLOW_DIR)/10_detail_place.def CHECK_DIR=$(CHECK_DIR)/bad
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$* CHECK_DEF=$(FLOW_DIR)/10_detail_place.def \
+	  CHECK_DIR=$(CHECK_DIR)/bad $(NO_PARASITICS)
 
 check-clock-slew-bad:
 	@CHECK_MODES="func tests/cases/clock_slew_limit.sdc" \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-slew CHECK_DEF=$(FLOW_DIR)/10_detail_place.def CHECK_DIR=$(CHECK_DIR)/bad
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-slew CHECK_DEF=$(FLOW_DIR)/10_detail_place.def \
+	  CHECK_DIR=$(CHECK_DIR)/bad $(NO_PARASITICS)
 
 check-hold-table-bad:
 	@CHECK_SDC=tests/cases/hold_heavy.sdc HOLD_TABLE=$(CHECK_DIR)/bad/hold_table.rst \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-hold-table CHECK_DEF=tests/cases/hold_heavy.def CHECK_DIR=$(CHECK_DIR)/bad
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-hold-table CHECK_DEF=tests/cases/hold_heavy.def \
+	  CHECK_DIR=$(CHECK_DIR)/bad $(NO_PARASITICS)
+
+# Each layout timed on the parasitics of the other one.
+check-parasitics-base-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree CHECK_DEF=$(FLOW_DIR)/final.def \
+	  CHECK_DIR=$(CHECK_DIR)/bad/parasitics_base CHECK_SPEF_DIR=build/signoff/ttu-eco/parasitics
+
+check-parasitics-eco-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree CHECK_DEF=$(ECO_DIR)/final.def \
+	  CHECK_DIR=$(CHECK_DIR)/bad/parasitics_eco CHECK_SPEF_DIR=build/signoff/ttu-base/parasitics
 
 check-slvt-share-bad:
 	@python3 scripts/slvt_share.py $(CHECK_LEFS) --def tests/cases/slvt_heavy.def
@@ -374,8 +415,25 @@ check-spares-bad:
 	  echo "check-spares fails on $$case: $$(grep -m1 "^FAIL .*$$fault" $(SPARES_BAD)/$$case.log)"; \
 	done
 
-checks-bad: check-unit-placement-bad check-place-bad check-floorplan-bad check-clock-tree-bad check-clock-slew-bad check-hold-table-bad \
-  check-gray-skew-bad check-slvt-share-bad check-outline-bad check-scan-shift-bad check-xprop-bad check-spares-bad
+# Cases that fail by their exit status: target, the message that must name the fault.
+BAD_CASES = clock-tree:over.the.limit:.sclk/ss.insertion gray-skew:CHECK.gray_skew.FAIL \
+  clock-slew:CHECK.clock_slew.FAIL hold-table:CHECK.hold_table.FAIL slvt-share:CHECK.slvt_share.FAIL \
+  outline:CHECK.outline.FAIL xprop:CHECK.xprop.FAIL scan-shift:CHECK.scan_shift.FAIL \
+  parasitics-base:CHECK.clock_tree.FAIL.parasitics.do.not.belong \
+  parasitics-eco:CHECK.clock_tree.FAIL.parasitics.do.not.belong \
+  eco-change:CHECK.eco_change.FAIL.2.cells.other.than.spares eco-paths:CHECK.eco_paths.FAIL.setup
+BAD_LOGS = $(CHECK_DIR)/bad_cases
+
+checks-bad: check-unit-placement-bad check-place-bad check-floorplan-bad check-spares-bad
+	@mkdir -p $(BAD_LOGS)
+	@failed=0; for item in $(BAD_CASES); do \
+	  case=$${item%%:*}; fault=$$(echo $${item#*:} | tr . ' '); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$case-bad > $(BAD_LOGS)/$$case.log 2>&1; then \
+	    echo "check-$$case passed its bad input"; failed=1; \
+	  elif ! grep -q "$$fault" $(BAD_LOGS)/$$case.log; then \
+	    echo "check-$$case failed its bad input without naming: $$fault"; tail -3 $(BAD_LOGS)/$$case.log; failed=1; \
+	  else echo "check-$$case fails on its bad input: $$(grep -m1 "$$fault" $(BAD_LOGS)/$$case.log | cut -c1-200)"; fi; \
+	done; [ $$failed -eq 0 ]
 
 # SIGN-OFF
 # The signoff command judges the whole block; the own checks above cover the targets
@@ -388,7 +446,7 @@ SIGNOFF_FLAGS ?=
 
 # The base and the layout with the metal-only change are signed off one after the other,
 # and the own checks run on both.
-signoff: final gds picture metal-eco synth-lost
+signoff: final gds picture metal-eco eco-src synth-lost
 	$(SIGNOFF) -D variant=base $(SIGNOFF_FLAGS) > build/signoff-base.log 2>&1; base=$$?; tail -40 build/signoff-base.log; \
 	  $(MAKE) --no-print-directory -k checks; base_checks=$$?; \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; eco=$$?; tail -40 build/signoff.log; \
@@ -401,7 +459,43 @@ signoff: final gds picture metal-eco synth-lost
 # its own sign-off extracted, so they run after it. The floorplan and outline checks read the base's stages, which the
 # change leaves as they are.
 ECO_CHECK_DIR = build/checks_eco
-ECO_CHECKS = $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-scan-shift
+ECO_CHECKS = $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-scan-shift check-eco-change check-eco-paths
+
+# BOUNDS OF THE CHANGE
+# The plan, section Metal-only change, gives them. The sign-off's goals bound the wire and
+# vias added, this check the nets, spares and other cells, and the paths through the nets.
+ECO_MAX_NETS = 240
+ECO_MAX_SPARES = 60
+ECO_MAX_OTHER_CELLS = 1
+ECO_MIN_SETUP_PS = 600
+ECO_MIN_HOLD_PS = 10
+ECO_NETS = $(CHECK_DIR)/eco_nets.txt
+export ECO_MIN_SETUP_PS ECO_MIN_HOLD_PS
+
+.PHONY: check-eco-change check-eco-paths check-eco-change-bad check-eco-paths-bad
+check-eco-change:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/eco_change.py --base $(FLOW_DIR)/final.def --changed $(CHECK_DEF) --max-nets $(ECO_MAX_NETS) \
+	  --max-spares $(ECO_MAX_SPARES) --max-other-cells $(ECO_MAX_OTHER_CELLS) --nets-out $(ECO_NETS) \
+	  > $(CHECK_DIR)/eco_change.log 2>&1; $(call check_verdict,eco_change,$(CHECK_DIR)/eco_change.log)
+
+check-eco-paths: check-eco-change
+	@CHECK_DEF=$(CHECK_DEF) ECO_NETS=$(ECO_NETS) $(CHECK_RUN) scripts/eco_paths.tcl > $(CHECK_DIR)/eco_paths.log 2>&1; \
+	  $(call check_verdict,eco_paths,$(CHECK_DIR)/eco_paths.log)
+
+# A cell beside the spares taken off its net, and the change timed with pclk at 1 GHz.
+check-eco-change-bad:
+	@mkdir -p $(ECO_CHECK_DIR)/bad
+	@sed '0,/( _32747_ A )/s/ ( _32747_ A )//' $(ECO_DIR)/final.def > $(ECO_CHECK_DIR)/bad/other_cell.def
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco-change CHECK_DEF=$(ECO_CHECK_DIR)/bad/other_cell.def \
+	  CHECK_DIR=$(ECO_CHECK_DIR)/bad
+
+check-eco-paths-bad:
+	@mkdir -p $(ECO_CHECK_DIR)/bad
+	@sed 's/create_clock -name pclk -period 10000/create_clock -name pclk -period 1000/' constraints/ttu_func.sdc \
+	  > $(ECO_CHECK_DIR)/bad/pclk_fast.sdc
+	@CHECK_SDC=$(ECO_CHECK_DIR)/bad/pclk_fast.sdc $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco-paths \
+	  CHECK_DEF=$(ECO_DIR)/final.def CHECK_DIR=$(ECO_CHECK_DIR)/bad CHECK_SPEF_DIR=build/signoff/ttu-eco/parasitics
 
 .PHONY: checks-eco
 checks-eco:
@@ -419,7 +513,7 @@ masks:
 # CONTINUOUS INTEGRATION
 ci: ci-signoff ci-flow ci-early
 
-ci-signoff:
+ci-signoff: eco-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
 ci-flow: place check-place check-place-bad check-floorplan check-floorplan-bad check-unit-placement-bad place-equiv

@@ -1527,15 +1527,30 @@ had to be taken from a copy on M4 and below (section Metal-only change). Five
 AND4 of 48 are left there, so the next base should give the register groups
 more AND4 if another summary over a wide field is likely.
 
-The base RTL
-------------
+Next base
+---------
 
-The RTL holds the current function. The base layout carries release 1.2's
-function, in which STATUS bit 8 reads 0, and is synthesized with the define
-TTU_STATUS_LOST = 0, which sets the top's parameter STATUS_LOST to 0. The
-sign-off judges the base with the same define and the layout with the change
-without it. The change itself is a script on the base's routed database that
-only connects spares (section Metal-only change).
+The base is released, so its clock tree stays as it is. Its fclk skew in the
+own check is 79 ps against 80 ps, because the four bank read gates take the
+root-level fclk tap beside bank 0, and bank 0's read pins then come 79 ps
+before the latest drain flop. The next base should feed the read gates from a
+tap one level below the root, as the drain's FIFO gates are fed, so that the
+read pins arrive with the drain's flops. The level is to be judged on the
+tree at placement, before routing, with the spares in place.
+
+Frozen sources
+--------------
+
+rtl/, tb/ and model/ hold the base's sources, release 1.2's function, in
+which STATUS bit 8 reads 0, and ``make`` builds the base's database from them
+alone. The testbench differs from release 1.2's in two places: every STATUS
+read checks that bits 31:8 read 0, and the stall release sweep of the stop
+run aligns each release to a planned phase of fclk against sclk. The change's
+RTL, testbench cases and model are patches in eco/, which ``make eco-src``
+applies in name order to a copy under ``build/eco/src``. The change's
+synthesis, its sign-off design file and the stopped-trace observer read that
+copy. The change itself is a script on the base's routed database that only
+connects spares (section Metal-only change).
 
 Metal-only change
 =================
@@ -1569,6 +1584,46 @@ nearest copy behind its buffers and inverters that stays on M4 and below,
 through a spare inverter where the copy is inverted. The change therefore
 alters M1 to M4 and V1 to V3, and the sign-off's frozen check holds V4 to V8
 and M5 to M9 with the base's cells, pins and outline.
+
+Bounds
+------
+
+The change must stay a small patch on the base. We bound it in the sign-off's
+goals of the changed layout and in two own checks of it (``make check-eco-change``
+and ``make check-eco-paths``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - cells added, removed, resized or moved
+     - 0
+     - a change in metal only
+   * - nets rerouted
+     - at most 240
+     - the 128 status bits, the tree and the decode, with room for a few
+       inputs taken behind buffers
+   * - wire added
+     - at most 5,000 um
+     - 1.4% of the base's 363,655 um, so that the wire and its coupling stay
+       within what the base's timing margins were sized for
+   * - vias added
+     - at most 4,000
+     - about 30 for each rerouted net at most
+   * - spares used
+     - at most 60
+     - the register groups' 48 AND4 and a decode of a dozen gates
+   * - other cells reconnected
+     - at most 1
+     - only the prdata[8] port buffer moves to the new read data net
+   * - setup through the changed nets at SS
+     - at least 600 ps
+     - the APB read path keeps most of its 745 ps in the base
+   * - hold through the changed nets at FF
+     - at least 10 ps
+     - the block's hold margin of 9 ps in its own ECO, plus a picosecond
 
 Reference model
 ===============

@@ -74,6 +74,18 @@ proc read_mode {sdc_file} {
 }
 
 # PARASITICS
+# Parasitics from another layout time without an error, so every check first proves that
+# the files come from a sign-off run that read this layout and hold exactly its nets.
+proc check_parasitics {files} {
+  global layout_def
+  if {[catch {exec python3 scripts/spef_match.py --def $layout_def {*}[lsort -unique $files]} output]} {
+    puts $output
+    set reason [lindex [lsearch -all -inline [split $output \n] {SPEF MISMATCH*}] 0]
+    check_result FAIL "parasitics do not belong to $layout_def: [expr {$reason eq {} ? [lindex [split $output \n] end] : $reason}]"
+  }
+  puts $output
+}
+
 # The extracted SPEF of each corner is used where it exists. Otherwise every corner falls
 # back to the placement estimate, and the summary line says so.
 proc read_parasitics {} {
@@ -89,6 +101,7 @@ proc read_parasitics {} {
     }
   }
   if {[dict size $found] == [llength $check_corners]} {
+    check_parasitics [dict values $found]
     dict for {corner file} $found {
       read_spef -corner $corner $file
     }
