@@ -44,3 +44,19 @@ max = 5000
 figure = "vias_added"
 value = "vias - 445126"
 max = 4000
+
+# FAULTS OF THE CHANGE
+# The mutant draw holds no mutant of the LOST logic, so each of these damages the change's
+# RTL in its built copy, and the bench run of the overload test, which holds the LOST cases
+# of single-SIMD losses and trace starts, must fail on it.
+[[fault]]
+patch = "tests/faults/lost_stuck_low.patch"
+fails = "bench:run/test=overload,verilator+seed+3"
+
+[[fault]]
+patch = "tests/faults/lost_total0_only.patch"
+fails = "bench:run/test=overload,verilator+seed+3"
+
+[[fault]]
+patch = "tests/faults/lost_sticky.patch"
+fails = "bench:run/test=overload,verilator+seed+3"
