@@ -2,4 +2,4 @@ include = "signoff/ttu.toml"
 
 [power]
 from_ns = 16716.08
-to_ns = 17287.9
+to_ns = 17307.9
