@@ -45,6 +45,18 @@ flops, into ``apb_prdata[8]``. They keep about 1 ns of setup against the APB
 budgets, and hold at the port falls from +68.5 to +40.6 ps at FF in func mode
 (run record "Metal-only ECO").
 
+Sources of the change
+=====================
+
+From release 1.3.1 the RTL in rtl/ is the base's, release 1.2's function, in
+which STATUS bit 8 reads 0. The RTL with LOST is rtl/ with the patches of
+eco/ applied in name order (``make eco-src`` writes it to
+``build/eco/src/rtl``), and the same holds for the testbench and the
+reference model. A chip simulation of the handed-off block must therefore
+take the patched copy, or the netlist of the changed layout
+(``build/eco/final.v``), and not rtl/ alone. The layouts and every hand-off
+view are those of release 1.3.
+
 Spare cells
 ===========
 
