@@ -11,7 +11,8 @@ Every figure below comes from release 1.3, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout at commit dc90309, with the
 reports of the layout that is handed off in ``build/signoff/ttu-eco``, its
 own checks in ``build/checks_eco`` and its layout in ``build/eco`` (run record
-"Release 1.3"), unless a line names release 1.2.
+"Release 1.3"), unless a line names release 1.2. Release 1.3.1 (commit 062f2af, run record
+"Release 1.3.1") rebuilt both layouts byte for byte, so these figures hold for it too.
 
 Release 1.3 changes one register bit, and only in metal (section Register
 change of release 1.3). The ports, their function apart from STATUS bit 8,

@@ -201,3 +201,20 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0 router violations in the change
      - 0 deck markers judged (see run record "Metal-only ECO")
      - 7,389.6 cells with 80.8 of spares, hold cells 1.92%, power 43.41 mW, 205 nets rerouted
+   * - DRC seeds 5 to 10 on release 1.3's changed layout (dc90309 build, same ``final.def`` as 1.3.1)
+     - drc only
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 0 deck markers judged in each; the last 6 of the change's 19 windows judged
+     - n/a
+   * - Release 1.3.1, clean checkout (062f2af): frozen sources, change as patches in eco/
+     - both sign-offs (SIGNOFF PASS, goals and faults on the change), views, release; every own
+       check PASS on both
+     - +60.7
+     - 0
+     - +8.7 (FF)
+     - 0 router violations in the change
+     - 0 deck markers judged
+     - 7,389.6 cells with 80.8 of spares, both layouts identical to 1.3's, 205 nets rerouted

@@ -10,7 +10,7 @@ ttu-base,exceptions,24
 ttu-base,hold_slack_ns,0.008693
 ttu-base,max_delays_ns,0.909
 ttu-base,period_ns,0.943
-ttu-base,power_mw,43.4114
+ttu-base,power_mw,43.425
 ttu-base,setup_slack_ns,0.060684
 ttu-base,synth_cells,32300
 ttu-base,timed_endpoints,52957
@@ -30,4 +30,6 @@ ttu-eco,power_mw,43.4127
 ttu-eco,setup_slack_ns,0.060685
 ttu-eco,synth_cells,32203
 ttu-eco,timed_endpoints,52957
+ttu-eco,vias_added,2727
+ttu-eco,wire_added_um,3580.79
 ttu-eco,wire_length_um,367236
