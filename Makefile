@@ -2,14 +2,51 @@
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_DIR ?= build/flow
-NETLIST ?= build/synth/ttu.v
+
+# SPEED GRADE
+# The standard grade builds in build/, the fast grade (GRADE=fast) in build/fast/. Both read
+# the same constraints, with the periods, crossing bound and port budgets of the grade's file
+# in constraints/, and the same layout scripts, with the fast grade's own settings last.
+GRADE ?= standard
+ifeq ($(GRADE),standard)
+GRADE_DIR = build
+GRADE_SETTINGS =
+else
+GRADE_DIR = build/$(GRADE)
+GRADE_SETTINGS = flow/settings_$(GRADE).tcl
+endif
+TTU_GRADE = $(GRADE)
+SDC_GRADE = constraints/grade_$(GRADE).sdc
+
+FLOW_DIR ?= $(GRADE_DIR)/flow
+NETLIST ?= $(GRADE_DIR)/synth/ttu.v
+
+# The fast grade's layout checks read its own sign-off parasitics and spare plan, its views
+# and tables go beside the standard grade's, and its own checks simulate the released RTL.
+ifeq ($(GRADE),fast)
+CHECK_SPEF_DIR = build/signoff/ttu-fast/parasitics
+CHECK_SPARE_PLAN = flow/spare_plan_fast.txt
+CHECK_SPARE_FLOP = SDFHx1
+export CHECK_SPEF_DIR CHECK_SPARE_PLAN CHECK_SPARE_FLOP
+VIEWS_FLOW = $(FLOW_DIR)
+VIEWS_DIR = $(GRADE_DIR)/views
+HOLD_TABLE_DOC = doc/hold_table_fast.rst
+PICTURE_NAME = ttu_fast
+SIGNOFF_DIR = build/signoff/ttu-fast
+LAYOUT = $(FLOW_DIR)/final.def
+POWER_DIR = $(GRADE_DIR)/power_table
+POWER_TABLE = doc/power_table_fast.rst
+POWER_LIMITS = signoff/ttu_fast.limits.toml
+STOPPED_CONFIG = signoff/ttu_fast_stopped.toml
+STOPPED_DESIGN = designs/ttu_fast.json
+XPROP_RTL = $(ECO_SRC)/rtl
+endif
 SDC_FUNC ?= constraints/ttu_func.sdc
 SDC_SHIFT ?= constraints/ttu_shift.sdc
 
 include tools/flow.mk
 
-export THREADS PLATFORM_DIR FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT
+export THREADS PLATFORM_DIR FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT TTU_GRADE
 
 .PHONY: all floorplan place cts route eco final gds picture check-floorplan clean FORCE
 all: final gds
@@ -55,7 +92,7 @@ include tools/synth.mk
 
 # LAYOUT STAGES
 # stage name, script, previous stage, further inputs
-LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl
+LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl $(GRADE_SETTINGS) $(SDC_GRADE)
 UNIT_REGIONS = flow/unit_regions.txt
 
 define layout_stage
@@ -174,9 +211,10 @@ $(FLOW_DIR)/ttu_layout.png: $(FLOW_DIR)/final.def flow/layout_picture.py
 	  $(PICTURE_LEFS) --width $(PICTURE_WIDTH) --out $@ > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
+PICTURE_NAME ?= ttu
 picture: $(FLOW_DIR)/ttu_placed.png $(FLOW_DIR)/ttu_layout.png
-	cp $(FLOW_DIR)/ttu_placed.png doc/ttu_placed.png
-	cp $(FLOW_DIR)/ttu_layout.png doc/ttu_layout.png
+	cp $(FLOW_DIR)/ttu_placed.png doc/$(PICTURE_NAME)_placed.png
+	cp $(FLOW_DIR)/ttu_layout.png doc/$(PICTURE_NAME)_layout.png
 
 # HAND-OFF VIEWS FOR CHIP INTEGRATION
 include tools/views.mk
@@ -184,8 +222,8 @@ include tools/views.mk
 # OWN SIGN-OFF CHECKS
 # Each check prints one line, CHECK name PASS|FAIL figure, and fails unless both that
 # line and the exit status pass.
-CHECK_DIR = build/checks
-STOPPED_DIR = build/stopped
+CHECK_DIR = $(GRADE_DIR)/checks
+STOPPED_DIR = $(GRADE_DIR)/stopped
 CHECK_DEF ?= $(FLOW_DIR)/final.def
 CHECK_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -217,9 +255,10 @@ check-outline:
 # HOLD TABLE
 # The committed copy in doc comes from the final layout, with the line that names its run.
 .PHONY: hold-table
+HOLD_TABLE_DOC ?= doc/hold_table.rst
 hold-table: check-hold-table
 	{ cat $(CHECK_DIR)/hold_table.rst; echo; \
-	  echo "Copied into doc by \`\`make hold-table\`\` from the layout of commit $$(git rev-parse --short HEAD)."; } > doc/hold_table.rst
+	  echo "Copied into doc by \`\`make hold-table$(if $(filter fast,$(GRADE)), GRADE=fast)\`\` from the layout of commit $$(git rev-parse --short HEAD)."; } > $(HOLD_TABLE_DOC)
 
 # EXCEPTION ENDPOINTS
 # The plan's table of timing exceptions counts the endpoints that each one covers.
@@ -261,7 +300,7 @@ LAYOUT ?= $(ECO_DIR)/final.def
 POWER_DIR ?= build/power_table
 POWER_COMMIT ?= $(shell git rev-parse --short HEAD)
 POWER_TABLE ?= doc/power_table.rst
-POWER_LIMITS = signoff/ttu.limits.toml
+POWER_LIMITS ?= signoff/ttu.limits.toml
 POWER_ARGS = --signoff $(SIGNOFF_DIR) --layout $(LAYOUT) --commit $(POWER_COMMIT)
 
 .PHONY: power-units power-table power-table-bad power-groups
@@ -313,11 +352,12 @@ power-table-bad: power-units
 # overridden, so it runs in a folder of links in which they are FLOW_DIR and NETLIST.
 STOPPED_JOBS ?= 4
 STOPPED_CONFIG ?= signoff/ttu_stopped.toml
+STOPPED_DESIGN ?= designs/ttu_eco.json
 STOPPED_ROOT = $(STOPPED_DIR)/root
 
 .PHONY: power-stopped
 power-stopped: $(STRETCH_BENCH)
-	@$(STRETCH_BENCH) $$(python3 scripts/stopped_stretch.py plusargs --design designs/ttu_eco.json) > $(STOPPED_DIR)/observer.log 2>&1 \
+	@$(STRETCH_BENCH) $$(python3 scripts/stopped_stretch.py plusargs --design $(STOPPED_DESIGN)) > $(STOPPED_DIR)/observer.log 2>&1 \
 	  || { tail -20 $(STOPPED_DIR)/observer.log; exit 1; }
 	@python3 scripts/stopped_stretch.py window --log $(STOPPED_DIR)/observer.log --config $(STOPPED_CONFIG) \
 	  --rtl $$(git describe --always --dirty) --out $(STOPPED_DIR)/stretch.txt
@@ -327,6 +367,7 @@ power-stopped: $(STRETCH_BENCH)
 	@ln -s $(abspath $(ECO_DIR)) $(STOPPED_ROOT)/build/eco
 	@ln -s $(abspath $(NETLIST)) $(STOPPED_ROOT)/build/synth/ttu.v
 	@ln -s $(abspath $(SYNTH_LOST_DIR)) $(STOPPED_ROOT)/build/synth_lost
+	@[ $(GRADE) = standard ] || ln -s $(abspath $(GRADE_DIR)) $(STOPPED_ROOT)/build/$(GRADE)
 	@cd $(STOPPED_ROOT) && signoff run $(abspath $(STOPPED_CONFIG)) --only power --out $(CURDIR)/$(STOPPED_DIR)/so-power \
 	  -j $(STOPPED_JOBS) > $(CURDIR)/$(STOPPED_DIR)/so-power.log 2>&1; status=$$?; \
 	  tail -3 $(CURDIR)/$(STOPPED_DIR)/so-power.log; [ $$status -eq 0 ]
@@ -444,14 +485,26 @@ SIGNOFF = signoff run signoff/ttu.toml
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
-# The base and the layout with the metal-only change are signed off one after the other,
-# and the own checks run on both.
-signoff: final gds picture metal-eco eco-src synth-lost
+# The base, the layout with the metal-only change and the fast grade are signed off one
+# after the other, and the own checks run on each.
+signoff: final gds picture metal-eco eco-src synth-lost fast-layout
 	$(SIGNOFF) -D variant=base $(SIGNOFF_FLAGS) > build/signoff-base.log 2>&1; base=$$?; tail -40 build/signoff-base.log; \
 	  $(MAKE) --no-print-directory -k checks; base_checks=$$?; \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; eco=$$?; tail -40 build/signoff.log; \
 	  $(MAKE) --no-print-directory -k checks-eco; eco_checks=$$?; \
-	  [ $$base -eq 0 ] && [ $$base_checks -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_checks -eq 0 ]
+	  $(MAKE) --no-print-directory signoff-fast; fast=$$?; \
+	  [ $$base -eq 0 ] && [ $$base_checks -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_checks -eq 0 ] && [ $$fast -eq 0 ]
+
+# FAST GRADE
+# Its layout is built in its own folders, from the released RTL synthesized at its periods.
+.PHONY: fast-layout signoff-fast
+fast-layout: eco-src
+	@$(MAKE) --no-print-directory GRADE=fast final gds picture
+
+signoff-fast: fast-layout
+	signoff run signoff/ttu_fast.toml $(SIGNOFF_FLAGS) > build/signoff-fast.log 2>&1; fast=$$?; tail -40 build/signoff-fast.log; \
+	  $(MAKE) --no-print-directory -k GRADE=fast checks; fast_checks=$$?; \
+	  [ $$fast -eq 0 ] && [ $$fast_checks -eq 0 ]
 
 # OWN CHECKS OF THE CHANGED LAYOUT
 # The layout checks and the scan shift judge the changed layout, with the spares that the
@@ -515,6 +568,7 @@ ci: ci-signoff ci-flow ci-early
 
 ci-signoff: eco-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+	signoff run signoff/ttu_fast.toml --only lock,design,bench --out build/ci/signoff-fast
 
 ci-flow: place check-place check-place-bad check-floorplan check-floorplan-bad check-unit-placement-bad place-equiv
 

@@ -1,6 +1,12 @@
+# SPEED GRADE
+# The periods of sclk and fclk, the crossing bound and the port budgets belong to the speed
+# grade, which TTU_GRADE names: the mode's vars in the sign-off configuration, the
+# environment in the flow.
+source constraints/grade_$::env(TTU_GRADE).sdc
+
 # CLOCKS
-create_clock -name sclk -period 943 [get_ports sclk]
-create_clock -name fclk -period 909 [get_ports fclk]
+create_clock -name sclk -period $sclk_period [get_ports sclk]
+create_clock -name fclk -period $fclk_period [get_ports fclk]
 create_clock -name tclk -period 10000 [get_ports tclk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -50,30 +56,30 @@ source /opt/signoff/sdc.tcl
 # SIMD EVENT PORTS (sclk)
 set simd_clock [at_mean_arrival sclk]
 set simd_inputs [get_ports {simd*_valid simd*_event*}]
-set_input_delay {*}$simd_clock -max 420 $simd_inputs
+set_input_delay {*}$simd_clock -max $simd_input_max $simd_inputs
 set_input_delay {*}$simd_clock -min 0 $simd_inputs
 
 # AXI WRITE MASTER (fclk)
 set axi_clock [at_mean_arrival fclk]
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp*}]
 set axi_outputs [get_ports {axi_awvalid axi_awaddr* axi_awlen* axi_awcache* axi_awprot* axi_wvalid axi_wdata* axi_wlast axi_bready}]
-set_input_delay {*}$axi_clock -max 450 $axi_inputs
+set_input_delay {*}$axi_clock -max $axi_input_max $axi_inputs
 set_input_delay {*}$axi_clock -min 0 $axi_inputs
-set_output_delay {*}$axi_clock -max 500 $axi_outputs
+set_output_delay {*}$axi_clock -max $axi_output_max $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # GLOBAL TIMESTAMP (tclk)
 set timestamp_clock [at_mean_arrival tclk]
-set_input_delay {*}$timestamp_clock -max 4500 [get_ports ts_gray*]
+set_input_delay {*}$timestamp_clock -max $timestamp_input_max [get_ports ts_gray*]
 set_input_delay {*}$timestamp_clock -min 0 [get_ports ts_gray*]
 
 # APB REGISTERS (pclk)
 set apb_clock [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_input_delay {*}$apb_clock -max 4000 $apb_inputs
+set_input_delay {*}$apb_clock -max $apb_input_max $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
-set_output_delay {*}$apb_clock -max 4000 $apb_outputs
+set_output_delay {*}$apb_clock -max $apb_output_max $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # RESETS
@@ -84,33 +90,33 @@ set_input_delay 0 -clock sclk [get_ports sclk_rst_n]
 set_input_delay 0 -clock fclk [get_ports fclk_rst_n]
 set_input_delay 0 -clock pclk [get_ports pclk_rst_n]
 set reset_inputs [get_ports {sclk_rst_n fclk_rst_n pclk_rst_n}]
-set_max_delay 909 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_max -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CLOCK CROSSINGS
 # Every crossing between the asynchronous clocks ends in a two-flop synchronizer
 # or in held data that a synchronized request loads. Each path is bounded to
-# 909 ps, within one destination period, so that the bits of a Gray pointer or
-# of a held word arrive together, and hold is not checked.
+# one fclk period, within one destination period, so that the bits of a Gray
+# pointer or of a held word arrive together, and hold is not checked.
 
 # Trace buffer pointers and restart handshake
-set_max_delay 909 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks fclk]
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks fclk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks sclk]
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks sclk]
 
 # Timestamp capture into sclk
-set_max_delay 909 -ignore_clock_latency -from [get_clocks tclk] -to [get_clocks sclk]
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks tclk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks tclk] -to [get_clocks sclk]
 
 # Configuration out of pclk
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk]
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks sclk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks fclk]
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks fclk]
 
 # Status into pclk
-set_max_delay 909 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks pclk]
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks pclk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks pclk]
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks pclk]

@@ -74,7 +74,6 @@ proc driver_location {net} {
 # and took 66 ps.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_gate_cell ICGx2_ASAP7_75t_R
-set sram_tap_reference {wclk {u_packer.u_stage_gate.u_icg 1} rclk {u_drain.g_fifo*.u_gate.u_icg 1}}
 set sram_buffer_position 0.5   ;# from the tap (0) to the gate (1)
 set buffer_master [$db findMaster $sram_clock_buffer]
 set tap_drivers {}

@@ -50,6 +50,16 @@ set clock_layers M4-M7
 set place_density 0.62
 set unit_regions_file flow/unit_regions.txt
 
+# SPARES
+set spare_plan_file flow/spare_plan.txt
+set spare_flop DFFHQNx1
+
+# CLOCK TREE
+# Each SRAM clock gate is fed from the register tree: a write gate from the net one level
+# above that of the packer's staging gate, a read gate from the net one level above that of
+# the drain's FIFO gates.
+set sram_tap_reference {wclk {u_packer.u_stage_gate.u_icg 1} rclk {u_drain.g_fifo*.u_gate.u_icg 1}}
+
 # REPAIR
 # The flow's sessions read the constraints before any parasitics, so a port budget can
 # take another reference register than sign-off does, and its paths read up to 10 ps

@@ -1,6 +1,9 @@
 set flow_dir $::env(FLOW_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 source flow/settings.tcl
+if {$::env(TTU_GRADE) ne "standard"} {
+  source flow/settings_$::env(TTU_GRADE).tcl
+}
 set_thread_count $::env(THREADS)
 
 # LIBRARIES

@@ -1,6 +1,4 @@
-set spare_plan_file flow/spare_plan.txt
 set spare_suffix _ASAP7_75t_L
-set spare_flop DFFHQNx1
 set spare_rows 3                    ;# rows of one group around its anchor
 set spare_margin_x 2.0              ;# um, anchor from a box edge
 set spare_margin_y 1.0

@@ -2,11 +2,12 @@ set check_name gray_skew
 source scripts/layout_session.tcl
 
 # GRAY BUSES
-# name, source register, its clock, first synchronizer stage, its clock, its period in ps, width
+# name, source register, its clock, first synchronizer stage, its clock, width
+# The destination period is that of the constraints, so each speed grade is judged at its own.
 set buses {
-  {ts_gray  {^u_timestamp\.gray_capture\\?\[(\d+)\\?\]}  tclk {^u_timestamp\.gray_bit\\?\[(\d+)\\?\]\.u_sync\.stage1} sclk 943 48}
-  {wr_ptr   {^u_buffer\.wr_ptr_gray\\?\[(\d+)\\?\]} sclk {^u_drain\.g_wr_sync\\?\[(\d+)\\?\]\.u_sync\.stage1}  fclk 909 10}
-  {rd_ptr   {^u_drain\.rd_ptr_gray\\?\[(\d+)\\?\]} fclk {^u_buffer\.g_rd_sync\\?\[(\d+)\\?\]\.u_sync\.stage1} sclk 943 10}
+  {ts_gray  {^u_timestamp\.gray_capture\\?\[(\d+)\\?\]}  tclk {^u_timestamp\.gray_bit\\?\[(\d+)\\?\]\.u_sync\.stage1} sclk 48}
+  {wr_ptr   {^u_buffer\.wr_ptr_gray\\?\[(\d+)\\?\]} sclk {^u_drain\.g_wr_sync\\?\[(\d+)\\?\]\.u_sync\.stage1}  fclk 10}
+  {rd_ptr   {^u_drain\.rd_ptr_gray\\?\[(\d+)\\?\]} fclk {^u_buffer\.g_rd_sync\\?\[(\d+)\\?\]\.u_sync\.stage1} sclk 10}
 }
 
 # EARLY AND LATE ARRIVAL OF ONE CLOCK AT A PIN
@@ -51,7 +52,8 @@ run_check {
   set failures {}
   set figures {}
   foreach bus $buses {
-    lassign $bus name source_pattern source_clock sink_pattern sink_clock period width
+    lassign $bus name source_pattern source_clock sink_pattern sink_clock width
+    set period [get_property [get_clocks $sink_clock] period]
 
     # DESTINATION FLOPS AND THEIR SOURCES
     # Each first stage must be fed by exactly one register, the source bit of its own
@@ -111,7 +113,7 @@ run_check {
         continue
       }
       set spread [expr {[lindex $last 0] - [lindex $first 0]}]
-      puts [format "%-7s %-3s %2d bits  spread %7.1f ps (bit %d to bit %d), limit %d ps" \
+      puts [format "%-7s %-3s %2d bits  spread %7.1f ps (bit %d to bit %d), limit %.0f ps" \
         $name $corner [dict size $bits] $spread [lindex $first 1] [lindex $last 1] $period]
       lappend figures [format "%s/%s %.0f" $name $corner $spread]
       if {$spread > $period} {

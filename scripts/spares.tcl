@@ -165,6 +165,84 @@ proc clock_source {iterm} {
   return [list "" $inversions]
 }
 
+# Walks forward from a net through buffers and inverters. Returns the pins that end the walk.
+proc net_loads {net} {
+  set loads {}
+  set queue [list $net]
+  for {set depth 0} {$depth < 64 && [llength $queue] > 0} {incr depth} {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend loads $bterm
+      }
+    }
+    set queue $next
+  }
+  return $loads
+}
+
+# SCAN PINS OF A SPARE FLOP
+# A spare scan flop is on a chain: its enable comes from the scan_en port and its output
+# reaches only the next scan input, a lockup latch or the gate of a scan output.
+proc scan_pin_fault {iterm} {
+  set net [$iterm getNet]
+  set pin [[$iterm getMTerm] getName]
+  if {$net eq "NULL"} {
+    return "[pin_name $iterm] is on no net, not on a scan chain"
+  }
+  if {$pin eq "SE"} {
+    set walk $net
+    for {set depth 0} {$depth < 64} {incr depth} {
+      if {[llength [$walk getBTerms]] > 0} {
+        break
+      }
+      set output [$walk getFirstOutput]
+      if {$output eq "NULL" || ![is_buffer [[[$output getInst] getMaster] getName]]} {
+        return "[pin_name $iterm] is on [$net getName], which does not come from the port scan_en"
+      }
+      set walk [[[$output getInst] findITerm A] getNet]
+    }
+    if {[lsearch [lmap bterm [$walk getBTerms] {$bterm getName}] scan_en] < 0} {
+      return "[pin_name $iterm] is on [$net getName], which does not come from the port scan_en"
+    }
+    return ""
+  }
+  if {$pin eq "SI"} {
+    if {[string match spare_*_tie [$net getName]]} {
+      return "[pin_name $iterm] is still on its tie net, not on a scan chain"
+    }
+    return ""
+  }
+  foreach load [net_loads $net] {
+    if {[catch {$load getMTerm}]} {
+      if {![string match scan_out* [$load getName]]} {
+        return "[pin_name $iterm] reaches the port [$load getName], not a scan output"
+      }
+      continue
+    }
+    set load_pin [[$load getMTerm] getName]
+    set load_name [string map {\\ {}} [[$load getInst] getName]]
+    if {$load_pin ne "SI" && ![string match scan_lockup_* $load_name] && ![string match scan_out_gate_* $load_name]} {
+      return "[pin_name $iterm] reaches [pin_name $load], not the next scan input"
+    }
+  }
+  return ""
+}
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -176,7 +254,8 @@ run_check {
   set regions_file [setting CHECK_REGIONS flow/unit_regions.txt]
   set used_file [setting SPARES_USED ""]
   set suffix _ASAP7_75t_L
-  set flop_master DFFHQNx1$suffix
+  set flop_master [setting CHECK_SPARE_FLOP DFFHQNx1]$suffix
+  set scan_spares [string match SDFH* $flop_master]
 
   lassign [read_plan $plan_file] recipes groups
   set boxes [read_boxes $regions_file]
@@ -300,6 +379,13 @@ run_check {
             not the $domain root at [$mux getName]"
         } elseif {$inversions % 2} {
           lappend failures "[pin_name $iterm] sees $domain inverted"
+        }
+        continue
+      }
+      if {$scan_spares && $kind eq "dff" && !$is_used && [$mterm getName] in {SI SE QN}} {
+        set fault [scan_pin_fault $iterm]
+        if {$fault ne ""} {
+          lappend failures $fault
         }
         continue
       }
