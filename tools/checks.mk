@@ -2,13 +2,14 @@
 SIM_RUN = poppy sim
 CHECK_DIR ?= build/checks
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
-RTL_FILES = rtl/ttu_pkg.sv $(filter-out rtl/ttu_pkg.sv,$(wildcard rtl/*.sv))
+XPROP_RTL ?= rtl
+RTL_FILES = $(XPROP_RTL)/ttu_pkg.sv $(filter-out %/ttu_pkg.sv,$(wildcard $(XPROP_RTL)/*.sv))
 XPROP_VIEWS = views/ICGx1_ASAP7_75t_R.sv views/fakeregfile_128x64.sv
 
 .PHONY: check-xprop check-xprop-bad check-scan-shift check-scan-shift-bad
 
 # FOUR-STATE RESET
-check-xprop:
+check-xprop: $(if $(filter-out rtl,$(XPROP_RTL)),$(ECO_SRC_DONE))
 	@mkdir -p $(CHECK_DIR)
 	@$(SIM_RUN) $(RTL_FILES) $(XPROP_VIEWS) scripts/xprop_tb.sv --top xprop_tb \
 	  > $(CHECK_DIR)/xprop.log 2>&1; \

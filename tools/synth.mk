@@ -6,25 +6,32 @@
 THREADS ?= 8
 SYNTH_DIR = build/synth
 SYNTH_LOST_DIR = build/synth_lost
+SYNTH_FAST_DIR = build/fast/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/ttu.v
 SYNTH_LOST_NETLIST = $(SYNTH_LOST_DIR)/ttu.v
+SYNTH_FAST_NETLIST = $(SYNTH_FAST_DIR)/ttu.v
 SYNTH_COMMON = tools/synth.tcl constraints/ttu_func.sdc
 
-.PHONY: synth synth-lost synth-equiv synth-lost-equiv place-equiv
+.PHONY: synth synth-lost synth-fast synth-equiv synth-lost-equiv synth-fast-equiv place-equiv
 
 synth: $(SYNTH_NETLIST)
 
 synth-lost: $(SYNTH_LOST_NETLIST)
 
-# synthesis of one netlist: folder, RTL folder, further inputs
+synth-fast: $(SYNTH_FAST_NETLIST)
+
+# synthesis of one netlist: folder, RTL folder, speed grade, further inputs
+# An SDC line that gatesyn cannot run is only its warning SDC-002, so the log must have none.
 define synth_netlist
-$(1)/ttu.v: $(SYNTH_COMMON) $(3)
+$(1)/ttu.v: $(SYNTH_COMMON) constraints/grade_$(3).sdc $(4)
 	mkdir -p $(1)
-	gatesyn tools/synth.tcl $(THREADS) $(2) $(1) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	TTU_GRADE=$(3) gatesyn tools/synth.tcl $(THREADS) $(2) $(1) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	! grep 'SDC-002' $(1)/synth.log || { rm -f $(1)/ttu.v; exit 1; }
 	grep 'FLOW-040' $(1)/synth.log
 endef
-$(eval $(call synth_netlist,$(SYNTH_DIR),rtl,$(wildcard rtl/*.sv)))
-$(eval $(call synth_netlist,$(SYNTH_LOST_DIR),$(ECO_SRC)/rtl,$(ECO_SRC_DONE)))
+$(eval $(call synth_netlist,$(SYNTH_DIR),rtl,standard,$(wildcard rtl/*.sv)))
+$(eval $(call synth_netlist,$(SYNTH_LOST_DIR),$(ECO_SRC)/rtl,standard,$(ECO_SRC_DONE)))
+$(eval $(call synth_netlist,$(SYNTH_FAST_DIR),$(ECO_SRC)/rtl,fast,$(ECO_SRC_DONE)))
 
 # EQUIVALENCE WITH THE RTL
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
@@ -40,6 +47,9 @@ synth-equiv: $(SYNTH_NETLIST)
 
 synth-lost-equiv: $(SYNTH_LOST_NETLIST)
 	$(call synth_equiv,$(SYNTH_LOST_DIR),$(ECO_SRC)/rtl)
+
+synth-fast-equiv: $(SYNTH_FAST_NETLIST)
+	$(call synth_equiv,$(SYNTH_FAST_DIR),$(ECO_SRC)/rtl)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # The placed netlist (scan flops swapped and stitched, repaired) is written from
