@@ -1655,3 +1655,309 @@ before the 2^48 wrap, four SIMDs issuing every cycle (losses), two busy and
 two idle SIMDs for 30,000 cycles (no loss, two pops every cycle), a window
 depth of 8 and an image cut in mid-token. ``--plant`` corrupts one delta in the
 image and must make it fail.
+
+Fast speed grade
+================
+
+The fast speed grade, level ``ttu-fast``, is a second layout of the released
+function at sclk 0.832 ns (1.202 GHz) and fclk 0.802 ns (1.247 GHz). It is
+built from the frozen sources with the patches of eco/ applied, so STATUS bit
+8 (LOST) is in its RTL, and it makes no RTL change. Its synthesis, Vt choice,
+placement, clock trees and repair are its own, in a build folder of its own,
+and the standard grade's layouts ``ttu-base`` and ``ttu-eco`` stay as
+released. tclk, pclk and ``scan_clk`` stay at 100 MHz, and the limits are in
+``signoff/ttu_fast.limits.toml``. Every fast-grade figure in this section is
+a plan value or an estimate from the standard grade's release 1.3.1 layout,
+and the grade's own runs stand in its run record.
+
+What the grade keeps
+--------------------
+
+The outline (163.62 x 109.08 um), the pin positions, the SRAM row, the unit
+regions and the eight scan chains stay, so that either grade fits the same
+place on the chip.
+
+=========================================  ====================  ====================
+Figure                                     Standard grade        Fast grade
+=========================================  ====================  ====================
+sclk period                                0.943 ns (1.060 GHz)  0.832 ns (1.202 GHz)
+fclk period                                0.909 ns (1.100 GHz)  0.802 ns (1.247 GHz)
+crossing bound, one fclk period            0.909 ns              0.802 ns
+setup / hold uncertainty, sclk and fclk    30 / 8 ps             30 / 8 ps
+SIMD inputs, AXI inputs, AXI outputs       420, 450, 500 ps      420, 450, 500 ps
+APB inputs and outputs, ``ts_gray``        4.0 ns, 4.5 ns        4.0 ns, 4.5 ns
+power of each SRAM in the limits           3.0 mW                3.4 mW
+workload power at TT                       at most 55 mW         at most 55 mW
+=========================================  ====================  ====================
+
+The port budgets are the delays of the SIMDs, the L2 and the channel outside
+the block, which do not shrink with this block's clock, so scaled budgets
+would pass a path in the block and fail it in the chip. A register file's
+power is mostly switching, so its 3 mW becomes 3.4 mW at 1.13 times the
+clock. Every other target holds: insertion at most 350 ps and skew at most
+80 ps on sclk and fclk, 60 ps clock-path transition, hold fixes under 8% of
+the standard-cell area, SLVT at most 32% of the instances, static drop at most
+3% per rail, signals on M1 to M7 with M8 and M9 for power, and every scan chain
+within 10% of the mean.
+
+fclk keeps the standard grade's ratio to sclk (0.832 x 0.909 / 0.943 =
+0.802 ns). The drain writes one 128-bit beat per fclk cycle and the merge
+stages up to 128 bits per sclk cycle, so the data fabric must run at least as
+fast as sclk, or the trace buffer backs up under a sustained stream of
+full-size tokens. Chip integration must therefore provide a data fabric at
+1.247 GHz or faster. Four bursts of 16 beats in flight then cover 51.3 ns of
+write-response latency against 58.2 ns, and the buffer absorbs 0.42 us of a
+stopped drain against 0.48 us.
+
+Logic budgets at the fast periods
+---------------------------------
+
+The budget is derived as in the section Logic budgets, with the same
+uncertainty, flop timing, skew and derates.
+
+===============================================  ===========  ===========  ===========  ===========
+Item (ps)                                        sclk, 0.943  fclk, 0.909  sclk, 0.832  fclk, 0.802
+===============================================  ===========  ===========  ===========  ===========
+period                                           943          909          832          802
+setup uncertainty                                -30          -30          -30          -30
+flop clock-to-output and setup at SS             -100         -100         -100         -100
+skew, launch leaf late against capture leaf      -80          -80          -80          -80
+derate on the unshared clock path                -20          -20          -20          -20
+left for data                                    713          679          602          572
+logic after the 5% data derate (left / 1.05)     679          647          573          545
+planned logic per stage                          680          645          570          540
+===============================================  ===========  ===========  ===========  ===========
+
+Every stage loses the whole 111 ps (sclk) or 107 ps (fclk) of the shorter
+period, because the other items are fixed. The trees' aim of 60 ps of skew
+would give 592 and 564 ps, but the budget keeps the limit's 80 ps and treats
+the aim as margin.
+
+Paths at risk
+-------------
+
+A path class with less than 111 ps of sclk slack or 107 ps of fclk slack in a
+standard-grade layout fails at the fast periods unless the layout changes.
+The table gives each class in the release 1.3.1 sign-off of the changed
+layout (``build/signoff/ttu-eco``, func mode, SS, the base within 0.02 ps),
+with the slack less the shrink in parentheses, and its lowest slack in an
+earlier sign-off. "Before" and "after" name the sign-offs around the changes
+of the run record "Timing paths and margins on the routed layout"
+(``build/signoff``, ``build/h5/so-slack``). In 1.3.1 only 4 sclk endpoints
+lie under the bound, and 184 fclk endpoints, all from AXI inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 14 22
+
+   * - Class
+     - Worst path in release 1.3.1
+     - 1.3.1 (ps)
+     - Lowest earlier (ps)
+   * - merge loop
+     - ``lane[2].u_window.head_time[1]`` to ``lane[1].u_window.head_more``
+     - +105.9 (-5.1)
+     - +66.2, before
+   * - a lane's filter into its tokenizer
+     - ``lane[0].u_filter.kept_event[16]`` to ``lane[0].u_tokenizer.t2_step_fits``
+     - +85.1 (-25.9)
+     - +66.5, release 1.1
+   * - merge busy counter into the buffer's statistics
+     - ``u_buffer.merge_busy_cycles[0]`` to ``merge_busy_cycles[31]``
+     - +124.1 (+13.1)
+     - +52.9, after, from ``u_merge.busy``
+   * - Gray synchronizer into the TIME request
+     - ``u_timestamp.gray_bit[39].u_sync.q`` to ``u_timestamp.time_request``
+     - +118.3 (+7.3)
+     - +64.5, before
+   * - time base counter
+     - ``u_buffer.start`` to ``u_timestamp.time_count[41]``
+     - +144.4 (+33.4)
+     - +70.0 or less, after
+   * - AXI ready inputs into the drain
+     - ``axi_wready`` to ``u_drain.bursts_due[0]``
+     - +60.7 (-46.3)
+     - +41.6, after
+
+Three classes pass the bounds in 1.3.1, but each was more than 50 ps lower
+in another standard-grade layout, so all six are closed by implementation alone:
+
+- Synthesis at 0.832 and 0.802 ns, where the released netlist was only asked
+  for the standard periods.
+- SLVT on the critical cones. The kit's SS tables make an SLVT cell 15 to 18%
+  faster than its LVT twin (INVx1 and AO21x1). The filter-to-tokenizer path
+  has 2 SLVT cells of 20 and 662 ps in LVT cells, so SLVT alone gives it about
+  100 ps against the 46 ps it needs with the repair's 20 ps margin. The merge
+  loop (20 SLVT cells of 24) and the AXI ready path (6 of 8) are mostly SLVT
+  already and need the other means.
+- Sizing of the drivers of long nets, the loop's head bits first, then
+  ``u_buffer.start``, which runs from the buffer's control to the 48 time base
+  flops in the timestamp strip.
+- A tighter clock tree. The launch flops of the loop and filter paths hang
+  behind clock gates and come 21 to 28 ps after their capture flops, after
+  reconvergence, so the gated branches are held to the 60 ps aim as well.
+
+Merge loop
+~~~~~~~~~~
+
+At 0.832 ns half the stage is 285 ps of loop logic, and the other half covers
+the wires from windows 0 and 3 and back, the head select and the hold buffers
+near the loop. The released loop does not follow that split. Its worst path
+(release 1.3.1 sign-off, ``ttu-eco``, SS, read to 0.01 ps by a timing session
+on the same layout and parasitics in ``build/h30``) spends its time so:
+
+===========================================================  =====  =====
+Part of the path                                             Cells  ps
+===========================================================  =====  =====
+launch clock after the capture clock, less reconvergence            21.4
+head flop clock to output                                    1      59.7
+fan-out of the head bit to the compares                      4      92.1
+age compare and rank                                         13     397.8
+pop and ``head_more``                                        7      219.0
+setup and uncertainty                                               47.2
+slack                                                               105.9
+===========================================================  =====  =====
+
+- Logic. The compare, rank and pop take 617 ps against the 340 ps planned for
+  the standard grade. Pressed harder, the trial synthesis of the windows and
+  the merge reached about 331 ps (run record "Trial placement at SS").
+- Wires to windows 0 and 3. From lane 3 the head flop drives 9.1 fF and an
+  INVx1 then 13.4 fF, two stages of 186 ps at 120 to 131 ps of transition
+  against 70 ps on the path above. From lane 0 an INVx1 drives 12.9 fF in
+  64 ps. The wires' own delay is only 6 to 25 ps, so the far heads cost drive
+  strength. Their logic is shorter, and they keep +114.3 (lane 0) and
+  +118.2 ps (lane 3).
+- Head select. The pop reaches the heads through the head gate enables
+  (+121.9 ps) and ``head_more``, and the head data inputs keep +163 ps or
+  more, so the select is not on the worst paths.
+
+With today's skew and setup and the repair's 20 ps margin, the loop must
+arrive within 743 ps of its launch clock at 0.832 ns, against 769 ps today.
+Synthesis with the loop as a path group of its own, SLVT on the four LVT cells
+of the pop (139 ps, about 20 ps to gain) and larger head bit drivers give
+that. The 285 ps split lies below the trial's 331 ps, so the loop is judged on
+the placed path, not on its logic alone.
+
+AXI ready paths
+~~~~~~~~~~~~~~~
+
+With 450 ps outside the block and 30 ps of uncertainty, 322 ps remain inside
+at 0.802 ns, against 429 ps at 0.909 ns. The worst path of release 1.3.1 uses
+368 ps, and the layout before the changes of the run record "Timing paths and
+margins on the routed layout" used about 356 ps.
+
+=============================================================  =====
+``axi_wready`` to ``u_drain.bursts_due[0]``, 1.3.1, SS         ps
+=============================================================  =====
+port, port buffer and fan-out (four cells)                     82.1
+logic (AND3, full adder, NOR2)                                 107.4
+hold delay cell at the D pin (HB4xp67)                         110.4
+library setup                                                  18.5
+capture clock ahead of the port budget's reference register    49.8
+used in all                                                    368.3
+=============================================================  =====
+
+Each of the five worst fclk paths carries one or two hold delay cells of 28
+to 110 ps at SS, on the ready fan-out (an HB1 of 39 ps from ``axi_wready``, an
+HB2 of about 60 ps from ``axi_awready``) or at the D pins of the drain's
+counters. After the changes of that run record a delay cell of about 31 ps sat
+on the ``axi_wready`` trunk. Hold at the five D pins reads +57 to +60 ps in
+func mode and +35 to +38 ps in shift mode at FF, so the cells hold more than
+the 10 ps margin asks. The class needs 66 ps with the repair's margin:
+
+- Hold repair keeps delay cells off the AXI input trunks and sizes the delay
+  on the ready cone's D pins to its margin in both modes.
+- The drain's ready cone takes SLVT first, its flops included.
+- The cone's capture registers hang on an fclk branch near the mean arrival,
+  to which the port budget refers. A later capture costs as much hold from the
+  ports, so the branch and the delay cells are set together at placement.
+
+Vt plan
+-------
+
+SLVT goes to the AXI ready cone first, then to the filter-to-tokenizer
+compares, the loop's pop and head bit drivers, the busy counter, the TIME
+request and the time base counter. The other flops and every spare stay LVT.
+In release 1.3.1, 1,571 of 39,432 instances are SLVT (4.0%, own check
+slvt_share). The fan-in cones of the 310 endpoints within 20 ps of the shrink
+(sclk slack under 131 ps, fclk under 127 ps, same sign-off) hold 3,809 logic
+cells, 901 of them SLVT already, and 2,312 flops (timing session in
+``build/h30``). All of that logic in SLVT gives 4,479 SLVT instances (11.4%),
+and with the flops 6,791 (17.2%). A cone holds more than its critical paths,
+so we plan for 10 to 20% against the 32% limit.
+
+SLVT leakage is small in this kit, so the 32% rule, not power, bounds the
+share. The kit's TT view of ``SDFHx1_ASAP7_75t_SL``
+(``asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib``) gives 21.5 to 32.6 nW over its
+33 input states, 26.4 nW on average, against 2.6 nW for the LVT flop. Note
+that the view also lists each state on VSS at 0 nW, and a mean over all 66
+entries halves the figure to 13.2 nW. In the 1.3.1 sign-off at TT an LVT
+instance leaks 2.50 nW and an SLVT instance 10.43 nW on average, and all cells
+0.061 mW against 1.031 mW for the eight SRAMs. A share of 17.2% adds about
+0.08 mW, and even 32% at most 0.26 mW.
+
+Clock trees of the fast grade
+-----------------------------
+
+Both trees aim at 60 ps of skew or less at SS and FF, SRAM pins included,
+with insertion at most 350 ps, while the limits stay 80 and 350 ps. In
+release 1.3.1 the own check reads insertion/skew sclk 317/46 ps at SS and
+188/27 ps at FF, and fclk 304/79 ps and 186/57 ps. The standard grade's open
+items are fixed in this layout:
+
+- fclk read gates. In 1.3.1 they take the root-level fclk tap beside bank 0,
+  and the read pins arrive at 225 to 246 ps at SS (``make sram-clocks``), up
+  to 79 ps before the latest drain flop (section Spare cells, subsection Next
+  base). They are fed from a tap one level below the root, as the drain's
+  FIFO gates are, judged on the tree at placement with the spares in place.
+  The later gate clock also adds to the read gate enables, whose worst setup
+  of +129.8 ps in 1.3.1 becomes about +23 ps at 0.802 ns.
+- Staging bus hold cells. In 1.3.1 the write clocks lead the staging flops by
+  10.6 to 20.1 ps at FF and the bus takes 195 hold cells (own check
+  hold_table), against 97 in release 1.1. The write gates keep their tap one
+  level above the staging gate's net, each shared trunk beside its tap's
+  driver (section SRAM hold budget). The lead is read at placement, and the
+  bus is to take at most the 131 cells of the 1.2 layout routed again with
+  that tree, on the way back to 97.
+
+Spares and scan
+---------------
+
+The plan of the section Spare cells holds, with two changes:
+
+- The status recipe takes seven more AND4x1 instead of three, eight in each
+  of the twelve register groups. The change of release 1.3 used 43 of the 48
+  AND4 there, and one summary over a 128-bit field takes 42, so 96 hold two.
+  The plan then comes to 41 groups, 781 cells and 85.7 um2, about 1.2% of the
+  cell area.
+- The 41 spare flops are scan flops on the chains of their domain, with D tied
+  low, so a register made later from one of them is tested. They are created
+  before the chains are stitched, and a metal-only change that takes one must
+  keep its scan input, scan enable and output to the next scan input. With
+  the standard grade's 12,761 scan flops the chains hold 12,802, a mean of
+  1,600.3, so every chain must hold 1,441 to 1,760 flops.
+
+Power estimate
+--------------
+
+We estimate the workload power at TT from the generated power table of
+release 1.3.1 ("Power by unit and kind", sign-off of ``ttu-eco``, 43.413 mW).
+The fixed SRAM power follows the limits, the dynamic power scales with the
+clock (0.943 / 0.832 = 0.909 / 0.802 = 1.133) at the same activity per cycle,
+and the leakage takes the SLVT cells above.
+
+=========================================  ==========  ==============  ===============
+Kind (mW)                                  1.3.1       Fast, estimate  Rule
+=========================================  ==========  ==============  ===============
+fixed SRAM power of the limits             24.000      27.200          8 x 3.4 mW
+dynamic power (internal and switching)     18.320      20.764          x 1.133
+leakage                                    1.092       1.17            SLVT at 17.2%
+total                                      43.413      49.1            at most 55
+=========================================  ==========  ==============  ===============
+
+The dynamic power lies mostly in the flops (6.73 mW), the SRAM clock pins
+(5.23 mW) and the clock tree (3.45 mW). The 5.9 mW left to the goal covers a
+growth of the dynamic power by more than a quarter from the fast synthesis,
+SLVT and repair. Static drop scales with the power, and from the 0.90%
+(6.33 mV) of the 1.3.1 sign-off on the worst rail we expect about 1.0%
+against 3%.
