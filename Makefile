@@ -272,7 +272,7 @@ exception-endpoints:
 # MERGE LOOP AND WORST PATHS
 # Figures for the run records: the merge loop from the routed layout, and the worst
 # paths of each clock from the reports of the last sign-off run.
-.PHONY: merge-loop worst-paths
+.PHONY: merge-loop worst-paths path-classes
 merge-loop:
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) scripts/merge_loop.tcl > $(CHECK_DIR)/merge_loop.log 2>&1 \
@@ -281,6 +281,13 @@ merge-loop:
 
 worst-paths:
 	@python3 scripts/worst_paths.py --signoff $(SIGNOFF_DIR)
+
+# The path classes of the plan's section Fast speed grade, on any stage's DEF.
+path-classes:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) scripts/path_classes.tcl > $(CHECK_DIR)/path_classes.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/path_classes.log; exit 1; }
+	@grep '^PATH_CLASS\|^Parasitics\|^Clocks' $(CHECK_DIR)/path_classes.log
 
 # SRAM CLOCK ARRIVALS
 # Write and read clock arrivals bank by bank against the staging flops, from the layout

@@ -503,3 +503,132 @@ None of the six points shows the RTL at odds with the requirements, so no new
 finding is opened. The wrap at the top of the address space is left to a rule
 for software, because the requirements ask for a linear buffer and the offset
 stays linear.
+
+Review of the fast speed grade
+------------------------------
+
+The fast speed grade (plan, section Fast speed grade) was reviewed before its
+limits were locked, against a first draft at sclk 0.800 ns and fclk 0.771 ns
+with the port budgets scaled to the period, which gave DR11 to DR14. The
+plan's section was then reviewed once more, by a reviewer who had no part in
+it, against the requirements and the fast limits, with five cases worked
+through the design on release 1.3.1's layout timed at the fast periods and on
+the first routed trial of the grade. That review gave FG1 to FG10. The runs
+named below are in the run records "Fast speed grade" and "Release 1.4".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR11
+     - ``axi_wready`` into the drain uses about 356 ps inside the block. At
+       0.771 ns with 450 ps outside, 291 ps remain and the path fails by about
+       26 ps with its whole cone in SLVT. Budgets scaled to 382 ps would pass
+       it in the block and fail it in the chip.
+     - high
+     - The grade keeps the port budgets of 420, 450 and 500 ps, and the clocks
+       come down to 0.832 and 0.802 ns, where 322 ps remain inside.
+     - placed and signed-off timing of the AXI input paths of ``ttu-fast``
+   * - DR12
+     - The merge busy counter, the TIME request and the time base counter
+       fail by 74 to 90 ps when moved unchanged to 800 ps, and none was named.
+       Hold repair put a delay cell of about 31 ps on the ``axi_wready`` trunk.
+     - medium
+     - The plan names six path classes with their means of closure, and hold
+       repair keeps delay cells off the port trunks, at the D pins.
+     - ``make path-classes`` at placement, the trial at placement
+   * - DR13
+     - With the fabric at 1.1 GHz the drain moves 1,100 M beats a second
+       against up to 1,250 M words from the merge, and the buffer fills in a
+       few microseconds of full-size tokens.
+     - medium
+     - fclk keeps its ratio to sclk, the integration notes ask for a fabric at
+       1.247 GHz or faster, and four bursts cover 51 ns of write-response
+       latency.
+     - bench throughput of ``ttu-fast``, integration notes, section Speed grades
+   * - DR14
+     - A register file's power is mostly switching, so 3 mW at 1.13 times the
+       clock understates the power goal and the static drop.
+     - low
+     - The fast limits take each SRAM at 3.4 mW. The claim that leakage bounds
+       the SLVT share was removed.
+     - sign-off power and ir of ``ttu-fast``
+   * - FG1
+     - The grade is timed at fclk 0.802 ns only, so a faster fclk runs the
+       drain past its sign-off, while the drain's pace needs only fclk at or
+       above sclk's 1.202 GHz.
+     - medium
+     - The integration notes give fclk of the fast grade as 1.202 to 1.247 GHz
+       on the block's port: a faster fabric crosses into that clock at the chip.
+     - integration notes, section Speed grades
+   * - FG2
+     - The cover of four bursts falls from 58.2 to 51.3 ns, but no bound is
+       asked of the chip. An L2 with 53.2 to 58.2 ns of write-response latency
+       keeps pace with the standard grade and not with the fast one, and the
+       bench counts that latency in cycles, so its throughput goal cannot show
+       it.
+     - medium
+     - The integration notes bound the write-response latency to 64 fclk
+       cycles for each grade, 51.3 ns for the fast one, as a chip requirement.
+     - integration notes, section Speed grades
+   * - FG3
+     - The Vt plan counted SLVT flops, which synthesis and the scan swap do
+       not build, and left RVT out.
+     - medium
+     - The flops stay LVT, so the scan swap meets one flavour. The plan gives
+       the share that the runs reach, and the gains against RVT where the
+       cells are RVT.
+     - own check slvt_share on ``ttu-fast``
+   * - FG4
+     - The AXI class left out the write-response cone (``axi_bresp``,
+       ``axi_bvalid`` into ``write_offset`` and ``outstanding``), the worst
+       fclk path of the trial.
+     - medium
+     - The class is all AXI inputs into the drain, the ready and the response
+       cones alike.
+     - ``make path-classes``, sign-off timing of ``ttu-fast``
+   * - FG5
+     - The loop's logic after the fan-out takes 709 ps against 570 planned,
+       so it closes only with at most about 41 ps of launch-after-capture skew
+       among the head flops.
+     - low
+     - The loop is judged on its placed and routed path, not on the stage
+       budget, with the skew among the head flops read beside it.
+     - merge loop at placement and sign-off of ``ttu-fast``
+   * - FG6
+     - Moved one level lower, the read gates' tap might still leave the read
+       pins about 60 ps ahead of the latest drain flop.
+     - low
+     - The own check clock_tree judges the aim on each layout of the grade.
+     - own check clock_tree on ``ttu-fast``
+   * - FG7
+     - The capture clock ahead of the reference register on the AXI paths is
+       partly the 5% early and late derate of the whole tree (about 27 ps),
+       which no branch can recover.
+     - low
+     - The plan counts the derate part as a fixed cost.
+     - sign-off timing of ``ttu-fast``
+   * - FG8
+     - The static drop was quoted against 0.70 V while the section Power grid
+       takes the limit against 0.63 V.
+     - low
+     - The plan quotes both bases.
+     - sign-off ir of ``ttu-fast``
+   * - FG9
+     - No run record stood behind the grade, and the first trial ran with the
+       standard spare plan.
+     - low
+     - The run record "Fast speed grade" gives the trial and every later run,
+       and the layouts after the trial use the fast spare plan.
+     - own checks spares and scan_shift on ``ttu-fast``
+   * - FG10
+     - The 55 mW of the standard grade had no source in its limits.
+     - low
+     - The goal is the fast limits'. For the standard grade it is the
+       project's own target, which its sign-off does not judge.
+     - sign-off goals of ``ttu-fast``

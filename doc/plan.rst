@@ -1705,9 +1705,12 @@ fclk keeps the standard grade's ratio to sclk (0.832 x 0.909 / 0.943 =
 stages up to 128 bits per sclk cycle, so the data fabric must run at least as
 fast as sclk, or the trace buffer backs up under a sustained stream of
 full-size tokens. Chip integration must therefore provide a data fabric at
-1.247 GHz or faster. Four bursts of 16 beats in flight then cover 51.3 ns of
-write-response latency against 58.2 ns, and the buffer absorbs 0.42 us of a
-stopped drain against 0.48 us.
+1.247 GHz or faster. The block's fclk port is timed at 0.802 ns only, so fclk
+itself runs at 1.202 to 1.247 GHz, and a faster fabric crosses into it at the
+chip (review FG1). Four bursts of 16 beats in flight then cover 51.3 ns of
+write-response latency against 58.2 ns, so the chip must answer a write within
+64 fclk cycles (review FG2), and the buffer absorbs 0.42 us of a stopped drain
+against 0.48 us.
 
 Logic budgets at the fast periods
 ---------------------------------
@@ -1774,7 +1777,7 @@ lie under the bound, and 184 fclk endpoints, all from AXI inputs.
      - ``u_buffer.start`` to ``u_timestamp.time_count[41]``
      - +144.4 (+33.4)
      - +70.0 or less, after
-   * - AXI ready inputs into the drain
+   * - AXI inputs into the drain (ready and response)
      - ``axi_wready`` to ``u_drain.bursts_due[0]``
      - +60.7 (-46.3)
      - +41.6, after
@@ -1833,12 +1836,14 @@ slack                                                               105.9
 
 With today's skew and setup and the repair's 20 ps margin, the loop must
 arrive within 743 ps of its launch clock at 0.832 ns, against 769 ps today.
-Synthesis with the loop as a path group of its own, SLVT on the four LVT cells
-of the pop (139 ps, about 20 ps to gain) and larger head bit drivers give
-that. The 285 ps split lies below the trial's 331 ps, so the loop is judged on
-the placed path, not on its logic alone.
+Synthesis at the fast period, SLVT on the four LVT cells of the pop (139 ps,
+about 20 ps to gain) and larger head bit drivers give that. The loop's logic
+after the fan-out takes 709 ps against the 570 ps of a stage, so it closes
+only while the head flops launch at most about 41 ps after their capture
+(review FG5). The loop is therefore judged on its placed and routed path, with
+that skew read beside it, and not on the stage budget or the 285 ps split.
 
-AXI ready paths
+AXI input paths
 ~~~~~~~~~~~~~~~
 
 With 450 ps outside the block and 30 ps of uncertainty, 322 ps remain inside
@@ -1863,28 +1868,41 @@ HB2 of about 60 ps from ``axi_awready``) or at the D pins of the drain's
 counters. After the changes of that run record a delay cell of about 31 ps sat
 on the ``axi_wready`` trunk. Hold at the five D pins reads +57 to +60 ps in
 func mode and +35 to +38 ps in shift mode at FF, so the cells hold more than
-the 10 ps margin asks. The class needs 66 ps with the repair's margin:
+the 10 ps margin asks. The class needs 66 ps with the repair's margin. The
+write-response cone (``axi_bresp`` and ``axi_bvalid`` into ``write_offset``
+and ``outstanding``) is in the class as well, with +73.4 ps in 1.3.1 (review
+FG4). About 27 ps of the capture clock's lead over the reference register is
+the 5% early and late derate over some 270 ps of tree, which no branch can
+recover (review FG7), so the means are:
 
 - Hold repair keeps delay cells off the AXI input trunks and sizes the delay
-  on the ready cone's D pins to its margin in both modes.
-- The drain's ready cone takes SLVT first, its flops included.
+  on the cone's D pins to its margin in both modes. In shift mode the ports'
+  hold counts from the mean scan clock arrival, which the sclk registers set,
+  so a drain register late on the fclk tree needs delay there that costs setup
+  in func mode. The ECO of the grade therefore weighs a delay cell at its own
+  SS delay, and where none fits it gives a cell on the hold path its slower
+  Vt twin instead.
+- The cone's logic takes SLVT, which synthesis at the fast period chooses.
 - The cone's capture registers hang on an fclk branch near the mean arrival,
-  to which the port budget refers. A later capture costs as much hold from the
-  ports, so the branch and the delay cells are set together at placement.
+  to which the port budget refers, for the part of the lead that is not derate.
 
 Vt plan
 -------
 
-SLVT goes to the AXI ready cone first, then to the filter-to-tokenizer
+SLVT goes to the logic of the AXI input cones, the filter-to-tokenizer
 compares, the loop's pop and head bit drivers, the busy counter, the TIME
-request and the time base counter. The other flops and every spare stay LVT.
+request and the time base counter. Synthesis mixes every Vt it is given and
+chooses it by path, so the cones are not fenced. Every flop and every spare
+stays LVT, because synthesis takes flops from LVT alone and the scan swap then
+meets one flavour (review FG3). Against RVT, which holds about half the cells,
+SLVT is 34 to 38% faster at SS (BUFx2, AO21x1), against LVT 15 to 18%.
 In release 1.3.1, 1,571 of 39,432 instances are SLVT (4.0%, own check
 slvt_share). The fan-in cones of the 310 endpoints within 20 ps of the shrink
 (sclk slack under 131 ps, fclk under 127 ps, same sign-off) hold 3,809 logic
 cells, 901 of them SLVT already, and 2,312 flops (timing session in
 ``build/h30``). All of that logic in SLVT gives 4,479 SLVT instances (11.4%),
-and with the flops 6,791 (17.2%). A cone holds more than its critical paths,
-so we plan for 10 to 20% against the 32% limit.
+an upper bound, since a cone holds more than its critical paths and the flops
+stay LVT. We plan for 5 to 12% against the 32% limit.
 
 SLVT leakage is small in this kit, so the 32% rule, not power, bounds the
 share. The kit's TT view of ``SDFHx1_ASAP7_75t_SL``
@@ -1893,8 +1911,8 @@ share. The kit's TT view of ``SDFHx1_ASAP7_75t_SL``
 that the view also lists each state on VSS at 0 nW, and a mean over all 66
 entries halves the figure to 13.2 nW. In the 1.3.1 sign-off at TT an LVT
 instance leaks 2.50 nW and an SLVT instance 10.43 nW on average, and all cells
-0.061 mW against 1.031 mW for the eight SRAMs. A share of 17.2% adds about
-0.08 mW, and even 32% at most 0.26 mW.
+0.061 mW against 1.031 mW for the eight SRAMs. A share of 11.4% adds about
+0.03 mW, and even 32% at most 0.26 mW.
 
 Clock trees of the fast grade
 -----------------------------
@@ -1908,10 +1926,11 @@ items are fixed in this layout:
 - fclk read gates. In 1.3.1 they take the root-level fclk tap beside bank 0,
   and the read pins arrive at 225 to 246 ps at SS (``make sram-clocks``), up
   to 79 ps before the latest drain flop (section Spare cells, subsection Next
-  base). They are fed from a tap one level below the root, as the drain's
-  FIFO gates are, judged on the tree at placement with the spares in place.
+  base). They are fed from the net that feeds the drain's FIFO gates, one
+  level below the root, so that the read pins arrive with the drain's flops.
   The later gate clock also adds to the read gate enables, whose worst setup
-  of +129.8 ps in 1.3.1 becomes about +23 ps at 0.802 ns.
+  of +129.8 ps in 1.3.1 becomes about +23 ps at 0.802 ns on the old tap. The
+  own check clock_tree judges the aim on each layout (review FG6).
 - Staging bus hold cells. In 1.3.1 the write clocks lead the staging flops by
   10.6 to 20.1 ps at FF and the bus takes 195 hold cells (own check
   hold_table), against 97 in release 1.1. The write gates keep their tap one
@@ -1951,13 +1970,16 @@ Kind (mW)                                  1.3.1       Fast, estimate  Rule
 =========================================  ==========  ==============  ===============
 fixed SRAM power of the limits             24.000      27.200          8 x 3.4 mW
 dynamic power (internal and switching)     18.320      20.764          x 1.133
-leakage                                    1.092       1.17            SLVT at 17.2%
+leakage                                    1.092       1.13            SLVT at 11.4%
 total                                      43.413      49.1            at most 55
 =========================================  ==========  ==============  ===============
 
 The dynamic power lies mostly in the flops (6.73 mW), the SRAM clock pins
 (5.23 mW) and the clock tree (3.45 mW). The 5.9 mW left to the goal covers a
 growth of the dynamic power by more than a quarter from the fast synthesis,
-SLVT and repair. Static drop scales with the power, and from the 0.90%
-(6.33 mV) of the 1.3.1 sign-off on the worst rail we expect about 1.0%
-against 3%.
+SLVT and repair. Static drop scales with the power, and from the 6.33 mV of
+the 1.3.1 sign-off on the worst rail (0.90% of 0.70 V, 1.00% of the 0.63 V of
+the section Power grid) we expect about 7.2 mV, 1.0% or 1.1% on either basis,
+against 3% (review FG8). The 55 mW goal is the fast limits'. For the standard
+grade it is the project's own target, which its sign-off does not judge
+(review FG10).

@@ -94,6 +94,53 @@ proc slew_drivers {} {
   return [dict keys $drivers]
 }
 
+# The first cell back from a pin along its worst hold path that has a slower threshold
+# voltage twin of the same footprint, and the setup slack through its output.
+proc slower_twin {pin} {
+  set best {}
+  foreach scene {ff ff_shift} {
+    set_mode [scene_mode $scene]
+    set path_end [lindex [find_timing_paths -path_delay min -scenes $scene -to [get_pins $pin]] 0]
+    if {$path_end eq ""} {
+      continue
+    }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$best ne {} && $slack >= [lindex $best 0]} {
+      continue
+    }
+    foreach point [lreverse [get_property $path_end points]] {
+      set point [get_property $point pin]
+      set db_pin [sta::sta_to_db_pin $point]
+      if {$db_pin eq "NULL" || ![$db_pin isOutputSignal]} {
+        continue
+      }
+      set inst [$db_pin getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || [string match SDF* $master_name] || [string match ICG* $master_name]} {
+        continue
+      }
+      if {[regsub {_ASAP7_75t_(SL|L)$} $master_name {_ASAP7_75t_R} twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+        set best [list $slack $inst $twin [get_full_name $point]]
+        break
+      }
+    }
+  }
+  set_mode func
+  if {$best eq {}} {
+    return {}
+  }
+  lassign $best slack inst twin output
+  set room inf
+  foreach scene {ss ss_shift} {
+    set_mode [scene_mode $scene]
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -through [get_pins $output]] {
+      set room [expr {min($room, [sta::time_sta_ui [$path_end slack]])}]
+    }
+  }
+  set_mode func
+  return [list $inst $twin $room]
+}
+
 # Next drive strength of a buffer or inverter, in the same threshold voltage.
 proc stronger_master {name} {
   if {![regexp {^(INV|BUF)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $name -> kind drive suffix]} {
@@ -145,26 +192,46 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "ECO: round $round, [dict size $misses] hold endpoints under $eco_hold_margin ps,\
     [llength $slow_drivers] drivers over the slew limit"
 
-  # Delay cells sized to the miss. The setup slack at SS must stay above twice the
-  # delay added at FF, because the same cell is about twice as slow there.
+  # Delay cells sized to the miss. Under the guard "need" the setup slack at SS must stay
+  # above the miss times eco_setup_ratio, because the same cell is slower there. Under
+  # "cell" it must stay above the cell's own delay at SS (eco_cell_delay_ss) and
+  # eco_setup_floor, and a miss whose whole margin does not fit gets the largest cell that
+  # fits and still clears it.
   set inserts {}
+  set swaps {}
   dict for {pin slack} $misses {
     set need [expr {$eco_hold_margin - $slack}]
+    set room [setup_slack $pin]
     set cell ""
+    set cell_delay 0
     foreach {delay master} $delay_cells {
+      if {$eco_hold_guard eq "cell" && [dict get $eco_cell_delay_ss $master] + $eco_setup_floor > $room} {
+        break
+      }
       set cell $master
+      set cell_delay $delay
       if {$delay >= $need} {
         break
       }
     }
-    set room [setup_slack $pin]
-    if {$room < 2 * $need} {
+    if {$eco_hold_guard eq "cell" ? ($cell eq "" || $slack + $cell_delay <= 0) : $room < $eco_setup_ratio * $need} {
+      # Where no delay cell fits the setup slack, a cell on the hold path takes its
+      # slower twin, a few ps later at FF, if the paths through it keep eco_swap_room.
+      if {$eco_hold_guard eq "cell"} {
+        lassign [slower_twin $pin] inst twin twin_room
+        if {$inst ne "" && $twin_room >= $eco_swap_room && ![dict exists $swaps [$inst getName]]} {
+          dict set swaps [$inst getName] $twin
+          puts [format "ECO: %s takes %s for the hold miss of %.1f ps at %s, setup slack %.1f ps" \
+            [$inst getName] $twin $slack $pin $twin_room]
+          continue
+        }
+      }
       puts [format "ECO: %s keeps its hold miss of %.1f ps, setup slack %.1f ps" $pin $slack $room]
       continue
     }
     lappend inserts $pin $cell
   }
-  if {$inserts eq {} && $slow_drivers eq {}} {
+  if {$inserts eq {} && $slow_drivers eq {} && $swaps eq {}} {
     break
   }
 
@@ -175,6 +242,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
+  }
+  dict for {name twin} $swaps {
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    $inst setPlacementStatus PLACED
   }
   foreach name $slow_drivers {
     set inst [$block findInst $name]

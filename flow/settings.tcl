@@ -69,3 +69,7 @@ set setup_margin 20                 ;# ps
 # every other size and flavour of their master is barred. Repair then has nothing to swap
 # them to. After scan swap no other cell uses these masters.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_SL}
+
+# ECO
+set eco_hold_guard need
+set eco_setup_ratio 2

@@ -8,3 +8,16 @@ set spare_flop SDFHx1
 # The read gates are fed at the level of the drain's FIFO gates, so that they no longer
 # share the root-level fclk tap beside bank 0.
 set sram_tap_reference {wclk {u_packer.u_stage_gate.u_icg 1} rclk {u_drain.g_fifo*.u_gate.u_icg 0}}
+
+# ECO
+# A delay cell costs setup at SS by its own delay there, about 2.5 times its delay at FF
+# with the derates (an HB2xp67 took 52.8 against 21.2 ps on an AXI ready path).
+set eco_hold_guard cell
+set eco_cell_delay_ss {
+  HB1xp67_ASAP7_75t_R 30
+  HB2xp67_ASAP7_75t_R 55
+  HB3xp67_ASAP7_75t_R 75
+  HB4xp67_ASAP7_75t_R 110
+}
+set eco_setup_floor 15              ;# ps of setup left at SS beside a new delay cell
+set eco_swap_room 20                ;# ps of setup at SS through a cell that takes a slower twin

@@ -365,15 +365,21 @@ foreach group $spare_groups {
     # TIE AND CLOCK
     # The tie drives every input of the group, the flop's D included, and every output
     # stays open. The flop's clock is on its domain's root, so that the tree builder
-    # hangs it on that domain's tree.
+    # hangs it on that domain's tree. The scan input and enable of a scan flop are left
+    # to the scan stitch, which cannot take a pin off the tie net once it is dont_touch.
     set tie_net [odb::dbNet_create $block ${prefix}_tie]
     set ties 0
     foreach inst $insts {
-      if {[string match TIELO* [[$inst getMaster] getName]]} {
+      set master_name [[$inst getMaster] getName]
+      if {[string match TIELO* $master_name]} {
         [$inst findITerm L] connect $tie_net
         incr ties
       }
       foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master_name] && $pin in {SI SE}} {
+          continue
+        }
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
           $iterm connect $tie_net
         }
