@@ -27,6 +27,7 @@ ifeq ($(GRADE),fast)
 CHECK_SPEF_DIR = build/signoff/ttu-fast/parasitics
 CHECK_SPARE_PLAN = flow/spare_plan_fast.txt
 CHECK_SPARE_FLOP = SDFHx1
+SPARE_CHAIN_FLAG = --spares-on-chains
 export CHECK_SPEF_DIR CHECK_SPARE_PLAN CHECK_SPARE_FLOP
 VIEWS_FLOW = $(FLOW_DIR)
 VIEWS_DIR = $(GRADE_DIR)/views
@@ -237,6 +238,7 @@ endef
 include tools/checks.mk
 
 LAYOUT_CHECKS = clock-tree clock-slew hold-table gray-skew unit-placement spares
+.PHONY: check-spare-chains-bad check-scan-spares-bad
 .PHONY: checks check-slvt-share check-outline $(foreach name,$(LAYOUT_CHECKS) slvt-share outline parasitics-base parasitics-eco,check-$(name)-bad)
 .PHONY: $(addprefix check-,$(LAYOUT_CHECKS))
 checks: $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-outline check-floorplan check-scan-shift check-xprop
@@ -432,6 +434,26 @@ check-floorplan-bad:
 	  echo "check-floorplan fails on $$case: $$(grep -m1 "$$fault" $(CHECK_DIR)/floorplan_$$case.log)"; \
 	done
 
+# The fast grade's rule, spare flops on the chains, on the standard grade's placed layout.
+check-spare-chains-bad: build/flow/10_detail_place.odb
+	@mkdir -p $(CHECK_DIR)
+	@if $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl $(CHECK_LEFS) --spares-on-chains \
+	     --floorplan build/flow/2_scan_swap.def --placed build/flow/10_detail_place.def > $(CHECK_DIR)/floorplan_spare_chains.log 2>&1; then \
+	  echo "check-floorplan passed spare flops off the chains"; exit 1; fi
+	@grep -q "spare flop .* is not a scan flop" $(CHECK_DIR)/floorplan_spare_chains.log \
+	  || { echo "check-floorplan failed without naming a spare flop off the chains"; tail -3 $(CHECK_DIR)/floorplan_spare_chains.log; exit 1; }
+	@echo "check-floorplan fails on spare flops off the chains: $$(grep -m1 'is not a scan flop' $(CHECK_DIR)/floorplan_spare_chains.log)"
+
+# The same rule in the scan-shift check, on the standard grade's final netlist.
+check-scan-spares-bad:
+	@mkdir -p $(CHECK_DIR)/scan_spares_bad
+	@if python3 scripts/scan_chains.py --netlist build/flow/final.v --header $(CHECK_DIR)/scan_spares_bad/scan_chains.svh \
+	     --stubs $(CHECK_DIR)/scan_spares_bad/physical_cells.v --spares-on-chains > $(CHECK_DIR)/scan_spares_bad.log 2>&1; then \
+	  echo "check-scan-shift passed spare flops off the chains"; exit 1; fi
+	@grep -q "^CHECK scan_shift FAIL spare flop .* is not a scan flop" $(CHECK_DIR)/scan_spares_bad.log \
+	  || { echo "check-scan-shift failed without naming a spare flop off the chains"; tail -3 $(CHECK_DIR)/scan_spares_bad.log; exit 1; }
+	@echo "check-scan-shift fails on spare flops off the chains: $$(grep -m1 '^CHECK' $(CHECK_DIR)/scan_spares_bad.log)"
+
 check-unit-placement-bad:
 	@mkdir -p $(CHECK_DIR)/bad
 	@if CHECK_DEF=tests/cases/units_lanes_swapped.def $(CHECK_RUN) scripts/unit_placement.tcl \
@@ -472,7 +494,7 @@ BAD_CASES = clock-tree:over.the.limit:.sclk/ss.insertion gray-skew:CHECK.gray_sk
   eco-change:CHECK.eco_change.FAIL.2.cells.other.than.spares eco-paths:CHECK.eco_paths.FAIL.setup
 BAD_LOGS = $(CHECK_DIR)/bad_cases
 
-checks-bad: check-unit-placement-bad check-place-bad check-floorplan-bad check-spares-bad
+checks-bad: check-unit-placement-bad check-place-bad check-floorplan-bad check-spares-bad check-spare-chains-bad check-scan-spares-bad
 	@mkdir -p $(BAD_LOGS)
 	@failed=0; for item in $(BAD_CASES); do \
 	  case=$${item%%:*}; fault=$$(echo $${item#*:} | tr . ' '); \
@@ -589,7 +611,7 @@ check-floorplan: $(FLOW_DIR)/10_detail_place.odb
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-	  --floorplan $(FLOW_DIR)/2_scan_swap.def --placed $(FLOW_DIR)/10_detail_place.def
+	  --floorplan $(FLOW_DIR)/2_scan_swap.def --placed $(FLOW_DIR)/10_detail_place.def $(SPARE_CHAIN_FLAG)
 
 # PLACED DESIGN CHECK
 # The placed design must have every endpoint constrained in both modes, no

@@ -28,6 +28,53 @@ configuration shadows and status holds have a gate each
 ``u_fstat_gate``). The constraints of both modes hold every clock path to
 a 60 ps transition.
 
+Speed grades
+============
+
+From release 1.4 the block comes in two speed grades that fit the same place
+on the chip. Both have the same outline (163.62 x 109.08 um), supply pins,
+signal pin positions, port budgets and scan chain count, and the same function
+(the RTL of release 1.3, STATUS bit 8 included). They differ in their clocks
+and in their layouts, so each grade has views of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Level
+     - sclk
+     - fclk at the port
+     - Views
+   * - standard
+     - ``ttu-eco`` (layout ``build/eco``)
+     - 1.06 GHz (0.943 ns)
+     - 1.1 GHz (0.909 ns)
+     - ``make views``, in ``build/views/``
+   * - fast
+     - ``ttu-fast`` (layout ``build/fast/flow``)
+     - 1.202 GHz (0.832 ns)
+     - 1.247 GHz (0.802 ns)
+     - ``make views GRADE=fast``, in ``build/fast/views/``
+
+- Views of one grade never serve the other. The LEF of either grade holds the
+  same pins, and the Liberty, SPEF, netlists and SDC are each grade's own.
+  The hold tables are ``doc/hold_table.rst`` (standard) and
+  ``doc/hold_table_fast.rst`` (fast).
+- The port budgets are the same in both grades (SIMD inputs 420 ps, AXI
+  inputs 450 ps and outputs 500 ps, APB 4.0 ns, timestamp 4.5 ns), since the
+  delays of the SIMDs, the L2 and the channel do not shrink with this block's
+  clock. tclk, pclk and ``scan_clk`` stay at 100 MHz in both.
+- The fast grade needs a data fabric at 1.247 GHz or faster, so that the
+  drain, one 128-bit beat per fclk cycle, keeps pace with the merge, up to
+  128 bits per sclk cycle. The drain keeps pace down to fclk at sclk's
+  1.202 GHz, and the block's fclk port is timed at 0.802 ns only, so fclk at
+  the port must stay at 1.247 GHz or below. A faster fabric crosses into fclk
+  at the chip.
+- Four outstanding bursts of 16 beats cover 64 fclk cycles of write-response
+  latency: 58 ns in the standard grade and 51 ns in the fast one. The L2 must
+  answer a write within 64 fclk cycles, or the drain waits on its outstanding
+  limit and the trace buffer backs up under a sustained stream.
+
 Register change of release 1.3
 ==============================
 

@@ -283,7 +283,7 @@ def check_macros(placed, cells, settings, core):
 
 
 # SCAN CHAINS
-def check_chains(placed, cells, settings):
+def check_chains(placed, cells, settings, spares_on_chains):
     loads = defaultdict(list)
     driver = {}
     net_of = {}
@@ -346,13 +346,18 @@ def check_chains(placed, cells, settings):
                 stops.extend(next_stops(output_net(inst), depth + 1, gates + ((inst, other),)))
         return stops
 
-    # Spare flops stay plain flops, off the chains.
-    flops = {name for name, c in placed["components"].items() if c["master"].startswith("SDFH") and not is_spare(name)}
+    # Spare flops stay plain flops, off the chains, unless the grade puts them on the chains
+    # as scan flops.
     spare_flops = sorted(name for name, c in placed["components"].items()
                          if is_spare(name) and c["master"].startswith(("DFF", "SDF")))
+    flops = {name for name, c in placed["components"].items()
+             if c["master"].startswith("SDFH") and (spares_on_chains or not is_spare(name))}
     for name in spare_flops:
-        if placed["components"][name]["master"].startswith("SDF"):
+        scan = placed["components"][name]["master"].startswith("SDF")
+        if scan and not spares_on_chains:
             fail("spare flop %s is a scan flop (%s)" % (name, placed["components"][name]["master"]))
+        elif spares_on_chains and not scan:
+            fail("spare flop %s is not a scan flop (%s)" % (name, placed["components"][name]["master"]))
     visited = set()
     count = int(settings["scan_chain_count"])
     first_stage = settings["synchronizer_first_stage"]
@@ -409,8 +414,8 @@ def check_chains(placed, cells, settings):
     unreached = sum(not traces_to_port(net_of.get((inst, "SE")), "scan_en") for inst in flops)
     if unreached:
         fail("%d scan enables are not driven from scan_en through buffers or inverter pairs" % unreached)
-    print("scan flops: %d, on chains: %d, spare flops off the chains: %d" % (
-        len(flops), len(visited & flops), len(spare_flops)))
+    print("scan flops: %d, on chains: %d, spare flops %s the chains: %d" % (
+        len(flops), len(visited & flops), "on" if spares_on_chains else "off", len(spare_flops)))
 
 
 # ROUTING LAYERS
@@ -431,6 +436,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--spares-on-chains", action="store_true")
     args = parser.parse_args()
     settings = read_settings(args.settings)
     cells = read_lef(args.lef)
@@ -439,7 +445,7 @@ def main():
     check_outline(placed, settings, "placed")
     check_pins(placed)
     check_macros(placed, cells, settings, core)
-    check_chains(placed, cells, settings)
+    check_chains(placed, cells, settings, args.spares_on_chains)
     check_layers(placed, settings)
     if failures:
         print("FLOORPLAN CHECK FAILED: %d findings" % len(failures))

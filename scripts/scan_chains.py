@@ -80,7 +80,7 @@ def trace(port, masters, loads, outputs):
         kind, item, inverted = found[0]
         inversions += inverted
         if kind == "port":
-            return (flops, inversions, item), None
+            return (flops, inversions, item, visited), None
         if item in visited:
             return None, "passes %s twice" % item
         visited.add(item)
@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--header", required=True)
     parser.add_argument("--stubs", required=True)
+    parser.add_argument("--spares-on-chains", action="store_true")
     args = parser.parse_args()
     try:
         masters, loads, outputs = read_netlist(args.netlist)
@@ -108,12 +109,14 @@ def main():
 
     lengths = []
     inverts = []
+    on_chains = set()
     for k in range(CHAIN_COUNT):
         result, problem = trace("scan_in[%d]" % k, masters, loads, outputs)
         if problem:
             print("CHECK scan_shift FAIL chain %d %s" % (k, problem))
             return 1
-        flops, inversions, end = result
+        flops, inversions, end, visited = result
+        on_chains |= visited
         if end != "scan_out[%d]" % k:
             print("CHECK scan_shift FAIL chain %d ends at %s" % (k, end))
             return 1
@@ -122,15 +125,28 @@ def main():
         inverts.append(inversions % 2)
 
     # SPARE FLOPS
-    # They are plain flops off the chains. The bench checks that each one takes its tie on
-    # the scan clock, which shows that it hangs on a clock tree.
+    # They are plain flops off the chains, and the bench checks that each one takes its tie
+    # on the scan clock, which shows that it hangs on a clock tree. Where the grade puts them
+    # on the chains instead, each must be a scan flop that a chain passes, and the shift
+    # itself shows its clock.
     spare_flops = sorted(name for name, master in masters.items()
                          if name.startswith("spare_") and master.startswith(("DFF", "SDF")))
     scan_spares = [name for name in spare_flops if masters[name].startswith("SDF")]
-    if scan_spares:
+    if args.spares_on_chains:
+        plain = [name for name in spare_flops if name not in scan_spares]
+        off = [name for name in scan_spares if name not in on_chains]
+        if not spare_flops or plain or off:
+            problem = "no spare flops" if not spare_flops else \
+                "spare flop %s is not a scan flop" % plain[0] if plain else "spare flop %s is on no chain" % off[0]
+            print("CHECK scan_shift FAIL %s" % problem)
+            return 1
+        print("spare flops: %d, on the chains" % len(spare_flops))
+        spare_flops = []
+    elif scan_spares:
         print("CHECK scan_shift FAIL spare flop %s is a scan flop" % scan_spares[0])
         return 1
-    print("spare flops: %d, off the chains" % len(spare_flops))
+    else:
+        print("spare flops: %d, off the chains" % len(spare_flops))
 
     for path in (args.stubs, args.header):
         os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
