@@ -52,7 +52,7 @@ endef
 # scan_run: netlist, folder for the chain header and stubs, log
 define scan_run
 mkdir -p $(2); \
-  python3 scripts/scan_chains.py --netlist $(1) --header $(2)/scan_chains.svh --stubs $(2)/physical_cells.v > $(3) 2>&1 \
+  python3 scripts/scan_chains.py --netlist $(1) --header $(2)/scan_chains.svh --stubs $(2)/physical_cells.v $(SPARE_CHAIN_FLAG) > $(3) 2>&1 \
   && $(SIM_RUN) -nospecify -I $(2) $(CHECK_DIR)/cells/*.v $(2)/physical_cells.v views/fakeregfile_128x64.sv \
     $(1) scripts/scan_shift_tb.sv --top scan_shift_tb >> $(3) 2>&1; \
   $(call check_verdict,scan_shift,$(3))
