@@ -223,6 +223,19 @@ foreach item $sram_feeds {
   dict set tap_drivers [[$tap_net getFirstOutput] getInst] 1
 }
 
+# STAGING DELAY
+# A buffer behind the packer's staging gate delays the staging flops against the write
+# clocks, so that the write data to the SRAMs need fewer hold cells.
+if {$staging_clock_delay ne ""} {
+  set stage_gate [$block findInst u_packer.u_stage_gate.u_icg]
+  if {$stage_gate eq "NULL"} {
+    error "Clock tree: no staging gate u_packer.u_stage_gate.u_icg"
+  }
+  insert_buffer -net [get_nets [[[$stage_gate findITerm GCLK] getNet] getName]] -buffer_cell $staging_clock_delay \
+    -buffer_name staging_clock_delay -net_name staging_clock_delayed
+  puts "Clock tree: $staging_clock_delay behind the staging gate"
+}
+
 # TAP DRIVERS
 # Each early tap's driver is sized up to the root buffer. A BUFx8 that took five SRAM
 # buffers also fed the residue clock gate, the latest sclk branch, and made it 14 ps

@@ -215,9 +215,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
     if {$eco_hold_guard eq "cell" ? ($cell eq "" || $slack + $cell_delay <= 0) : $room < $eco_setup_ratio * $need} {
-      # Where no delay cell fits the setup slack, a cell on the hold path takes its
-      # slower twin, a few ps later at FF, if the paths through it keep eco_swap_room.
-      if {$eco_hold_guard eq "cell"} {
+      # Where no delay cell fits the setup slack and the hold slack is below zero, a cell
+      # on the hold path takes its slower twin, a few ps later at FF, if the paths through
+      # it keep eco_swap_room. A miss that is only under the margin stays as it is.
+      if {$eco_hold_guard eq "cell" && $slack < 0} {
         lassign [slower_twin $pin] inst twin twin_room
         if {$inst ne "" && $twin_room >= $eco_swap_room && ![dict exists $swaps [$inst getName]]} {
           dict set swaps [$inst getName] $twin

@@ -59,6 +59,7 @@ set spare_flop DFFHQNx1
 # above that of the packer's staging gate, a read gate from the net one level above that of
 # the drain's FIFO gates.
 set sram_tap_reference {wclk {u_packer.u_stage_gate.u_icg 1} rclk {u_drain.g_fifo*.u_gate.u_icg 1}}
+set staging_clock_delay ""          ;# a buffer behind the staging gate, none
 
 # REPAIR
 # The flow's sessions read the constraints before any parasitics, so a port budget can
