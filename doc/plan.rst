@@ -750,8 +750,9 @@ Timing exceptions
 
 Every exception of the constraints sits between asynchronous clocks or on an
 asynchronous reset input. None lies inside one clock, so none needs a
-multicycle proof. Each crossing is bounded to 909 ps without clock latency,
-within one destination period, so that the bits of a Gray word or of a held
+multicycle proof. Each crossing is bounded to one fclk period without clock
+latency (909 ps in the standard grade, 802 ps in the fast one), within one
+destination period, so that the bits of a Gray word or of a held
 word arrive in the same destination cycle, and its hold check is dropped. The
 endpoints are counted at SS by ``make exception-endpoints`` on the routed
 layout of the release run (commit 65c9b33), and every lockup latch of a
@@ -827,9 +828,11 @@ scan chain adds one endpoint to the crossing it joins.
        ``scan_en`` selects the scan input of every flop
      - own check scan_shift, which holds them at 1
 
-The constraints hold 24 exception commands, 16 timing exceptions and 4 case
+The fast grade reads the same constraint file, and ``make exception-endpoints
+GRADE=fast`` counts the same endpoints on
+its routed layout, row by row (710 in all). The constraints hold 24 exception commands, 16 timing exceptions and 4 case
 analyses in func and 4 case analyses in shift, which is also the sign-off's
-count (``exceptions`` figure). Every one carries its reason in a comment above it.
+count (``exceptions`` figure), in both grades. Every one carries its reason in a comment above it.
 The scan outputs need none, because their gate holds them at 0 in func mode.
 
 Logic budgets

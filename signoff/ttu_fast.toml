@@ -19,3 +19,18 @@ vars = { TTU_GRADE = "fast" }
 name = "shift"
 sdc = ["constraints/ttu_shift.sdc"]
 vars = { TTU_GRADE = "fast" }
+
+# FAULTS OF THE LOST LOGIC
+# The same function as the changed standard layout, so the same three faults of its RTL
+# must fail the overload run of the bench.
+[[fault]]
+patch = "tests/faults/lost_stuck_low.patch"
+fails = "bench:run/test=overload,verilator+seed+3"
+
+[[fault]]
+patch = "tests/faults/lost_total0_only.patch"
+fails = "bench:run/test=overload,verilator+seed+3"
+
+[[fault]]
+patch = "tests/faults/lost_sticky.patch"
+fails = "bench:run/test=overload,verilator+seed+3"
