@@ -12,6 +12,22 @@ estimate_parasitics -placement
 # depend on the logic behind it.
 buffer_ports -inputs -outputs
 
+# Where the grade keeps the port nets, each net between a signal port and its buffer is
+# dont_touch, so that setup repair cannot take the buffer out and hold repair puts no
+# delay cell on it.
+if {$keep_port_nets} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {sclk fclk tclk pclk scan_clk}} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr kept
+  }
+  puts "Port nets: $kept kept"
+}
+
 # DESIGN RULES
 release_scan_enable
 repair_design

@@ -62,6 +62,7 @@ set sram_tap_reference {wclk {u_packer.u_stage_gate.u_icg 1} rclk {u_drain.g_fif
 set staging_clock_delay ""          ;# a buffer behind the staging gate, none
 
 # REPAIR
+set keep_port_nets 0                ;# port nets free for repair
 # The flow's sessions read the constraints before any parasitics, so a port budget can
 # take another reference register than sign-off does, and its paths read up to 10 ps
 # apart. Setup is repaired to this margin to cover that.

@@ -14,6 +14,11 @@ set sram_tap_reference {wclk {u_packer.u_stage_gate.u_icg 1} rclk {u_drain.g_fif
 # bus from 177 to 47 hold cells.
 set staging_clock_delay BUFx4f_ASAP7_75t_L
 
+# REPAIR
+# Setup repair took the buffer of axi_bresp[0] out once the staging buffer had moved the
+# repair, and sign-off fails a port that meets logic directly.
+set keep_port_nets 1
+
 # ECO
 # A delay cell costs setup at SS by its own delay there, about 2.5 times its delay at FF
 # with the derates, and more where legalization moves it from its pin (on the AXI paths an
