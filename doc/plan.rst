@@ -1879,7 +1879,9 @@ the 5% early and late derate over some 270 ps of tree, which no branch can
 recover (review FG7), so the means are:
 
 - Hold repair keeps delay cells off the AXI input trunks and sizes the delay
-  on the cone's D pins to its margin in both modes. In shift mode the ports'
+  on the cone's D pins to its margin in both modes. The net between each
+  signal port and its buffer is dont_touch once the port buffers are in, so
+  repair can neither put a delay cell there nor take the buffer out. In shift mode the ports'
   hold counts from the mean scan clock arrival, which the sclk registers set,
   so a drain register late on the fclk tree needs delay there that costs setup
   in func mode. The ECO of the grade therefore weighs a delay cell at its own
@@ -1938,9 +1940,12 @@ items are fixed in this layout:
   10.6 to 20.1 ps at FF and the bus takes 195 hold cells (own check
   hold_table), against 97 in release 1.1. The write gates keep their tap one
   level above the staging gate's net, each shared trunk beside its tap's
-  driver (section SRAM hold budget). The lead is read at placement, and the
-  bus is to take at most the 131 cells of the 1.2 layout routed again with
-  that tree, on the way back to 97.
+  driver (section SRAM hold budget). The SRAM write pins are the earliest
+  sclk sinks and set its skew, so a tap one level higher, about 25 ps earlier,
+  would cost the 60 ps aim. Instead a BUFx4f behind the staging gate delays the
+  staging flops by about 10 ps at FF, which are not the latest sclk sinks, so
+  insertion and skew stay where they are. The bus is to take at most the 97
+  cells of release 1.1.
 
 Spares and scan
 ---------------
