@@ -18,8 +18,15 @@ endif
 TTU_GRADE = $(GRADE)
 SDC_GRADE = constraints/grade_$(GRADE).sdc
 
+# The standard grade's folders can come from the environment. The fast grade's are set
+# here, since a sub-make of the standard grade exports its own.
+ifeq ($(GRADE),standard)
 FLOW_DIR ?= $(GRADE_DIR)/flow
 NETLIST ?= $(GRADE_DIR)/synth/ttu.v
+else
+FLOW_DIR = $(GRADE_DIR)/flow
+NETLIST = $(GRADE_DIR)/synth/ttu.v
+endif
 
 # The fast grade's layout checks read its own sign-off parasitics and spare plan, its views
 # and tables go beside the standard grade's, and its own checks simulate the released RTL.
