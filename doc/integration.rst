@@ -74,6 +74,11 @@ and in their layouts, so each grade has views of its own.
   latency: 58 ns in the standard grade and 51 ns in the fast one. The L2 must
   answer a write within 64 fclk cycles, or the drain waits on its outstanding
   limit and the trace buffer backs up under a sustained stream.
+- The clock, pin, scan and power figures in the rest of these notes are the
+  standard grade's. The fast grade has trees of its own, so a chip that takes
+  it balances its SIMD and L2 trees to the fast grade's views (the clock arcs
+  of its timing models and the reference registers of its SDC view). Its
+  scan chains hold 1,600 to 1,601 flops, its 41 spare flops among them.
 
 Register change of release 1.3
 ==============================
