@@ -218,3 +218,27 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0 router violations in the change
      - 0 deck markers judged
      - 7,389.6 cells with 80.8 of spares, both layouts identical to 1.3's, 205 nets rerouted
+   * - Fast speed grade, trial at the fast periods with the standard settings
+     - routed (flow timing)
+     - +16.5 (fclk)
+     - 0
+     - not signed off
+     - 2 tracks on 2 edges after global route, 0 router violations
+     - not run
+     - 22 hold cells on the staging bus
+   * - Fast speed grade, run 5 (4b909f6): spares on the chains, read gates moved, ECO guard
+     - sign-off (28 PASS, record without a row), every own check PASS
+     - +20.8 (fclk)
+     - 0
+     - +4.1 (shift, FF)
+     - 1 track on 1 edge, 0 router violations
+     - 0 deck markers judged
+     - 177 hold cells on the staging bus, fclk skew 17 ps
+   * - Fast speed grade, run 8 (a6b5e18): staging buffer, port nets kept
+     - sign-off (29 PASS, record without a row), every own check PASS
+     - +13.0 (fclk)
+     - 0
+     - +6.6 (shift, FF)
+     - 0 router violations
+     - 0 deck markers judged
+     - 47 hold cells on the staging bus, power 48.86 mW, SLVT 5.3%
