@@ -239,6 +239,6 @@ for hold, both modes, on extracted wires where the stage is routed.
      - +13.0 (fclk)
      - 0
      - +6.6 (shift, FF)
-     - 0 router violations
+     - 1 track on 1 edge, 0 router violations
      - 0 deck markers judged
      - 47 hold cells on the staging bus, power 48.86 mW, SLVT 5.3%
