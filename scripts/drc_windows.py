@@ -69,6 +69,7 @@ def main():
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--def", dest="def_path", help="routed DEF, with --nets")
     parser.add_argument("--nets", help="file of net names whose windows must be judged")
+    parser.add_argument("--unjudged", action="store_true", help="list the windows no folder judged")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -88,6 +89,9 @@ def main():
         union |= tiles
         print(f"{folder}: {len(files)} windows")
     print(f"WINDOWS {len(union)} of {columns * rows} distinct windows judged")
+    if args.unjudged:
+        left = [(c, r) for r in range(rows) for c in range(columns) if (c, r) not in union]
+        print(f"UNJUDGED {len(left)}: " + "; ".join(f"{c},{r}" for c, r in left))
     if args.nets:
         names = set(open(args.nets).read().split())
         wanted = net_tiles(args.def_path, names, width / columns, height / rows, columns, rows)
