@@ -33,3 +33,19 @@ ttu-eco,timed_endpoints,52957
 ttu-eco,vias_added,2727
 ttu-eco,wire_added_um,3580.79
 ttu-eco,wire_length_um,367236
+ttu-fast,bench_drain_beats_per_kcycle,1000
+ttu-fast,bench_loss_rate_ppm,409127
+ttu-fast,bench_merge_tokens_per_kcycle,2000
+ttu-fast,cell_area_um2,7445.07
+ttu-fast,core_area_um2,16462
+ttu-fast,die_area_um2,17847.7
+ttu-fast,excepted_endpoints,1420
+ttu-fast,exceptions,24
+ttu-fast,hold_slack_ns,0.006629
+ttu-fast,max_delays_ns,0.802
+ttu-fast,period_ns,0.832
+ttu-fast,power_mw,48.8569
+ttu-fast,setup_slack_ns,0.013046
+ttu-fast,synth_cells,32233
+ttu-fast,timed_endpoints,53039
+ttu-fast,wire_length_um,361730
