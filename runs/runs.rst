@@ -242,3 +242,20 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 1 track on 1 edge, 0 router violations
      - 0 deck markers judged
      - 47 hold cells on the staging bus, power 48.86 mW, SLVT 5.3%
+   * - Release 1.4, clean checkout (5414f4c): the fast speed grade beside the standard grade
+     - three sign-offs (ttu-base and ttu-fast PASS in make signoff, ttu-eco PASS once its folder
+       was cleared), fast release bars PASS; every own check PASS on each layout
+     - +13.0 (fast, fclk); standard +60.7
+     - 0
+     - +6.6 (fast, shift, FF); standard +8.7
+     - 0 router violations
+     - 0 deck markers judged; 123 of 187 fast windows
+     - fast 7,445.1 cells, hold cells 1.88%, power 48.86 mW; standard identical to 1.3.1
+   * - DRC seeds 1 to 4 and 41 on the fast layout (a6b5e18, the same layout as 1.4's)
+     - drc only
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 0 deck markers judged in each; 123 of 187 windows with the sign-off draw
+     - n/a
