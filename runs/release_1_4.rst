@@ -1,0 +1,326 @@
+Release 1.4
+===========
+
+Release 1.4 adds the fast speed grade ``ttu-fast``, the released function at sclk 0.832 ns and
+fclk 0.802 ns on the standard grade's outline and pins (plan, section Fast speed grade). The
+standard grade's layouts ``ttu-base`` and ``ttu-eco`` are rebuilt unchanged.
+
+Commit: 5414f4c (5414f4c9a875fb3b66e846782f22d17a1976c884), in a fresh clone with an empty
+``build/`` and an empty ``HOME``, at the default 8 threads. The steps ran in this order, each
+from the clone's root; the fast grade's release bars ran beside the report steps that follow
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Exit
+     - Time
+   * - ``make signoff SIGNOFF_FLAGS=--record`` (synthesis of the base, of the change and of the
+       fast grade, both standard layouts, the metal-only change, the fast layout, GDS and
+       pictures, the three sign-offs, own checks on each)
+     - 2 (the changed layout's sign-off, see below)
+     - 4,603 s
+   * - comparison of the built netlists, DEFs and lists with release 1.3.1's, and of the fast
+       layout with the development layout
+     - 0
+     - 1 s
+   * - ``signoff run signoff/ttu.toml`` again, after the folder ``build/signoff/ttu-eco`` was
+       moved aside, and ``make checks-eco``
+     - 1 (record only), 0
+     - 1,868 s, 139 s
+   * - ``signoff run signoff/ttu.toml --record``, ``make checks-eco``, ``make checks-bad``
+     - 0, 0, 0
+     - 1,811 s, 122 s, 69 s
+   * - ``signoff run signoff/ttu_fast.toml --release --out build/signoff-release-fast -j 8``
+     - 0
+     - 2,432 s
+   * - ``make GRADE=fast views``, ``views-check``, ``hold-table``, ``exception-endpoints``,
+       ``power-table``, ``merge-loop``, ``path-classes``, ``sram-clocks``, ``make worst-paths
+       SIGNOFF_DIR=build/signoff/ttu-fast``
+     - 0
+     - 90 s, 34 s, 15 s, 26 s and 48 s for the rest
+   * - ``make checks-bad``, ``make place-equiv`` (first pass, before the changed layout's
+       sign-off folder existed)
+     - 2, 0
+     - 90 s, 20 s
+   * - ``make GRADE=fast power-stopped``
+     - 0
+     - 494 s
+
+Verdicts
+--------
+
+- ``make signoff``: base ``ttu-base`` SIGNOFF PASS, 28 checks passed, not applicable: frozen,
+  antenna, rebuilt, levels, faults, record. Fast grade ``ttu-fast`` SIGNOFF PASS, 29 checks
+  passed (goals 4 of 4, faults 3 of 3), not applicable: frozen, antenna, rebuilt, levels, record
+  (its first figures, written to runs/signoff.csv). Every own check PASS on both (lines in
+  runs/excerpts/own_checks_release_1_4.txt, verdicts in signoff_release_1_4_base.txt and
+  signoff_release_1_4_fast.txt).
+- The changed layout ``ttu-eco`` ended SIGNOFF ERROR in that pass (``build/signoff/ttu-eco holds
+  files that signoff did not write``). The folder held tracebacks and a report of a sign-off of
+  an earlier release attempt, killed at 15:41 while this clone's build folder was being made
+  anew under the same path; the run empties only folders that it wrote itself. Its own checks
+  then ran on placement estimates and failed clock_tree and clock_slew. The folder was moved
+  aside and the sign-off run again at the same commit: 30 checks passed (frozen, goals and
+  faults among them), record FAIL only, because the errored pass had rewritten the layout's
+  rows of runs/signoff.csv without 5 of its figures; every own check of the changed layout PASS
+  on that run's parasitics (clock_tree fclk 304/79 ps, eco_change 205 nets and 54 spares,
+  eco_paths setup 686.1 ps and hold 18.9 ps). With ``--record`` it then ran once more: SIGNOFF PASS, 30 checks passed, not applicable: antenna, rebuilt, levels, record, and every own check of the changed layout PASS on its parasitics (runs/excerpts/signoff_release_1_4_eco.txt and own_checks_release_1_4_eco.txt). Its layout was the same throughout, the one built by the clean ``make signoff``.
+- Comparison: the base netlist, the change's netlist, ``final.def`` and ``final.v`` of both
+  standard layouts, and the change's spares and nets are byte-identical to release 1.3.1's. The
+  fast layout's ``final.def`` and ``final.v`` equal the development layout's (run 8, commit
+  a6b5e18); their GDS files differ as bytes and hold the same shapes.
+- ``signoff run signoff/ttu_fast.toml --release``: SIGNOFF PASS, 30 checks passed under the release bars (goals 4 of 4, faults 3 of 3), the record check 18 of 18 against runs/signoff.csv. Its drc draw judged the same 38 windows as the sign-off's. Lines in runs/excerpts/signoff_release_1_4_fast_bars.txt.
+- ``make views-check GRADE=fast``: CHECK views PASS, models within 5 ps of flat timing in all
+  four corner and mode cases (largest -1.6 ps, setup of ``apb_prdata[9]`` in shift at SS), 551
+  signal pins on their edge, layer and region. The setup of ``sclk_rst_n`` in func mode is not
+  judged, as in the standard grade.
+- ``make exception-endpoints GRADE=fast``: 5, 12, 12, 49, 234, 66, 231 and 101 endpoints, 710 in
+  all, the counts of the plan's exception table.
+- ``make checks-bad``: in the first pass every case failed with its own message but
+  ``eco-paths``, whose bad case times the changed layout on its sign-off's parasitics, which
+  did not exist yet. Run again once it existed: exit 0, every one of the 22 cases failed with its own message, the two new ones among them (``check-floorplan fails on spare flops off the chains``, ``check-scan-shift fails on spare flops off the chains``).
+- ``make GRADE=fast power-stopped``: 36.03 mW over 14,915.048 to 15,517.9 ns of the fast grade's workload run, the stretch with the trace stopped and both clocks running, 28.25 mW of it in the SRAMs (27.2 mW fixed by the limits) and 3.02 mW of clock power; the observer found the same window as ``signoff/ttu_fast_stopped.toml`` holds (``STRETCH PASS``). The standard grade's changed layout takes 31.85 mW with the trace stopped (release 1.3.1).
+
+The standard grade against release 1.3.1
+----------------------------------------
+
+The base netlist (``build/synth/ttu.v``), the change's netlist (``build/synth_lost/ttu.v``), the
+``final.def`` and ``final.v`` of the base and of the changed layout, and the change's lists of
+spares and nets are byte-identical to those of the release 1.3.1 run
+(``cmp`` against its clean build). Both grades now read the same constraint file, whose
+periods, crossing bound and port budgets come from ``constraints/grade_standard.sdc`` for this
+grade, and the layout scripts changed only behind settings that the standard grade leaves at
+their old values, so nothing in its layouts moved.
+
+The fast grade against the standard grade
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ttu-fast``
+     - ``ttu-eco`` (1.3.1, rebuilt)
+   * - sclk, fclk
+     - 0.832 ns, 0.802 ns
+     - 0.943 ns, 0.909 ns
+   * - Setup slack at SS
+     - +13.0 ps (fclk), sclk +55.6 ps
+     - +60.7 ps (fclk), sclk +85.1 ps
+   * - Hold slack
+     - +6.6 ps (shift, FF)
+     - +8.7 ps (FF)
+   * - Workload power at TT
+     - 48.86 mW
+     - 43.41 mW
+   * - Static drop, worst rail
+     - 1.06% (7.4 mV)
+     - 0.90% (6.3 mV)
+   * - Synthesized cells
+     - 32,233
+     - 32,203
+   * - Cell area
+     - 7,445.1 um2
+     - 7,389.6 um2
+   * - Routed wire
+     - 361.7 mm
+     - 367.2 mm
+   * - SLVT share
+     - 5.3% (2,081 of 39,624)
+     - 4.0%
+   * - Insertion / skew at SS, sclk
+     - 326 / 50 ps
+     - 317 / 46 ps
+   * - Insertion / skew at SS, fclk
+     - 295 / 17 ps
+     - 304 / 79 ps
+   * - Worst clock-path transition
+     - 56 ps
+     - 52 ps
+   * - Hold-fix instances
+     - 1.88% (2,064), 47 on the staging bus
+     - 1.92% (2,076), 195 on the staging bus
+   * - Spares
+     - 781 cells in 41 groups, spare flops on the chains
+     - 733 cells in 41 groups, 54 used by the change
+   * - Scan chains
+     - 8 of 1,600 to 1,601 flops
+     - 8 of 1,595 to 1,596 flops
+   * - Gray bus spread at SS
+     - 256 ps against 832
+     - 210 ps against 943
+   * - Outline
+     - 163.62 x 109.08 um
+     - the same
+
+Worst paths and the merge loop
+------------------------------
+
+Worst setup paths at SS of the fast grade (``make worst-paths SIGNOFF_DIR=build/signoff/ttu-fast``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slack (ps)
+     - Path
+   * - sclk
+     - +55.6
+     - ``lane[1].u_filter.kept_event[33]`` to ``lane[1].u_tokenizer.t2_step_fits``
+   * - sclk
+     - +65.1
+     - ``lane[2].u_filter.kept_event[21]`` to ``lane[2].u_tokenizer.t2_step_fits``
+   * - sclk
+     - +65.8
+     - ``u_timestamp.gray_bit[34].u_sync.q`` to ``u_timestamp.time_request``
+   * - sclk
+     - +66.1
+     - ``lane[3].u_window.head_time[16]`` to ``lane[1].u_window.head_more`` (merge loop)
+   * - fclk
+     - +13.0
+     - ``axi_bvalid`` to ``u_drain.outstanding[2]``
+   * - fclk
+     - +15.6
+     - ``axi_bresp[0]`` to ``u_drain.write_offset[24]``
+   * - fclk
+     - +16.5
+     - ``axi_wready`` to ``u_drain.drain_ready[8]``
+
+Hold is +6.6 ps at FF in shift mode, the worst of every scene.
+
+The merge loop keeps +62.9 ps at SS (``make merge-loop GRADE=fast``, sign-off parasitics), against
++105.9 ps at 0.943 ns in 1.3.1. On the routed layout the plan's path classes read
+(``make path-classes GRADE=fast``, the AXI class on the bare clock, so its sign-off figure is
+the fclk row above):
+
+- merge loop +62.9 ps (``lane[3].u_window.head_time[16]`` to ``lane[1].u_window.head_more``)
+- a lane's filter into its tokenizer +55.1 ps
+- merge busy counter into the buffer's statistics +189.3 ps
+- Gray synchronizer into the TIME request +61.8 ps
+- time base counter +127.7 ps
+- AXI inputs into the drain: +13.0 ps in sign-off (the worst fclk path above)
+
+What each closure step gained
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Gain
+     - Run
+   * - Synthesis at the fast periods
+     - every path class positive at placement (merge loop +51.8, filter +57.7, AXI +59.8 ps,
+       ideal clocks), where the released netlist timed at the fast periods missed by 5 to 46 ps
+     - trial at placement, run record "Fast speed grade"
+   * - Read gates on the net of the drain's FIFO gates
+     - fclk skew 79 to 17 ps in the own check
+     - run 3 against 1.3.1
+   * - ECO guard by the delay cell's own SS delay, Vt swap for hold below zero
+     - fclk setup -21.7 to +20.8 ps in sign-off
+     - run 3 against run 5
+   * - Buffer behind the staging gate
+     - staging bus 177 to 47 hold cells, insertion and skew unchanged
+     - run 5 against runs 6 and 8
+   * - Port nets dont_touch
+     - the port buffer of ``axi_bresp[0]`` kept (electrical PASS), no delay cell on a port trunk
+     - run 7 against run 8
+   * - Vt choice
+     - SLVT 5.3% of instances, chosen by synthesis and repair, 0.01 mW more leakage than 1.3.1
+     - run 8
+
+Power by kind
+-------------
+
+``make power-table GRADE=fast`` (``doc/power_table_fast.rst``) against ``doc/power_table.rst``
+of the standard grade, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Fast
+     - Standard
+     - Difference
+   * - SRAM fixed part
+     - 28.337
+     - 25.126
+     - +3.211
+   * - SRAM clock pins
+     - 5.814
+     - 5.227
+     - +0.587
+   * - Flops
+     - 7.552
+     - 6.730
+     - +0.822
+   * - Clock buffers and gates
+     - 3.950
+     - 3.451
+     - +0.499
+   * - Logic
+     - 3.204
+     - 2.878
+     - +0.326
+   * - Total
+     - 48.857
+     - 43.413
+     - +5.444
+
+Leakage is 1.101 mW against 1.092 mW: 5.3% SLVT adds 0.009 mW. The total is 6.1 mW under the
+55 mW goal, and 0.2 mW under the plan's estimate of 49.1 mW.
+
+The differences over 0.5 mW:
+
+- SRAM fixed part, +3.21 mW: the limits take each SRAM at 3.4 mW instead of 3.0 (+3.2 mW);
+  the macros' own signal-pin power adds 0.01 mW.
+- SRAM clock pins, +0.59 mW: the same toggles per cycle at 1.13 times the rate.
+- Flops, +0.82 mW: 1.13 times the clock on the same registers (6.730 x 1.13 = 7.60 mW), a
+  little less because the workload run at the fast periods takes 15,517.9 ns of the same
+  cycles.
+- Clock buffers and gates, +0.499 mW, just under 0.5 mW: the clock rate, with the staging
+  buffer and the read gates' new tap.
+
+DRC windows
+-----------
+
+The drc check judges 38 windows of 10 um a run, drawn by its seed. The seeds ran on the
+development layout of commit a6b5e18, whose ``final.def`` and ``final.v`` equal the release's
+byte for byte and whose GDS holds the same shapes (a layout comparison in KLayout), with
+``signoff run signoff/ttu_fast.toml --only drc --seed N -j 2``, each from 19 to 27 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Stock markers (not judged)
+   * - sign-off draw (development and release runs)
+     - PASS, 0 judged
+     - as in each run's report
+   * - seed 1
+     - PASS, 0 judged
+     - 29,600
+   * - seed 2
+     - PASS, 0 judged
+     - 30,686
+   * - seed 3
+     - PASS, 0 judged
+     - 29,472
+   * - seed 4
+     - PASS, 0 judged
+     - 30,424
+   * - seed 41
+     - PASS, 0 judged
+     - 31,526
+
+Together they judged 123 of the 187 windows (``scripts/drc_windows.py --die 163.62 109.08
+--grid 17 11 --unjudged`` on the six drc folders). The other 64 were never drawn: the seeds ran
+beside the release run, and further seeds were stopped so that the release could end within the
+session. Unjudged (column, row): 3,0; 7,0; 15,0; 16,0; 7,1; 15,1; 0,2; 6,2; 12,2; 0,3; 13,3; 1,4;
+2,4; 7,4; 12,4; 1,5; 4,5; 16,5; 0,6; 2,6; 3,6; 4,6; 5,6; 6,6; 0,7; 2,7; 3,7; 4,7; 5,7; 7,7; 8,7;
+9,7; 11,7; 14,7; 0,8; 2,8; 3,8; 4,8; 5,8; 7,8; 8,8; 11,8; 12,8; 0,9; 2,9; 4,9; 6,9; 7,9; 8,9;
+11,9; 12,9; 13,9; 14,9; 1,10; 2,10; 3,10; 4,10; 6,10; 7,10; 8,10; 9,10; 12,10; 14,10; 16,10.
+At 38 windows a run, about 25 more runs would be needed to draw every one of them.
