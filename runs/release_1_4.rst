@@ -5,10 +5,14 @@ Release 1.4 adds the fast speed grade ``ttu-fast``, the released function at scl
 fclk 0.802 ns on the standard grade's outline and pins (plan, section Fast speed grade). The
 standard grade's layouts ``ttu-base`` and ``ttu-eco`` are rebuilt unchanged.
 
-Commit: 5414f4c (5414f4c9a875fb3b66e846782f22d17a1976c884), in a fresh clone with an empty
-``build/`` and an empty ``HOME``, at the default 8 threads. The steps ran in this order, each
-from the clone's root; the fast grade's release bars ran beside the report steps that follow
-them.
+Commit: 5414f4c (5414f4c9a875fb3b66e846782f22d17a1976c884). The release commit ran twice, each
+time in a fresh clone with an empty ``build/`` and an empty ``HOME``, at the default 8 threads.
+In the first clean run the changed layout's sign-off ended SIGNOFF ERROR on a folder left by an
+earlier attempt (below). The second clean run, in a new clone whose build folder no earlier run
+had used, ended SIGNOFF PASS for all three layouts in one ``make signoff`` and repeated every
+other release step with the same results (section Second clean run). The steps of the first
+clean run ran in this order, each from the clone's root; the fast grade's release bars ran
+beside the report steps that follow them.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +86,64 @@ Verdicts
   ``eco-paths``, whose bad case times the changed layout on its sign-off's parasitics, which
   did not exist yet. Run again once it existed: exit 0, every one of the 22 cases failed with its own message, the two new ones among them (``check-floorplan fails on spare flops off the chains``, ``check-scan-shift fails on spare flops off the chains``).
 - ``make GRADE=fast power-stopped``: 36.03 mW over 14,915.048 to 15,517.9 ns of the fast grade's workload run, the stretch with the trace stopped and both clocks running, 28.25 mW of it in the SRAMs (27.2 mW fixed by the limits) and 3.02 mW of clock power; the observer found the same window as ``signoff/ttu_fast_stopped.toml`` holds (``STRETCH PASS``). The standard grade's changed layout takes 31.85 mW with the trace stopped (release 1.3.1).
+
+Second clean run
+----------------
+
+Commit 5414f4c again, in a new clone under a path that no earlier run had used, with its
+``build/`` linked to a new, empty folder and an empty ``HOME``, at the default 8 threads. The
+steps ran in the order of the first clean run, without the reruns of the changed layout; the
+fast grade's release bars ran beside the report steps. Lines in
+runs/excerpts/signoff_release_1_4_second_run.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Exit
+     - Time
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - 0
+     - 6,376 s
+   * - comparison with release 1.3.1's clean build and with the fast development layout
+     - 0
+     - 1 s
+   * - ``signoff run signoff/ttu_fast.toml --release --out build/signoff-release-fast -j 8``
+     - 0
+     - 2,147 s
+   * - ``make GRADE=fast views``, ``views-check``, ``hold-table``, ``exception-endpoints``,
+       ``power-table``, ``merge-loop``, ``path-classes``, ``sram-clocks``, ``make worst-paths
+       SIGNOFF_DIR=build/signoff/ttu-fast``
+     - 0
+     - 95 s, 43 s, 15 s, 30 s and 60 s for the rest
+   * - ``make checks-bad``, ``make place-equiv``
+     - 0, 0
+     - 103 s, 19 s
+   * - ``make GRADE=fast power-stopped``
+     - 0
+     - 652 s
+
+- ``make signoff``: ``ttu-base`` SIGNOFF PASS, 28 checks passed (goals 3 of 3); ``ttu-eco``
+  SIGNOFF PASS, 30 checks passed (frozen, goals 10 of 10, faults 3 of 3); ``ttu-fast`` SIGNOFF
+  PASS, 29 checks passed (goals 4 of 4, faults 3 of 3). Every own check passed on each layout,
+  32 result lines in all: on the base clock tree, clock slew, hold table, Gray skew, unit
+  placement, spares, SLVT share, outline, floorplan, scan shift and xprop; on the changed layout
+  clock tree, clock slew, hold table, Gray skew, unit placement, spares, SLVT share and scan
+  shift, with eco_change (205 nets, 54 spares, 1 other cell) and eco_paths (setup 686.1 ps, hold
+  18.9 ps); on the fast grade the base's eleven, with clock tree sclk 326/50 and fclk 295/17 ps
+  at SS, hold fixes 1.88% with 47 on the staging bus, and chains of 1,600 to 1,601 with the
+  spare flops on them.
+- The runs/signoff.csv written by the three ``--record`` runs equals the committed file byte for
+  byte, and so do the generated doc/ files (hold and power tables, layout pictures of both grades).
+- Comparison: the base netlist, the change's netlist, ``final.def`` and ``final.v`` of both
+  standard layouts and the change's spares and nets are byte-identical to release 1.3.1's; the
+  fast layout's ``final.def`` and ``final.v`` equal the development layout's, as in the first run.
+- ``signoff run signoff/ttu_fast.toml --release``: SIGNOFF PASS, 30 checks passed, record 18 of 18.
+- ``make views-check GRADE=fast``: CHECK views PASS, largest -1.6 ps (setup of ``apb_prdata[9]``,
+  shift at SS), as in the first run. ``make exception-endpoints GRADE=fast``: 710 endpoints, the
+  plan's table. ``make checks-bad``: exit 0, 22 cases, each failed with its own message.
+  ``make place-equiv``: EQUIVALENT. The worst-path and merge-loop reports equal the first run's.
+- ``make GRADE=fast power-stopped``: 36.034 mW over 14,915.048 to 15,517.9 ns, ``STRETCH PASS``.
 
 The standard grade against release 1.3.1
 ----------------------------------------

@@ -251,6 +251,15 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0 router violations
      - 0 deck markers judged; 123 of 187 fast windows
      - fast 7,445.1 cells, hold cells 1.88%, power 48.86 mW; standard identical to 1.3.1
+   * - Release 1.4, second clean checkout (5414f4c): make signoff of all three layouts
+     - ttu-base, ttu-eco and ttu-fast SIGNOFF PASS in one make signoff, fast release bars PASS;
+       every own check PASS on each layout; layouts equal to the first clean run's
+     - +13.0 (fast, fclk); standard +60.7
+     - 0
+     - +6.6 (fast, shift, FF); standard +8.7
+     - 0 router violations
+     - 0 deck markers judged in the sign-off draws
+     - the same as the first clean run's
    * - DRC seeds 1 to 4 and 41 on the fast layout (a6b5e18, the same layout as 1.4's)
      - drc only
      - not timed
