@@ -70,12 +70,16 @@ def main():
     parser.add_argument("--def", dest="def_path", help="routed DEF, with --nets")
     parser.add_argument("--nets", help="file of net names whose windows must be judged")
     parser.add_argument("--unjudged", action="store_true", help="list the windows no folder judged")
+    parser.add_argument("--counts", action="store_true",
+                        help="print how many folders drew each window, top row first")
+    parser.add_argument("--cells", metavar="DEF", help="print placed cells per window of this DEF, fill and taps apart")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
     width, height = args.die
     columns, rows = args.grid
     union = set()
+    counts = {}
     for folder in args.folders:
         files = sorted(Path(folder).glob("window*.gds"))
         if not files:
@@ -87,11 +91,29 @@ def main():
         if len(tiles) != len(files):
             sys.exit(f"{folder}: {len(files)} windows fall on {len(tiles)} tiles")
         union |= tiles
+        for tile in tiles:
+            counts[tile] = counts.get(tile, 0) + 1
         print(f"{folder}: {len(files)} windows")
     print(f"WINDOWS {len(union)} of {columns * rows} distinct windows judged")
     if args.unjudged:
         left = [(c, r) for r in range(rows) for c in range(columns) if (c, r) not in union]
         print(f"UNJUDGED {len(left)}: " + "; ".join(f"{c},{r}" for c, r in left))
+    if args.counts:
+        print("DRAWS row: folders that drew each window, columns 0 to %d" % (columns - 1))
+        for r in range(rows - 1, -1, -1):
+            print(f"DRAWS {r:3d}: " + " ".join(f"{counts.get((c, r), 0):3d}" for c in range(columns)))
+    if args.cells:
+        text = open(args.cells).read()
+        block = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+        cells = {}
+        for m in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block):
+            if any(word in m.group(2) for word in ("FILL", "TAP", "DECAP")):
+                continue
+            tile = (min(columns - 1, int(int(m.group(3)) / 1000 / (width / columns))),
+                    min(rows - 1, int(int(m.group(4)) / 1000 / (height / rows))))
+            cells[tile] = cells.get(tile, 0) + 1
+        for r in range(rows - 1, -1, -1):
+            print(f"CELLS {r:3d}: " + " ".join(f"{cells.get((c, r), 0):4d}" for c in range(columns)))
     if args.nets:
         names = set(open(args.nets).read().split())
         wanted = net_tiles(args.def_path, names, width / columns, height / rows, columns, rows)
