@@ -349,9 +349,12 @@ DRC windows
 -----------
 
 The drc check judges 38 windows of 10 um a run, drawn by its seed. The seeds ran on the
-development layout of commit a6b5e18, whose ``final.def`` and ``final.v`` equal the release's
-byte for byte and whose GDS holds the same shapes (a layout comparison in KLayout), with
-``signoff run signoff/ttu_fast.toml --only drc --seed N -j 2``, each from 19 to 27 minutes.
+development layout of commit a6b5e18, whose ``final.def`` and ``final.v`` equal both clean
+release runs' byte for byte. Its GDS holds the same shapes as the second clean run's:
+``$PYTHON_EXE scripts/gds_same.py`` printed ``GDS SAME``, 0 polygons in the XOR on every layer;
+on the fast layout against the standard base layout, its bad case, it printed ``GDS
+DIFFERENT`` and exited 1. Each seed ran ``signoff run signoff/ttu_fast.toml --only drc --seed N
+-j 2`` with its own ``--out``, from 19 to 34 minutes, up to seven side by side.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +362,7 @@ byte for byte and whose GDS holds the same shapes (a layout comparison in KLayou
    * - Run
      - Verdict
      - Stock markers (not judged)
-   * - sign-off draw (development and release runs)
+   * - sign-off draws (development run, both clean release runs, both release bars)
      - PASS, 0 judged
      - as in each run's report
    * - seed 1
@@ -374,15 +377,183 @@ byte for byte and whose GDS holds the same shapes (a layout comparison in KLayou
    * - seed 4
      - PASS, 0 judged
      - 30,424
+   * - seed 5
+     - PASS, 0 judged
+     - 32,555
+   * - seed 6
+     - PASS, 0 judged
+     - 29,450
+   * - seed 7
+     - PASS, 0 judged
+     - 32,404
+   * - seed 8
+     - PASS, 0 judged
+     - 31,472
+   * - seed 9
+     - PASS, 0 judged
+     - 29,792
+   * - seed 10
+     - PASS, 0 judged
+     - 32,991
+   * - seed 11
+     - PASS, 0 judged
+     - 32,634
+   * - seed 12
+     - PASS, 0 judged
+     - 30,145
+   * - seed 13
+     - PASS, 0 judged
+     - 31,370
+   * - seed 14
+     - PASS, 0 judged
+     - 29,730
+   * - seed 15
+     - PASS, 0 judged
+     - 30,120
+   * - seed 16
+     - PASS, 0 judged
+     - 30,415
+   * - seed 17
+     - PASS, 0 judged
+     - 31,142
+   * - seed 18
+     - PASS, 0 judged
+     - 30,357
+   * - seed 19
+     - PASS, 0 judged
+     - 29,850
+   * - seed 20
+     - PASS, 0 judged
+     - 32,152
+   * - seed 21
+     - PASS, 0 judged
+     - 30,561
+   * - seed 22
+     - PASS, 0 judged
+     - 32,221
+   * - seed 23
+     - PASS, 0 judged
+     - 29,976
+   * - seed 24
+     - PASS, 0 judged
+     - 31,378
+   * - seed 25
+     - PASS, 0 judged
+     - 32,833
+   * - seed 26
+     - PASS, 0 judged
+     - 30,681
+   * - seed 27
+     - PASS, 0 judged
+     - 30,373
+   * - seed 31
+     - PASS, 0 judged
+     - 32,393
+   * - seed 32
+     - PASS, 0 judged
+     - 30,849
+   * - seed 33
+     - PASS, 0 judged
+     - 30,093
+   * - seed 34
+     - PASS, 0 judged
+     - 32,337
    * - seed 41
      - PASS, 0 judged
      - 31,526
+   * - seed 43
+     - PASS, 0 judged
+     - 30,261
+   * - seed 44
+     - PASS, 0 judged
+     - 29,959
+   * - seed 45
+     - PASS, 0 judged
+     - 31,119
+   * - seed 46
+     - PASS, 0 judged
+     - 31,116
+   * - seed 51
+     - PASS, 0 judged
+     - 29,050
+   * - seed 52
+     - PASS, 0 judged
+     - 29,156
+   * - seed 53
+     - PASS, 0 judged
+     - 30,730
+   * - seed 54
+     - PASS, 0 judged
+     - 31,336
+   * - seed 59
+     - PASS, 0 judged
+     - 31,958
+   * - seed 60
+     - PASS, 0 judged
+     - 31,821
+   * - seed 61
+     - PASS, 0 judged
+     - 31,453
+   * - seed 62
+     - PASS, 0 judged
+     - 30,871
+   * - seed 67
+     - PASS, 0 judged
+     - 32,441
+   * - seed 68
+     - PASS, 0 judged
+     - 30,877
+   * - seed 69
+     - PASS, 0 judged
+     - 31,624
+   * - seed 70
+     - PASS, 0 judged
+     - 30,561
+   * - seed 71
+     - PASS, 0 judged
+     - 30,888
+   * - seed 72
+     - PASS, 0 judged
+     - 31,555
+   * - seed 73
+     - PASS, 0 judged
+     - 31,209
+   * - seed 74
+     - PASS, 0 judged
+     - 29,542
+   * - seed 75
+     - PASS, 0 judged
+     - 30,564
 
-Together they judged 123 of the 187 windows (``scripts/drc_windows.py --die 163.62 109.08
---grid 17 11 --unjudged`` on the six drc folders). The other 64 were never drawn: the seeds ran
-beside the release run, and further seeds were stopped so that the release could end within the
-session. Unjudged (column, row): 3,0; 7,0; 15,0; 16,0; 7,1; 15,1; 0,2; 6,2; 12,2; 0,3; 13,3; 1,4;
-2,4; 7,4; 12,4; 1,5; 4,5; 16,5; 0,6; 2,6; 3,6; 4,6; 5,6; 6,6; 0,7; 2,7; 3,7; 4,7; 5,7; 7,7; 8,7;
-9,7; 11,7; 14,7; 0,8; 2,8; 3,8; 4,8; 5,8; 7,8; 8,8; 11,8; 12,8; 0,9; 2,9; 4,9; 6,9; 7,9; 8,9;
-11,9; 12,9; 13,9; 14,9; 1,10; 2,10; 3,10; 4,10; 6,10; 7,10; 8,10; 9,10; 12,10; 14,10; 16,10.
-At 38 windows a run, about 25 more runs would be needed to draw every one of them.
+The sign-off draws and 53 seeds (1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 31, 32, 33, 34, 41, 43, 44, 45, 46, 51, 52, 53, 54, 59, 60, 61, 62, 67, 68, 69, 70, 71, 72, 73, 74, 75), every one PASS with 0 judged markers, judged
+181 of the 187 windows (``scripts/drc_windows.py --die 163.62 109.08 --grid 17 11 --unjudged``
+on their drc folders). The other 6 were never drawn: 0,7; 11,7; 0,8; 0,9; 2,9; 4,10
+(column, row; column 0 at the die's left edge, row 0 at its bottom).
+
+Why they are unjudged: the draw is not uniform. Times each window was drawn in the 53 seeds
+(``scripts/drc_windows.py --die 163.62 109.08 --grid 17 11 --counts --cells final.def`` on the
+53 seed folders, whose CELLS lines count each window's placed cells; rows 7 to 10 hold the SRAM
+row):
+
+.. code-block:: text
+
+   row    0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16
+    10    1   8   1   3   0   2   6   3   1   4   9   6   3   7   2  18   7
+     9    0  12   0   4   1   1   5   7   1   5  13   4   2   6   3  17   6
+     8    0   7   1   2   5   4  11   8   2   7   8   2   2  11   6  20   8
+     7    0  10   1   3   2   3   7   3   3  11  14   0   2  12   3  13   9
+     6    2   2   1   2   5  16  11  21  16  26  22  26  18  17  22  20  11
+     5    5   7   7   5  11  15  14  13  15  21  21  17  15  16  15   8  13
+     4    7  12  16  13  17  14  19  16  10  18  19  17  14  19  16  15  11
+     3   10  15  16  12  17  17  19   8  21  17  15  16  18  10  18  12  15
+     2   11  22  15  10  20  21  14   6   7  14  19  15  18  18  14  20  10
+     1   15  12  11  23  14  20  15   4  10  22  11  18  13  15  11  13  13
+     0    8  11  18  16  13  10   8   1  14  14  11  12  15  10  13   7   6
+
+Windows with 100 or more placed cells were drawn 4 to 26 times each; windows with fewer than 10 cells,
+over the SRAM macros, between them and at the die's left edge beside bank 0, 0 to 5 times. The
+6 unjudged windows are of that kind. A uniform draw of 38 of 187 windows would leave a given
+window undrawn after 53 runs with a chance of 0.001%. At the rate of the sparse windows
+that were drawn, about one draw in 34 runs each, drawing the last 6 would take of the order of a hundred more
+runs of about 25 minutes; the seeds were stopped so that the session could end with this record
+written.

@@ -268,3 +268,13 @@ for hold, both modes, on extracted wires where the stage is routed.
      - n/a
      - 0 deck markers judged in each; 123 of 187 windows with the sign-off draw
      - n/a
+   * - DRC seeds 5 to 27, 31 to 34, 43 to 46, 51 to 54, 59 to 62 and 67 to 75 on the fast layout
+       (a6b5e18, the same shapes as 1.4's)
+     - drc only
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 0 deck markers judged in each; 181 of 187 windows with seeds 1 to 4, 41 and the
+       sign-off draws
+     - n/a
