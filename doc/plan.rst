@@ -1991,3 +1991,207 @@ the section Power grid) we expect about 7.2 mV, 1.0% or 1.1% on either basis,
 against 3% (review FG8). The 55 mW goal is the fast limits'. For the standard
 grade it is the project's own target, which its sign-off does not judge
 (review FG10).
+
+Compact outline
+===============
+
+The compact derivative, level ``ttu-compact``, is a third layout of the
+released function (the frozen sources with the patches of eco/, STATUS bit 8
+included) for a smaller slot on the chip. It runs at the standard grade's
+clocks, ports, port budgets, modes, uncertainty and crossing bound, and it
+makes no RTL change. Its limits are in ``signoff/ttu_compact.limits.toml``,
+and it is built by ``make GRADE=compact`` in build/compact/ from the change's
+netlist (the patched RTL synthesized at the standard periods, build/synth_lost/).
+The released layouts ``ttu-base``, ``ttu-eco`` and ``ttu-fast`` stay as
+released. The figures of the standard layout in this section come from the
+clean build of release 1.4 (commit 5414f4c), and the compact figures marked
+as measured come from the floorplan stages of ``make GRADE=compact
+floorplan``.
+
+Outline
+-------
+
+The slot is a 1.5:1 rectangle with the long edges north and south. The core
+keeps the standard margins of 60 sites east and west and eight rows north and
+south, and every edge is 94.6% of the standard one.
+
+=====================  ==============================  ==============================
+Box                    Standard grade                  Compact
+=====================  ==============================  ==============================
+core                   157.14 x 104.76 um              148.23 x 98.82 um
+sites x rows           2,910 x 388                     2,745 x 366
+die                    163.62 x 109.08 um, 17,847.7    154.71 x 103.14 um, 15,956.8
+                       um2                             um2 (89.4%)
+utilization at         54%                             60.9% (measured 60.88%)
+floorplan
+=====================  ==============================  ==============================
+
+The released netlist holds 6,670.5 um2 of cells with scan flops and 2,247.2
+um2 of SRAMs, 8,917.7 um2, which fills 60.88% of the compact core
+(floorplan log). At the requirements' 54% the core would need 16,514 um2, more
+than the whole slot, so the slot and not that rule sizes this derivative. The
+rule stays the standard grade's, the compact settings and the floorplan check
+carry 60.9%, and the README lists it as the one target that this level is not
+held to (review DR17). The outline check judges the compact floorplan against
+its own settings.
+
+SRAM row
+--------
+
+In the standard outline the row is 119.84 um long (four bank pairs of 2 x
+8.36 um around a 10 um pin channel, 4.32 um between pairs). In the compact
+core it would leave 24.4 um beside it after the 2 um halos, against 32.8 um
+for the timestamp and register columns. The bank pairs therefore stand back to
+back at a pitch of 26.784 um with their channels kept, and the row is 107.07
+um long. Each macro snaps to the 0.432 um grid, so neighbouring pairs end 0.28
+um apart.
+
+=======  ==================  ==================  =================
+Bank     lo macro x (MY)     hi macro x (R0)     pin channel
+=======  ==================  ==================  =================
+0        23.760              41.904              32.120 to 41.904
+1        50.544              68.688              58.904 to 68.688
+2        77.328              95.472              85.688 to 95.472
+3        104.112             122.256             112.472 to 122.256
+=======  ==================  ==================  =================
+
+The row stands at y 66.96 to 100.56 um, the highest row boundary under the
+core top. West of it 18.52 um remain for the timestamp (3.24 to 21.76 um) and
+east of it 18.85 um (132.62 to 151.47 um) for the registers and the east end
+of the drain, 37.2 um in all. The macros' VDD and VSS pins are M4 rails 0.048
+um inside each edge at the same heights in every macro, so at the 0.28 um gap
+the rails of neighbouring macros are 0.376 um apart and carry the same net at
+the same height. The SRAM grid straps every macro on M5 at 1.08 um over its
+pins and its 2 um halo, so the straps of the two macros of a gap overlap in
+the shared halo and the rails at the gap are strapped from both sides. The
+power grid check of the pdn stage and the sign-off's static drop judge this.
+
+Pins
+----
+
+Every pin group keeps its edge, its order and its pitch, and its centre moves
+along its edge in proportion to the edge (154.71 / 163.62 and 103.14 /
+109.08, both 0.9455), snapped to the 0.048 um track of its layer.
+``scripts/pin_positions_scaled.py`` generates ``flow/pin_positions_compact.txt``
+from the released table. A group that stood at the end of its region can
+overhang the scaled region by up to 0.15 um, so the compact floorplan widens
+each region by 0.2 um at both ends.
+
+==================================  ======  ================  ===============
+Group                               Edge    Centre, standard  Centre, compact
+==================================  ======  ================  ===============
+``simd0_*`` (49 pins)               south   30.780            29.100
+``simd1_*``                         south   43.260            40.908
+``sclk``, ``sclk_rst_n``            south   79.692            75.372
+``simd2_*``                         south   92.316            87.276
+``simd3_*``                         south   128.316           121.308
+``tclk``, ``ts_gray*`` (49 pins)    north   20.604            19.500
+``fclk``, ``fclk_rst_n``            north   29.388            27.804
+AXI (200 pins)                      north   105.036           99.324
+APB, ``pclk`` (83 pins)             east    37.020            35.004
+scan (19 pins)                      west    63.516            60.060
+==================================  ======  ================  ===============
+
+The SIMD groups stay under their lane columns and the AXI group over the
+drain, between banks 2 and 3.
+
+Unit regions
+------------
+
+The regions of ``flow/unit_regions_compact.txt`` are the standard regions
+scaled by the core (0.9433) about its lower left corner, with three changes.
+The drain's channel boxes follow the channels of banks 2 and 3. The timestamp
+column runs to the halo of bank 0 (21.76 um). The drain takes the top 0.79 um
+of the lanes, 3 um of the packer's width and the strip between the row and the
+register column, because the scaled drain band would run at 0.90. The
+densities below are the cell area that the standard layout placed in each
+region (10_detail_place of the release 1.4 build, ``scripts/region_density.py``)
+over the region's area outside the SRAMs and halos.
+
+=================  =========  =========  ==========  ===========  ==========
+Region             Standard   Compact    Cells um2   Standard     Compact,
+                   um2        um2        placed      density      estimate
+=================  =========  =========  ==========  ===========  ==========
+lane 0             1,601.1    1,403.4    1,040.1     0.65         0.74
+lane 1             1,601.1    1,403.4    1,042.9     0.65         0.74
+lane 2             1,568.2    1,374.6    1,051.9     0.67         0.77
+lane 3             1,568.2    1,374.6    1,053.8     0.67         0.77
+window heads       152.5      132.5      51 to 56    0.34-0.37    0.39-0.42
+merge              253.0      217.7      109.2       0.43         0.50
+packer             587.2      493.3      302.1       0.52         0.61
+drain              1,115.6    1,210.0    906.8       0.81         0.75
+timestamp          615.8      667.1      154.5       0.25         0.23
+registers          1,716.0    1,526.9    968.5       0.56         0.63
+=================  =========  =========  ==========  ===========  ==========
+
+The lanes run about three quarters full, against two thirds, and global
+placement takes a target density of 0.74 against 0.62, since a target below
+the lanes' fill leaves them overflowing. Lanes 1 and 2 beside the merge keep
+the merge box and the window heads between them, whose low density leaves the
+merge's compare wires room to cross.
+
+Power grid
+----------
+
+The grid keeps every layer, width, pitch and offset of the standard grid
+(section Power grid) and the SRAM grid, so the straps fall at the same pitch
+over a smaller core. The same 34 mA of the SRAMs and the cells' current then
+flows through 94.6% as many straps in each direction, with each strap 94.6% as
+long. The sign-off of release 1.4 read 6.33 mV on the worst rail, 0.90% of
+0.70 V, which sits under the SRAM row. The drop in a strap grows with its
+length and its current per strap, which balance here, and the SRAM row now
+draws its current through the M7 to M9 straps over 107 um instead of 120 um,
+about 12% more per strap. We therefore expect about 7 mV, 1.0%, against 3%.
+
+Cell area
+---------
+
+The cell area of the sign-off counts every standard cell except taps and
+well ties. The standard layout's 7,389.6 um2 comes from synthesis, the
+layout's repair, the clock trees, hold cells, spares and tie cells. The run
+record of release 1.5 gives the standard and compact layouts side by side by
+class (``scripts/cell_area.py``).
+
+The goal is at most 7,477 um2, 1% over the 7,402.8 um2 of the released
+function with the fast grade's spare plan like for like (the LOST logic as
+cells, 48 more AND4, the spare flops as scan flops and the staging buffer, 13.2
+um2 in all), and we aim below 7,402.8 um2 (review DR18). The compact layout
+recovers area where its shorter wires allow:
+
+- Repair buffers and port buffers. Wires are 5.7% shorter on average, and
+  the long nets to the SRAM row and across the lanes are shorter still, so
+  fewer nets need a buffer for slew, capacitance or length.
+- Resizing. Cells that repair upsized on paths that keep their slack in the
+  smaller outline are sized down again within the setup margin, never by a
+  change of Vt, in a recovery step after the post-tree repair.
+- Hold cells. Shorter wires on the staging bus give less wire delay, so hold
+  can need more cells there, while the buffer behind the staging gate (fast
+  grade) took the bus from 177 to 47 hold cells in its trial. Hold repair adds
+  cells only where a path misses.
+- The clock trees have 11% less area to cover, so fewer and smaller buffers.
+
+Spares, tie cells and the scan cells are fixed by the plan and do not move.
+
+Clock trees and spares
+----------------------
+
+They follow the fast grade (section Fast speed grade): the fclk read gates
+fed at the level of the drain's FIFO gates, a BUFx4f behind the staging gate,
+96 AND4 in the register groups and every spare flop a scan flop on the
+chains, which stay within 10% of their mean. The trees aim at 60 ps of skew
+or less on sclk and fclk, inside the 80 ps limit.
+
+Trial and routing gate
+----------------------
+
+The risks are routing beside the SRAM pins and in the lane columns, and the
+merge, whose compares across the four lanes drive most of the wire. The
+released netlist is taken through global placement, the trees and global
+route before any detailed routing, with scan flops, clock gates, OCV and
+uncertainty in. We read the overflow, the congestion map around the row and
+the merge, the density of each unit region and the worst paths of each clock,
+and we fix what they show at its cause. Detailed routing starts when global
+routing leaves no more overflow than the released layouts did (one to three
+edges beside the SRAM row) and the placed timing is within about 5% of each
+period. The slot is fixed. A target that three well-founded attempts miss
+stays open with its best figure, its cause and the attempts.
