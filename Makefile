@@ -17,12 +17,32 @@ GRADE_SETTINGS = flow/settings_$(GRADE).tcl
 endif
 TTU_GRADE = $(GRADE)
 SDC_GRADE = constraints/grade_$(GRADE).sdc
+SPARE_PLAN = flow/spare_plan.txt
+UNIT_REGIONS = flow/unit_regions.txt
+PIN_POSITIONS = flow/pin_positions.txt
+
+# COMPACT OUTLINE
+# GRADE=compact is the released function at the standard grade's clocks in the smaller slot,
+# built in build/compact/ from the change's netlist, with the fast grade's clock trees and
+# spares under its own outline, pins and unit regions.
+ifeq ($(GRADE),compact)
+GRADE_SETTINGS = flow/settings_fast.tcl flow/settings_compact.tcl
+SDC_GRADE = constraints/grade_compact.sdc constraints/grade_standard.sdc
+UNIT_REGIONS = flow/unit_regions_compact.txt
+PIN_POSITIONS = flow/pin_positions_compact.txt
+endif
+ifneq ($(GRADE),standard)
+SPARE_PLAN = flow/spare_plan_fast.txt
+endif
 
 # The standard grade's folders can come from the environment. The fast grade's are set
 # here, since a sub-make of the standard grade exports its own.
 ifeq ($(GRADE),standard)
 FLOW_DIR ?= $(GRADE_DIR)/flow
 NETLIST ?= $(GRADE_DIR)/synth/ttu.v
+else ifeq ($(GRADE),compact)
+FLOW_DIR = $(GRADE_DIR)/flow
+NETLIST = build/synth_lost/ttu.v
 else
 FLOW_DIR = $(GRADE_DIR)/flow
 NETLIST = $(GRADE_DIR)/synth/ttu.v
@@ -101,7 +121,6 @@ include tools/synth.mk
 # LAYOUT STAGES
 # stage name, script, previous stage, further inputs
 LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl $(GRADE_SETTINGS) $(SDC_GRADE)
-UNIT_REGIONS = flow/unit_regions.txt
 
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: $(if $(3),$(FLOW_DIR)/$(3).stamp,$(NETLIST) $(SDC_FUNC)) FORCE
@@ -118,10 +137,10 @@ endef
 $(eval $(call layout_stage,1_floorplan,floorplan,))
 $(eval $(call layout_stage,2_scan_swap,scan_swap,1_floorplan))
 $(eval $(call layout_stage,3_macros,macros,2_scan_swap))
-$(eval $(call layout_stage,4_pins,pins,3_macros,flow/pin_positions.txt))
+$(eval $(call layout_stage,4_pins,pins,3_macros,$(PIN_POSITIONS)))
 $(eval $(call layout_stage,5_taps,taps,4_pins))
 $(eval $(call layout_stage,6_pdn,pdn,5_taps))
-$(eval $(call layout_stage,7_global_place,global_place,6_pdn,flow/units.tcl $(UNIT_REGIONS) flow/spares.tcl flow/spare_plan.txt))
+$(eval $(call layout_stage,7_global_place,global_place,6_pdn,flow/units.tcl $(UNIT_REGIONS) flow/spares.tcl $(SPARE_PLAN)))
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch,7_global_place,flow/units.tcl))
 $(eval $(call layout_stage,9_repair,repair,8_scan_stitch))
 $(eval $(call layout_stage,10_detail_place,detail_place,9_repair))

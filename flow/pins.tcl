@@ -32,9 +32,10 @@ proc ordered_ports {bases} {
 }
 
 proc edge_region {edge from to} {
-  global die_width die_height
+  global die_width die_height pin_region_pad
   set length [expr {$edge in {bottom top} ? $die_width : $die_height}]
-  return [format "%s:%.2f-%.2f" $edge [expr {$from * $length}] [expr {$to * $length}]]
+  return [format "%s:%.2f-%.2f" $edge [expr {max($from * $length - $pin_region_pad, 0)}] \
+    [expr {min($to * $length + $pin_region_pad, $length)}]]
 }
 
 proc pin_group {edge from to bases} {
@@ -71,18 +72,18 @@ pin_group left 0.20 0.80 {scan_clk scan_mode scan_en scan_in scan_out}
 # of release 1.2 it moved 451 of the 551 pins by up to 4.5 um inside their groups, which
 # the chip would have had to follow. The groups above stay, as the regions that the views
 # check holds every pin to.
-set positions [open flow/pin_positions.txt]
+set positions [open $pin_positions_file]
 set placed 0
 foreach line [split [read $positions] \n] {
   if {[string match #* $line] || [string trim $line] eq ""} {
     continue
   }
   if {[llength $line] != 6} {
-    error "Pins: unreadable line '$line' in flow/pin_positions.txt"
+    error "Pins: unreadable line '$line' in $pin_positions_file"
   }
   lassign $line name layer x y width height
   if {[$block findBTerm $name] eq "NULL"} {
-    error "Pins: $name of flow/pin_positions.txt is no port"
+    error "Pins: $name of $pin_positions_file is no port"
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
   incr placed

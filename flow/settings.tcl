@@ -29,6 +29,8 @@ set synchronizer_first_stage {*stage1*}
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_positions_file flow/pin_positions.txt
+set pin_region_pad 0.0              ;# um added to each end of a group's region
 
 # MACROS
 set macro_master fakeregfile_128x64
