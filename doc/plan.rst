@@ -2147,16 +2147,38 @@ Cell area
 ---------
 
 The cell area of the sign-off counts every standard cell except taps and
-well ties. The standard layout's 7,389.6 um2 comes from synthesis, the
-layout's repair, the clock trees, hold cells, spares and tie cells. The run
-record of release 1.5 gives the standard and compact layouts side by side by
-class (``scripts/cell_area.py``).
+end cells. ``scripts/cell_area.py`` splits it by class, and it gives the
+sign-off's figure exactly for the release 1.4 layouts (base and changed
+layouts alike, since the change is metal only).
+
+===========================================  ==================  ==================
+Class (um2)                                  Standard, 1.4       Fast, 1.4
+===========================================  ==================  ==================
+synthesized logic, as synthesized            5,663.41            5,661.37
+scan swap of the flops (12,761)              930.28              930.28
+resizing in the layout                       15.16               12.41
+timing repair and port buffers               305.35              353.61
+clock trees                                  206.22              208.26
+hold cells                                   136.59              136.16
+scan cells added (enable buffers, lockups)   29.38               31.87
+tie cells                                    22.44               22.44
+spares                                       80.79               88.68
+total                                        7,389.61            7,445.07
+===========================================  ==================  ==================
 
 The goal is at most 7,477 um2, 1% over the 7,402.8 um2 of the released
 function with the fast grade's spare plan like for like (the LOST logic as
 cells, 48 more AND4, the spare flops as scan flops and the staging buffer, 13.2
 um2 in all), and we aim below 7,402.8 um2 (review DR18). The compact layout
 recovers area where its shorter wires allow:
+
+The netlist with scan flops and the spare plan are fixed: the standard
+netlist held 6,691.6 um2 (6,616.1 um2 left as synthesized and 75.5 um2 that
+repair removed) and its spares 80.8 um2, so its layout added 617.2 um2 net.
+The compact netlist holds 6,670.5 um2 (floorplan log) and the fast spare plan
+88.7 um2, 6,759.2 um2, which leaves the layout 717.8 um2 net for the goal and
+643.6 um2 for the aim. Growth like the standard layout's would end at about
+7,376 um2.
 
 - Repair buffers and port buffers. Wires are 5.7% shorter on average, and
   the long nets to the SRAM row and across the lanes are shorter still, so
