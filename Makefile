@@ -69,6 +69,30 @@ STOPPED_CONFIG = signoff/ttu_fast_stopped.toml
 STOPPED_DESIGN = designs/ttu_fast.json
 XPROP_RTL = $(ECO_SRC)/rtl
 endif
+# The compact derivative's checks read its own parasitics, spare plan, regions and outline.
+ifeq ($(GRADE),compact)
+CHECK_SPEF_DIR = build/signoff/ttu-compact/parasitics
+CHECK_SPARE_PLAN = flow/spare_plan_fast.txt
+CHECK_SPARE_FLOP = SDFHx1
+CHECK_REGIONS = flow/unit_regions_compact.txt
+SPARE_CHAIN_FLAG = --spares-on-chains
+export CHECK_SPEF_DIR CHECK_SPARE_PLAN CHECK_SPARE_FLOP CHECK_REGIONS
+CHECK_SETTINGS = --settings flow/settings.tcl --settings flow/settings_compact.tcl
+OUTLINE_UTILIZATION = 60.9
+VIEWS_FLOW = $(FLOW_DIR)
+VIEWS_DIR = $(GRADE_DIR)/views
+HOLD_TABLE_DOC = doc/hold_table_compact.rst
+PICTURE_NAME = ttu_compact
+SIGNOFF_DIR = build/signoff/ttu-compact
+LAYOUT = $(FLOW_DIR)/final.def
+POWER_DIR = $(GRADE_DIR)/power_table
+POWER_TABLE = doc/power_table_compact.rst
+POWER_LIMITS = signoff/ttu_compact.limits.toml
+STOPPED_CONFIG = signoff/ttu_compact_stopped.toml
+XPROP_RTL = $(ECO_SRC)/rtl
+endif
+CHECK_SETTINGS ?= --settings flow/settings.tcl
+OUTLINE_UTILIZATION ?= 54
 SDC_FUNC ?= constraints/ttu_func.sdc
 SDC_SHIFT ?= constraints/ttu_shift.sdc
 
@@ -278,7 +302,8 @@ check-slvt-share:
 	@python3 scripts/slvt_share.py $(CHECK_LEFS) --def $(CHECK_DEF)
 
 check-outline:
-	@python3 scripts/outline.py $(CHECK_LEFS) --floorplan $(FLOW_DIR)/2_scan_swap.def
+	@python3 scripts/outline.py $(CHECK_LEFS) $(CHECK_SETTINGS) --utilization $(OUTLINE_UTILIZATION) \
+	  --floorplan $(FLOW_DIR)/2_scan_swap.def
 
 # HOLD TABLE
 # The committed copy in doc comes from the final layout, with the line that names its run.
@@ -542,13 +567,15 @@ SIGNOFF_FLAGS ?=
 
 # The base, the layout with the metal-only change and the fast grade are signed off one
 # after the other, and the own checks run on each.
-signoff: final gds picture metal-eco eco-src synth-lost fast-layout
+signoff: final gds picture metal-eco eco-src synth-lost fast-layout compact-layout
 	$(SIGNOFF) -D variant=base $(SIGNOFF_FLAGS) > build/signoff-base.log 2>&1; base=$$?; tail -40 build/signoff-base.log; \
 	  $(MAKE) --no-print-directory -k checks; base_checks=$$?; \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; eco=$$?; tail -40 build/signoff.log; \
 	  $(MAKE) --no-print-directory -k checks-eco; eco_checks=$$?; \
 	  $(MAKE) --no-print-directory signoff-fast; fast=$$?; \
-	  [ $$base -eq 0 ] && [ $$base_checks -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_checks -eq 0 ] && [ $$fast -eq 0 ]
+	  $(MAKE) --no-print-directory signoff-compact; compact=$$?; \
+	  [ $$base -eq 0 ] && [ $$base_checks -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_checks -eq 0 ] && [ $$fast -eq 0 ] \
+	    && [ $$compact -eq 0 ]
 
 # FAST GRADE
 # Its layout is built in its own folders, from the released RTL synthesized at its periods.
@@ -560,6 +587,41 @@ signoff-fast: fast-layout
 	signoff run signoff/ttu_fast.toml $(SIGNOFF_FLAGS) > build/signoff-fast.log 2>&1; fast=$$?; tail -40 build/signoff-fast.log; \
 	  $(MAKE) --no-print-directory -k GRADE=fast checks; fast_checks=$$?; \
 	  [ $$fast -eq 0 ] && [ $$fast_checks -eq 0 ]
+
+# COMPACT DERIVATIVE
+# The released function at the standard clocks in the smaller slot, in build/compact/.
+.PHONY: compact-layout signoff-compact
+compact-layout: eco-src synth-lost
+	@$(MAKE) --no-print-directory GRADE=compact final gds picture
+
+signoff-compact: compact-layout
+	signoff run signoff/ttu_compact.toml $(SIGNOFF_FLAGS) > build/signoff-compact.log 2>&1; compact=$$?; \
+	  tail -40 build/signoff-compact.log; \
+	  $(MAKE) --no-print-directory -k GRADE=compact checks; compact_checks=$$?; \
+	  [ $$compact -eq 0 ] && [ $$compact_checks -eq 0 ]
+
+# RELEASE COMPARISON
+# Each released layout of this build against the same layout of an earlier build, named by
+# RELEASE_BEFORE: final.def and final.v byte for byte, and the GDS shape for shape, since
+# two streams of one database differ in their dates.
+RELEASE_LAYOUTS = flow eco fast/flow
+RELEASE_BEFORE ?=
+
+.PHONY: compare-release
+compare-release:
+	@[ -n "$(RELEASE_BEFORE)" ] || { echo "compare-release: RELEASE_BEFORE names no earlier build"; exit 1; }
+	@mkdir -p build/compare_release
+	@failed=0; for layout in $(RELEASE_LAYOUTS); do \
+	  name=$$(echo $$layout | tr / _); \
+	  for file in final.def final.v; do \
+	    if cmp -s $(RELEASE_BEFORE)/$$layout/$$file build/$$layout/$$file; then echo "$$layout/$$file: identical"; \
+	    else echo "$$layout/$$file: DIFFERS from $(RELEASE_BEFORE)/$$layout/$$file"; failed=1; fi; \
+	  done; \
+	  $(PYTHON_EXE) scripts/gds_same.py $(RELEASE_BEFORE)/$$layout/final.gds build/$$layout/final.gds \
+	    > build/compare_release/$$name.log 2>&1; status=$$?; \
+	  echo "$$layout/final.gds: $$(tail -1 build/compare_release/$$name.log)"; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; [ $$failed -eq 0 ]
 
 # OWN CHECKS OF THE CHANGED LAYOUT
 # The layout checks and the scan shift judge the changed layout, with the spares that the
@@ -619,7 +681,7 @@ masks:
 	  --base $(FLOW_DIR)/final.def --changed $(ECO_DIR)/final.def
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff ci-flow ci-early
+ci: ci-signoff ci-flow ci-early ci-compact ci-fast
 
 ci-signoff: eco-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/signoff
@@ -630,9 +692,20 @@ ci-flow: place check-place check-place-bad check-floorplan check-floorplan-bad c
 ci-early: place
 	signoff run signoff/ttu.toml -D variant=base --early $(FLOW_DIR)/10_detail_place.def --out build/ci/early
 
+# The compact derivative and the fast grade through placement, each judged early on it. The
+# netlists are built here first, so that the sub-makes never build them side by side.
+.PHONY: ci-compact ci-fast
+ci-compact: eco-src synth-lost
+	$(MAKE) --no-print-directory GRADE=compact place check-floorplan check-outline
+	signoff run signoff/ttu_compact.toml --early build/compact/flow/10_detail_place.def --out build/ci/early-compact
+
+ci-fast: eco-src synth-fast
+	$(MAKE) --no-print-directory GRADE=fast place
+	signoff run signoff/ttu_fast.toml --early build/fast/flow/10_detail_place.def --out build/ci/early-fast
+
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_DIR)/10_detail_place.odb
-	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	$(PYTHON) flow/check_floorplan.py $(CHECK_SETTINGS) \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

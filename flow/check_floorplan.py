@@ -36,13 +36,15 @@ def layer_number(name):
 
 
 # SETTINGS
-def read_settings(path):
+# A grade's own file follows the common one and overrides it.
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.+)$", line)
-        if match:
-            value = re.sub(r"\s*;#.*$", "", match.group(2)).strip()
-            settings[match.group(1)] = value.strip("{}")
+    for path in [paths] if isinstance(paths, str) else paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(.+)$", line)
+            if match:
+                value = re.sub(r"\s*;#.*$", "", match.group(2)).strip()
+                settings[match.group(1)] = value.strip("{}")
     return settings
 
 
@@ -180,11 +182,11 @@ def check_floorplan(floorplan, cells, settings):
     spare_area = sum(area for name, area in areas.items() if is_spare(name))
     utilization = 100.0 * used / core_area
     target = 100.0 * float(settings["core_utilization"])
-    print("utilization at floorplan %.2f %% (target %.0f +/- 1)" % (utilization, target))
+    print("utilization at floorplan %.2f %% (target %.1f +/- 1)" % (utilization, target))
     print("spare cells at floorplan %d, %.1f um2, not in the utilization" % (
         sum(is_spare(name) for name in areas), spare_area))
     if abs(utilization - target) > 1.0:
-        fail("utilization %.2f %% is off %.0f %%" % (utilization, target))
+        fail("utilization %.2f %% is off %.1f %%" % (utilization, target))
     for label, box in (("core", (left, bottom, right, top)), ("die", floorplan["die"])):
         aspect = (box[2] - box[0]) / (box[3] - box[1])
         print("%s %.3f x %.3f um, aspect %.3f" % (label, box[2] - box[0], box[3] - box[1], aspect))
@@ -432,7 +434,7 @@ def check_layers(placed, settings):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)

@@ -155,11 +155,14 @@ def pin_groups(pins_tcl):
     return groups
 
 
-def pin_layers(settings_tcl):
-    text = Path(settings_tcl).read_text()
-    horizontal = re.search(r"^set pin_layer_horizontal\s+(\S+)", text, re.M).group(1)
-    vertical = re.search(r"^set pin_layer_vertical\s+(\S+)", text, re.M).group(1)
-    return horizontal, vertical
+# A grade's own settings follow the common ones and override them.
+def pin_settings(settings_files):
+    values = {}
+    for path in settings_files:
+        for name, value in re.findall(r"^set (pin_layer_horizontal|pin_layer_vertical|pin_region_pad)\s+(\S+)",
+                                      Path(path).read_text(), re.M):
+            values[name] = value
+    return values["pin_layer_horizontal"], values["pin_layer_vertical"], float(values.get("pin_region_pad", 0.0))
 
 
 def base_name(port):
@@ -204,7 +207,7 @@ def check_pins(lef_path, def_path, pins_tcl, settings_tcl):
     if extra:
         faults.append(f"{len(extra)} pins in the abstract only, first {extra[0]}")
 
-    horizontal, vertical = pin_layers(settings_tcl)
+    horizontal, vertical, pad = pin_settings(settings_tcl)
     intent = {}
     for edge, start, end, bases in pin_groups(pins_tcl):
         for base in bases:
@@ -231,7 +234,9 @@ def check_pins(lef_path, def_path, pins_tcl, settings_tcl):
             along, length = ((rect[0] + rect[2]) / 2, lef_size[0]) if edge in ("bottom", "top") \
                 else ((rect[1] + rect[3]) / 2, lef_size[1])
             # The floorplan rounds each region to 0.01 um before it places the pins.
-            if not round(start * length, 2) - SNAP_UM <= along <= round(end * length, 2) + SNAP_UM:
+            low = round(max(start * length - pad, 0), 2)
+            high = round(min(end * length + pad, length), 2)
+            if not low - SNAP_UM <= along <= high + SNAP_UM:
                 faults.append(f"{name}: at {along:.3f} um, outside its region {start:.2f} to {end:.2f} of the edge")
     return signal_pins, faults
 
@@ -244,7 +249,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pins", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True)
     args = parser.parse_args()
 
     faults = []

@@ -20,7 +20,9 @@ def load_floorplan_check(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--checker", default="flow/check_floorplan.py")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append")
+    parser.add_argument("--utilization", type=float, default=TARGET_UTILIZATION_PCT,
+                        help="starting utilization that the outline is held to, in %")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True)
     args = parser.parse_args()
@@ -29,7 +31,7 @@ def main():
     # The floorplan check computes both and keeps its findings in its own list.
     try:
         checker = load_floorplan_check(args.checker)
-        settings = checker.read_settings(args.settings)
+        settings = checker.read_settings(args.settings or ["flow/settings.tcl"])
         cells = checker.read_lef(args.lef)
         floorplan = checker.read_def(args.floorplan)
         report = io.StringIO()
@@ -45,8 +47,8 @@ def main():
     if not utilization or not aspect:
         print("CHECK outline FAIL the floorplan check gave no utilization or aspect")
         return 1
-    if float(settings["core_utilization"]) * 100 != TARGET_UTILIZATION_PCT:
-        checker.failures.append("the flow's utilization setting is not %.0f %%" % TARGET_UTILIZATION_PCT)
+    if abs(float(settings["core_utilization"]) * 100 - args.utilization) > 1e-6:
+        checker.failures.append("the flow's utilization setting is not %.1f %%" % args.utilization)
     if float(settings["core_aspect"]) != TARGET_ASPECT:
         checker.failures.append("the flow's aspect setting is not %.1f" % TARGET_ASPECT)
 

@@ -129,6 +129,7 @@ def main():
     # on the scan clock, which shows that it hangs on a clock tree. Where the grade puts them
     # on the chains instead, each must be a scan flop that a chain passes, and the shift
     # itself shows its clock.
+    spares_on_chains = 0
     spare_flops = sorted(name for name, master in masters.items()
                          if name.startswith("spare_") and master.startswith(("DFF", "SDF")))
     scan_spares = [name for name in spare_flops if masters[name].startswith("SDF")]
@@ -141,6 +142,7 @@ def main():
             print("CHECK scan_shift FAIL %s" % problem)
             return 1
         print("spare flops: %d, on the chains" % len(spare_flops))
+        spares_on_chains = len(spare_flops)
         spare_flops = []
     elif scan_spares:
         print("CHECK scan_shift FAIL spare flop %s is a scan flop" % scan_spares[0])
@@ -161,6 +163,7 @@ def main():
         header.write("localparam int CHAIN_LENGTH [%d] = '{%s};\n" % (CHAIN_COUNT, ", ".join(map(str, lengths))))
         header.write("localparam bit CHAIN_INVERTS [%d] = '{%s};\n" % (CHAIN_COUNT, ", ".join(map(str, inverts))))
         header.write("localparam int SPARE_FLOPS = %d;\n" % len(spare_flops))
+        header.write("localparam int SPARE_FLOPS_ON_CHAINS = %d;\n" % spares_on_chains)
         header.write("function automatic int spare_flops_untied();\n  int count = 0;\n")
         for name in spare_flops:
             header.write("  count += int'(dut.%s.QN !== 1'b1);\n" % name)

@@ -120,7 +120,10 @@ module scan_shift_tb;
           $error("chain %0d does not shift", k);
         end
       end
-      if (failed_chains == 0 && untied_spares == 0) begin
+      if (failed_chains == 0 && untied_spares == 0 && SPARE_FLOPS_ON_CHAINS > 0) begin
+        $display("CHECK scan_shift PASS 8 chains of %0d to %0d flops shift %0d bits intact, %0d spare flops shift on the chains",
+                 shortest, longest, PATTERN_BITS, SPARE_FLOPS_ON_CHAINS);
+      end else if (failed_chains == 0 && untied_spares == 0) begin
         $display("CHECK scan_shift PASS 8 chains of %0d to %0d flops shift %0d bits intact, %0d spare flops hold their tie",
                  shortest, longest, PATTERN_BITS, SPARE_FLOPS);
       end else if (failed_chains == 0) begin
