@@ -71,7 +71,7 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call sdc_view,$(mode))))
 # port delays on the mean clock arrival, which is printed beside the comparison.
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CASES = $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(corner)_$(mode)))
-VIEWS_PIN_INPUTS = --def $(VIEWS_FLOW)/final.def --pins flow/pins.tcl --settings flow/settings.tcl
+VIEWS_PIN_INPUTS = --def $(VIEWS_FLOW)/final.def --pins flow/pins.tcl $(CHECK_SETTINGS)
 
 # views_case: side, corner, mode, timing model, results folder
 define views_case
