@@ -248,6 +248,8 @@ metal-eco: $(ECO_DIR)/final.gds
 # PICTURES
 # The placed picture colours every cell by its unit, the routed one shows the cells
 # and the signal wires on M5 to M7. Both are drawn by the layout viewer's Python module.
+# The congestion picture maps the cell density at global route under the unit regions
+# and the router's overflow edges. It is not part of the picture target.
 PYTHON_EXE ?= /opt/eda/bin/python3
 PICTURE_LEFS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 PICTURE_WIDTH = 1600
@@ -262,10 +264,21 @@ $(FLOW_DIR)/ttu_layout.png: $(FLOW_DIR)/final.def flow/layout_picture.py
 	  $(PICTURE_LEFS) --width $(PICTURE_WIDTH) --out $@ > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
+$(FLOW_DIR)/ttu_congestion.png: $(FLOW_DIR)/13_global_route.def $(FLOW_DIR)/13_global_route.congestion.rpt \
+  flow/layout_picture.py $(UNIT_REGIONS)
+	$(PYTHON_EXE) flow/layout_picture.py --kind congestion --def $(FLOW_DIR)/13_global_route.def \
+	  --report $(FLOW_DIR)/13_global_route.congestion.rpt --regions $(UNIT_REGIONS) \
+	  $(PICTURE_LEFS) --width $(PICTURE_WIDTH) --out $@ > $(FLOW_DIR)/picture_congestion.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture_congestion.log; exit 1; }
+
 PICTURE_NAME ?= ttu
 picture: $(FLOW_DIR)/ttu_placed.png $(FLOW_DIR)/ttu_layout.png
 	cp $(FLOW_DIR)/ttu_placed.png doc/$(PICTURE_NAME)_placed.png
 	cp $(FLOW_DIR)/ttu_layout.png doc/$(PICTURE_NAME)_layout.png
+
+.PHONY: congestion-picture
+congestion-picture: $(FLOW_DIR)/ttu_congestion.png
+	cp $(FLOW_DIR)/ttu_congestion.png doc/$(PICTURE_NAME)_congestion.png
 
 # HAND-OFF VIEWS FOR CHIP INTEGRATION
 include tools/views.mk

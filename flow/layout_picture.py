@@ -48,6 +48,18 @@ LEGEND_GAP = 14.0
 LEGEND_TEXT = 2.6
 LEGEND_PITCH = 4.0
 
+# CONGESTION PICTURE
+TILE = 2.7                      # um, ten rows
+MARKER_GROWTH = 0.7             # um on each side of an overflow edge
+UNIT_TEXT = 2.0
+MARKER_TEXT = 1.6
+TITLE_TEXT = 3.2
+DENSITY_LEVELS = 10
+UNIT_COLOUR = "#1a3a8a"
+HALO_COLOUR = "#606060"
+SRAM_FILL = "#383838"
+OVERFLOW_COLOURS = {"horizontal": "#2060e0", "vertical": "#20a040"}
+
 # KLayout's stroke font 2 has lower case letters. The character width, as a share of the
 # text height, is a generous estimate that sizes the canvas for the legend.
 TEXT_FONT = 2
@@ -59,11 +71,16 @@ def parse_arguments():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--kind", choices=("placed", "routed"), required=True)
+    parser.add_argument("--kind", choices=("placed", "routed", "congestion"), required=True)
+    parser.add_argument("--report", help="congestion report of global routing")
+    parser.add_argument("--regions", help="unit regions, one box a line")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--names-only", action="store_true",
                         help="colour cells by their names alone, without the connection vote")
-    return parser.parse_args()
+    arguments = parser.parse_args()
+    if arguments.kind == "congestion" and not (arguments.report and arguments.regions):
+        parser.error("--kind congestion needs --report and --regions")
+    return arguments
 
 
 # LEF CLASSES
@@ -202,10 +219,10 @@ class Picture:
         self.top = self.layout.create_cell("picture")
         self.layers = []
 
-    def layer(self, name, colour, filled=True, frame_width=1):
+    def layer(self, name, colour, filled=True, frame_width=1, frame_colour=None):
         number = len(self.layers) + 1
         index = self.layout.layer(db.LayerInfo(number, 0, name))
-        self.layers.append((number, colour, filled, frame_width))
+        self.layers.append((number, colour, filled, frame_width, frame_colour or colour))
         return index
 
     def add(self, index, shape):
@@ -226,10 +243,10 @@ class Picture:
         view.set_config("text-color", "#000000")
         view.show_layout(self.layout, False)
         view.clear_layers()
-        for number, colour, filled, frame_width in self.layers:
+        for number, colour, filled, frame_width, frame_colour in self.layers:
             properties = lay.LayerProperties()
             properties.source = f"{number}/0@1"
-            properties.frame_color = int(colour[1:], 16)
+            properties.frame_color = int(frame_colour[1:], 16)
             properties.fill_color = int(colour[1:], 16)
             properties.dither_pattern = 0 if filled else 1
             properties.width = frame_width
@@ -305,11 +322,211 @@ def add_legend(picture, text, entries, die):
     x = die.right / 1000 + LEGEND_GAP
     y = die.top / 1000 - LEGEND_TEXT
     for label, index in entries:
+        if index is None:
+            picture.add_text(text, label, x, y + LEGEND_TEXT / 2, LEGEND_TEXT,
+                             db.HAlign.HAlignLeft, db.VAlign.VAlignCenter)
+            y -= LEGEND_PITCH
+            continue
         picture.add(index, db.DBox(x, y, x + LEGEND_TEXT, y + LEGEND_TEXT))
         picture.add_text(text, label, x + 1.6 * LEGEND_TEXT, y + LEGEND_TEXT / 2, LEGEND_TEXT,
                          db.HAlign.HAlignLeft, db.VAlign.VAlignCenter)
         y -= LEGEND_PITCH
     return x + 1.6 * LEGEND_TEXT + CHARACTER_WIDTH * LEGEND_TEXT * max(len(label) for label, _ in entries)
+
+
+# CONGESTION REPORT
+REPORT_LINES = [
+    ("type", re.compile(r"violation type: (Horizontal|Vertical) congestion")),
+    ("srcs", re.compile(r"srcs:.*")),
+    ("comment", re.compile(r"comment: capacity:(\d+) usage:(\d+) congestion:(\d+)")),
+    ("bbox", re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer \S+")),
+]
+
+
+def read_overflow(path):
+    edges = []
+    block = None
+
+    def finish(block):
+        if block is None:
+            return
+        missing = [field for field in ("comment", "bbox") if field not in block]
+        if missing:
+            sys.exit(f"PICTURE: {path}:{block['line']}: overflow edge without {' or '.join(missing)}")
+        capacity, usage, _ = (int(value) for value in block["comment"])
+        edges.append((block["type"], capacity, usage, db.DBox(*(float(value) for value in block["bbox"]))))
+
+    for number, line in enumerate(open(path), 1):
+        if not line.strip():
+            continue
+        for field, pattern in REPORT_LINES:
+            match = pattern.fullmatch(line.strip())
+            if match:
+                break
+        else:
+            sys.exit(f"PICTURE: {path}:{number}: unreadable line: {line.strip()[:80]}")
+        if field == "type":
+            finish(block)
+            block = {"type": match.group(1).lower(), "line": number}
+        elif block is None or field in block:
+            sys.exit(f"PICTURE: {path}:{number}: {field} line out of place")
+        else:
+            block[field] = match.groups()
+    finish(block)
+    return edges
+
+
+def read_regions(path):
+    regions = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#")[0].split()
+        if not words or words[0] == "bound":
+            continue
+        try:
+            if len(words) != 5:
+                raise ValueError
+            regions.append((words[0], db.DBox(*(float(word) for word in words[1:]))))
+        except ValueError:
+            sys.exit(f"PICTURE: {path}:{number}: expected unit x0 y0 x1 y1")
+    return regions
+
+
+# ROWS AND HALOS FROM DEF
+def read_rows(def_text):
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+ ;", def_text, re.M)
+    heights = sorted({int(y) for _, y, _, _ in rows})
+    pitch = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    region = db.Region()
+    for x, y, count, step in rows:
+        region.insert(db.Box(int(x), int(y), int(x) + int(count) * int(step), int(y) + pitch))
+    return region.merged()
+
+
+def read_halos(def_text):
+    halos = {}
+    for statement in def_section(def_text, "COMPONENTS").split(";"):
+        match = re.search(r"- (\S+) .*\+ HALO (\d+) (\d+) (\d+) (\d+)", statement, re.S)
+        if match:
+            halos[match.group(1).replace("\\", "")] = [int(value) for value in match.groups()[1:]]
+    return halos
+
+
+def density_colour(level):
+    value = level / DENSITY_LEVELS
+    green = 255 if value <= 0.5 else round(255 * (1 - value) / 0.5)
+    blue = round(255 * max(0.0, 1 - value / 0.5))
+    return f"#ff{green:02x}{blue:02x}"
+
+
+def add_region_label(picture, index, name, box):
+    width = CHARACTER_WIDTH * UNIT_TEXT * len(name)
+    if width + 1.0 <= box.width() or box.height() < box.width():
+        label = db.DText(name, db.DTrans(box.left + 0.5, box.top - 0.5), UNIT_TEXT, TEXT_FONT)
+        label.halign = db.HAlign.HAlignLeft
+        label.valign = db.VAlign.VAlignTop
+    else:
+        place = db.DTrans(db.DTrans.R90, db.DVector(box.left + 0.5 + UNIT_TEXT, box.top - 0.5))
+        label = db.DText(name, place, UNIT_TEXT, TEXT_FONT)
+        label.halign = db.HAlign.HAlignRight
+        label.valign = db.VAlign.VAlignBottom
+    picture.add(index, label)
+
+
+def congestion_picture(arguments, classes, def_text, die, cells, started):
+    edges = read_overflow(arguments.report)
+    regions = read_regions(arguments.regions)
+    standard = [cell for cell in cells if classes[cell[1]].startswith("CORE")
+                and classes[cell[1]] != "CORE SPACER"]
+    srams = [cell for cell in cells if classes[cell[1]].startswith("BLOCK")]
+    halos = read_halos(def_text)
+    stage = arguments.def_file.rsplit("/", 1)[-1].removesuffix(".def")
+
+    picture = Picture()
+    text_layer = picture.layer("text", BACKGROUND)
+
+    # DENSITY TILES
+    # Every tile counts the area of the cells whose centre lies in it, over its own area in
+    # the rows outside the SRAM halos. Level 0 is left undrawn.
+    blocked = db.Region()
+    for name, _, box in srams:
+        left, bottom, right, top = halos.get(name, (0, 0, 0, 0))
+        blocked.insert(db.Box(box.left - left, box.bottom - bottom, box.right + right, box.top + top))
+    blocked.merge()
+    free = read_rows(def_text) - blocked
+    core = free.bbox()
+    step = round(TILE * 1000)
+    area = defaultdict(int)
+    for _, _, box in standard:
+        centre = box.center()
+        area[((centre.x - core.left) // step, (centre.y - core.bottom) // step)] += box.area()
+    level_layers = [picture.layer("density 0", BACKGROUND, frame_colour="#c0c0c0")]
+    for level in range(1, DENSITY_LEVELS + 1):
+        level_layers.append(picture.layer(f"density {level}", density_colour(level)))
+    tiles = 0
+    peak = 0.0
+    for column in range((core.width() + step - 1) // step):
+        for row in range((core.height() + step - 1) // step):
+            tile = db.Box(core.left + column * step, core.bottom + row * step,
+                          core.left + (column + 1) * step, core.bottom + (row + 1) * step)
+            piece = free & db.Region(tile)
+            room = piece.area()
+            if not room:
+                continue
+            density = area[(column, row)] / room
+            tiles += 1
+            peak = max(peak, density)
+            level = min(DENSITY_LEVELS, round(density * DENSITY_LEVELS))
+            if level:
+                for polygon in piece.each():
+                    picture.add(level_layers[level], polygon)
+
+    # DIE, HALOS AND SRAMS
+    die_layer = picture.layer("die", "#000000", filled=False, frame_width=2)
+    picture.add(die_layer, die)
+    halo_layer = picture.layer("halo", HALO_COLOUR, filled=False)
+    for polygon in blocked.each():
+        picture.add(halo_layer, polygon)
+    sram_layer = picture.layer("SRAM", SRAM_FILL, frame_colour="#000000")
+    for _, _, box in srams:
+        picture.add(sram_layer, box)
+
+    # UNIT REGIONS
+    unit_layer = picture.layer("unit", UNIT_COLOUR, filled=False, frame_width=2)
+    label_layer = picture.layer("labels", "#000000")
+    for name, box in regions:
+        picture.add(unit_layer, box)
+        add_region_label(picture, label_layer, name, box)
+
+    # OVERFLOW EDGES
+    edge_layers = {direction: picture.layer(direction, colour, frame_width=2, frame_colour="#000000")
+                   for direction, colour in OVERFLOW_COLOURS.items()}
+    for direction, capacity, usage, box in edges:
+        marker = box.enlarged(MARKER_GROWTH, MARKER_GROWTH)
+        picture.add(edge_layers[direction], marker)
+        picture.add_text(label_layer, f"{usage}/{capacity}", marker.right + 0.4, marker.center().y,
+                         MARKER_TEXT, db.HAlign.HAlignLeft, db.VAlign.VAlignCenter)
+    counts = Counter(direction for direction, _, _, _ in edges)
+
+    # LEGEND AND TITLE
+    legend = [("cell density", None)]
+    for level in range(DENSITY_LEVELS, -1, -1):
+        legend.append((f"{level / DENSITY_LEVELS:.1f}", level_layers[level]))
+    legend.append(("overflow edges", None))
+    for direction in OVERFLOW_COLOURS:
+        legend.append((f"{direction} {counts[direction]}", edge_layers[direction]))
+    legend += [("", None), ("SRAM", sram_layer), ("halo", halo_layer), ("unit region", unit_layer)]
+    right = add_legend(picture, text_layer, legend, die)
+    title = f"{stage}, {len(edges)} overflow edges"
+    picture.add_text(text_layer, title, die.left / 1000, die.top / 1000 + 1.5, TITLE_TEXT,
+                     db.HAlign.HAlignLeft, db.VAlign.VAlignBottom)
+
+    print(f"PICTURE: {len(standard)} cells, {len(srams)} SRAMs, {len(halos)} halos, {len(regions)} unit regions")
+    print(f"PICTURE: {tiles} tiles of {TILE} um, peak density {peak:.2f}")
+    print(f"PICTURE: {len(edges)} overflow edges, {counts['horizontal']} horizontal, {counts['vertical']} vertical")
+    top = die.top / 1000 + 1.5 + 1.5 * TITLE_TEXT
+    box = db.DBox(-MARGIN, -MARGIN, right + MARGIN, top + MARGIN)
+    height = picture.save(arguments.out, arguments.width, box)
+    print(f"PICTURE: {arguments.out} {arguments.width} x {height} in {time.time() - started:.1f} s")
 
 
 def main():
@@ -323,6 +540,9 @@ def main():
     cells = collect_cells(layout, outline_name, classes)
     if not cells:
         sys.exit(f"PICTURE: no cells of the given LEF files in {arguments.def_file}")
+    if arguments.kind == "congestion":
+        congestion_picture(arguments, classes, def_text, die, cells, started)
+        return
 
     picture = Picture()
 
