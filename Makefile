@@ -172,7 +172,7 @@ $(eval $(call layout_stage,10_detail_place,detail_place,9_repair))
 # The stages behind the tree time both modes.
 TIMED_COMMON = flow/timing.tcl $(SDC_SHIFT)
 $(eval $(call layout_stage,11_cts,cts,10_detail_place,$(TIMED_COMMON)))
-$(eval $(call layout_stage,12_repair_post_cts,repair_post_cts,11_cts,$(TIMED_COMMON)))
+$(eval $(call layout_stage,12_repair_post_cts,repair_post_cts,11_cts,$(TIMED_COMMON) flow/recover_area.tcl))
 $(eval $(call layout_stage,13_global_route,global_route,12_repair_post_cts,$(TIMED_COMMON)))
 $(eval $(call layout_stage,14_detail_route,detail_route,13_global_route,$(TIMED_COMMON)))
 $(eval $(call layout_stage,15_fill,fill,14_detail_route,$(TIMED_COMMON)))

@@ -40,6 +40,13 @@ set hold_margin 10              ;# ps
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_both_modes $hold_margin
 
+# AREA RECOVERY
+if {$area_recovery_margin ne ""} {
+  source flow/recover_area.tcl
+  report_design_area
+  recover_area $area_recovery_margin $hold_margin $area_recovery_slew
+}
+
 # LEGALIZE
 detailed_placement
 check_placement -verbose

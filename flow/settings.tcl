@@ -69,6 +69,8 @@ set keep_port_nets 0                ;# port nets free for repair
 # take another reference register than sign-off does, and its paths read up to 10 ps
 # apart. Setup is repaired to this margin to cover that.
 set setup_margin 20                 ;# ps
+set area_recovery_margin ""         ;# ps of setup slack kept by downsizing after the tree, none
+set area_recovery_slew 120          ;# ps, output slew of a downsized cell
 # Spare flops cannot be dont_touch, because the tree builder stops at such a sink, so
 # every other size and flavour of their master is barred. Repair then has nothing to swap
 # them to. After scan swap no other cell uses these masters.
