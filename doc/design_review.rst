@@ -632,3 +632,99 @@ named below are in the run records "Fast speed grade" and "Release 1.4".
      - The goal is the fast limits'. For the standard grade it is the
        project's own target, which its sign-off does not judge.
      - sign-off goals of ``ttu-fast``
+
+Review of the compact outline
+-----------------------------
+
+The compact derivative (plan, section Compact outline) was reviewed before
+its limits were locked, against a draft in 85% of the standard area with the
+standard SRAM row and a cell-area cap of 7,390 um2, which gave DR15 to DR19.
+The plan's section was then reviewed once more, by a reviewer who had no part
+in it, against the requirements and the compact limits, with five cases
+worked on the release 1.4 build and the first two trials of the compact
+layout at global route. That review gave CR1 to CR4, and found the staging
+bus and the read data from banks 0 and 1 to hold at the new pitch (the
+staging bus 7.7% shorter, the read data of banks 0 and 1 3.9 to 8.3 um
+shorter). The runs named below are in the run record "Release 1.5".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR15
+     - In a core of 144.18 um the standard row of 119.84 um left 20.3 um
+       beside it after its halos, against 32.8 um for the timestamp and
+       register columns.
+     - high
+     - The bank pairs stand back to back at a pitch of 26.784 um with their
+       channels kept. The row is 107.07 um long and 37.2 um remain beside it.
+     - floorplan check of ``ttu-compact``, congestion picture at global route
+   * - DR16
+     - In the 85% core the lane columns would run at 84 to 86%, where the
+       released layouts already ended global route with overflow.
+     - high
+     - The slot grows to 89.4% (154.71 x 103.14 um). The trial at placement
+       and global route came before any detailed routing.
+     - trial of ``ttu-compact``: overflow, congestion picture, region density
+   * - DR17
+     - The released netlist fills 60.9% of the compact core against the
+       requirements' 54%, without saying so.
+     - medium
+     - The plan says that the slot sizes the derivative. The compact settings,
+       the floorplan check and the outline check carry 60.9%, and the README
+       lists the rule as the one target that the level is not held to.
+     - own checks floorplan and outline of ``ttu-compact``
+   * - DR18
+     - A cap at 7,390 um2 left 0.4 um2 against the 13.2 um2 that the fast
+       spare plan and the LOST logic add.
+     - medium
+     - The goal is 7,477 um2 (7,402.8 um2 like for like plus 1%), with the
+       aim below 7,402.8 um2.
+     - sign-off goals of ``ttu-compact``, cell area by class
+   * - DR19
+     - An area goal alone passes a die of 151.6 x 99.8 um, wider than the
+       slot.
+     - low
+     - The limits hold the width and height as goals besides the area.
+     - sign-off goals of ``ttu-compact``
+   * - CR1
+     - Lane 2 overflowed at global route: 7 edges, 5 of them in lane 2, and 3
+       edges, all in lane 2, after a widening that gave lane 2 only 0.12 um.
+       Lane 3's window heads, the merge's slot select and the sclk root
+       trunks cross lane 2 to reach the merge. Release 1.4 also had one of
+       its three edges there, so the plan's gate named the wrong place.
+     - high
+     - The register column gives 2.05 um, 1.35 um to lane 2 (0.73) and
+       0.70 um to lane 3 (0.76), and the placement target is 0.76, above
+       every lane. The plan's gate now names the released layouts' edges as
+       they were.
+     - trial of ``ttu-compact`` at global route, region density
+   * - CR2
+     - The staging bus took 82 and 85 hold cells in the trials, not the fast
+       grade's 47, and the plan gave no bound. The count follows the write
+       clocks' lead over the staging flops (1.7 to 22.5 ps at FF against
+       21.0 to 43.3 ps in the fast grade), not the wires.
+     - medium
+     - The bus is held to the 97 cells of release 1.1, as in the fast grade.
+       The write gates keep their tap.
+     - own check hold_table of ``ttu-compact``
+   * - CR3
+     - At the 0.28 um gaps the SRAM grid leaves out the M5 straps that fall
+       in the neighbour's halo, so six macros keep 12 of 15 straps, while
+       the plan said that the straps overlap.
+     - low
+     - The plan states the strapping as built. The rail ends reach a strap
+       about 1 um further, about 0.12 mV on a drop of about 7 mV.
+     - sign-off static drop of ``ttu-compact``
+   * - CR4
+     - The projection of the cell area left out 22.4 um2 of tie cells: 7,398.8
+       um2, not 7,376 um2, 4 um2 under the aim.
+     - medium
+     - The plan gives 7,398.8 um2 and an area recovery after the tree repair
+       carries the aim.
+     - sign-off goals of ``ttu-compact``, cell area by class

@@ -2061,10 +2061,13 @@ east of it 18.85 um (132.62 to 151.47 um) for the registers and the east end
 of the drain, 37.2 um in all. The macros' VDD and VSS pins are M4 rails 0.048
 um inside each edge at the same heights in every macro, so at the 0.28 um gap
 the rails of neighbouring macros are 0.376 um apart and carry the same net at
-the same height. The SRAM grid straps every macro on M5 at 1.08 um over its
-pins and its 2 um halo, so the straps of the two macros of a gap overlap in
-the shared halo and the rails at the gap are strapped from both sides. The
-power grid check of the pdn stage and the sign-off's static drop judge this.
+the same height. The SRAM grid straps each macro on M5 every 1.08 um over its
+pins and its 2 um halo. Where two halos overlap at a gap, the grid leaves out
+the straps that would fall in the neighbour's halo, so six of the eight
+macros keep 12 of their 15 M5 straps (review CR3). The rail ends at the gap
+then reach a strap about 1 um further, which adds about 0.12 mV to a drop of
+about 7 mV. The sign-off's static drop judges it, and the run record counts
+the straps.
 
 Pins
 ----
@@ -2099,36 +2102,43 @@ Unit regions
 ------------
 
 The regions of ``flow/unit_regions_compact.txt`` are the standard regions
-scaled by the core (0.9433) about its lower left corner, with three changes.
-The drain's channel boxes follow the channels of banks 2 and 3. The timestamp
-column runs to the halo of bank 0 (21.76 um). The drain takes the top 0.79 um
-of the lanes, 3 um of the packer's width and the strip between the row and the
-register column, because the scaled drain band would run at 0.90. The
-densities below are the cell area that the standard layout placed in each
-region (10_detail_place of the release 1.4 build, ``scripts/region_density.py``)
-over the region's area outside the SRAMs and halos.
+scaled by the core (0.9433) about its lower left corner, with these changes:
 
-=================  =========  =========  ==========  ===========  ==========
-Region             Standard   Compact    Cells um2   Standard     Compact,
-                   um2        um2        placed      density      estimate
-=================  =========  =========  ==========  ===========  ==========
-lane 0             1,601.1    1,403.4    1,040.1     0.65         0.74
-lane 1             1,601.1    1,403.4    1,042.9     0.65         0.74
-lane 2             1,568.2    1,374.6    1,051.9     0.67         0.77
-lane 3             1,568.2    1,374.6    1,053.8     0.67         0.77
-window heads       152.5      132.5      51 to 56    0.34-0.37    0.39-0.42
-merge              253.0      217.7      109.2       0.43         0.50
-packer             587.2      493.3      302.1       0.52         0.61
-drain              1,115.6    1,210.0    906.8       0.81         0.75
-timestamp          615.8      667.1      154.5       0.25         0.23
-registers          1,716.0    1,526.9    968.5       0.56         0.63
-=================  =========  =========  ==========  ===========  ==========
+- The drain's channel boxes follow the channels of banks 2 and 3, and the
+  timestamp column runs to the halo of bank 0 (21.76 um).
+- The drain takes the top 0.79 um of the lanes, 3 um of the packer's width
+  and the strip between the row and the register column, because the scaled
+  drain band would run at 0.90.
+- Lane 2 carries the wires of lane 3's window heads and of the merge's slot
+  select to the merge, and the sclk root trunks. Scaled, it overflowed at
+  global route at a density of 0.76 (review CR1). The register column gives
+  2.05 um, 1.35 um of it to lane 2 and 0.70 um to lane 3, and runs at 0.74.
 
-The lanes run about three quarters full, against two thirds, and global
-placement takes a target density of 0.74 against 0.62, since a target below
-the lanes' fill leaves them overflowing. Lanes 1 and 2 beside the merge keep
-the merge box and the window heads between them, whose low density leaves the
-merge's compare wires room to cross.
+The densities below are the cell area in each region over its area outside
+the SRAMs and halos (``scripts/region_density.py``), at 10_detail_place of
+the release 1.4 build and of the compact trial with these regions (run
+record "Release 1.5", section Trial).
+
+=================  =========  =========  ===========  ==========
+Region             Standard   Compact    Standard     Compact
+                   um2        um2        density      density
+=================  =========  =========  ===========  ==========
+lane 0             1,601.1    1,403.4    0.65         0.74
+lane 1             1,601.1    1,403.4    0.65         0.74
+lane 2             1,568.2    1,441.2    0.67         0.73
+lane 3             1,568.2    1,409.1    0.67         0.76
+window heads       152.5      132.5      0.34-0.37    0.37-0.40
+merge              253.0      217.7      0.43         0.49
+packer             587.2      493.3      0.52         0.61
+drain              1,115.6    1,310.6    0.81         0.70
+timestamp          615.8      667.1      0.25         0.23
+registers          1,716.0    1,324.2    0.56         0.74
+=================  =========  =========  ===========  ==========
+
+The lanes run about three quarters full, against two thirds. Global
+placement takes a target density of 0.76 against 0.62, above the fill of
+every lane, since the placer otherwise raises the target for a lane of its
+own accord. The merge box and the window heads keep their low density.
 
 Power grid
 ----------
@@ -2178,7 +2188,8 @@ repair removed) and its spares 80.8 um2, so its layout added 617.2 um2 net.
 The compact netlist holds 6,670.5 um2 (floorplan log) and the fast spare plan
 88.7 um2, 6,759.2 um2, which leaves the layout 717.8 um2 net for the goal and
 643.6 um2 for the aim. Growth like the standard layout's would end at about
-7,376 um2.
+7,376 um2 without the tie cells and 7,398.8 um2 with them, 4 um2 under
+the aim, so the aim rests on the area recovery (review CR4).
 
 - Repair buffers and port buffers. Wires are 5.7% shorter on average, and
   the long nets to the SRAM row and across the lanes are shorter still, so
@@ -2186,10 +2197,10 @@ The compact netlist holds 6,670.5 um2 (floorplan log) and the fast spare plan
 - Resizing. Cells that repair upsized on paths that keep their slack in the
   smaller outline are sized down again within the setup margin, never by a
   change of Vt, in a recovery step after the post-tree repair.
-- Hold cells. Shorter wires on the staging bus give less wire delay, so hold
-  can need more cells there, while the buffer behind the staging gate (fast
-  grade) took the bus from 177 to 47 hold cells in its trial. Hold repair adds
-  cells only where a path misses.
+- Hold cells. On the staging bus the count follows the lead of the write
+  clocks over the staging flops more than the wire length (review CR2). The
+  buffer behind the staging gate gives the lead, and the bus is held to the
+  97 cells of release 1.1, as in the fast grade (own check hold_table).
 - The clock trees have 11% less area to cover, so fewer and smaller buffers.
 
 Spares, tie cells and the scan cells are fixed by the plan and do not move.
@@ -2213,7 +2224,8 @@ route before any detailed routing, with scan flops, clock gates, OCV and
 uncertainty in. We read the overflow, the congestion map around the row and
 the merge, the density of each unit region and the worst paths of each clock,
 and we fix what they show at its cause. Detailed routing starts when global
-routing leaves no more overflow than the released layouts did (one to three
-edges beside the SRAM row) and the placed timing is within about 5% of each
-period. The slot is fixed. A target that three well-founded attempts miss
+routing leaves no more overflow than the released layouts did and the placed
+timing is within about 5% of each period. Release 1.4 ended global route with
+three edges one track over, two at the SRAM pins and one in lane 2 (review
+CR1), and detailed routing cleared them. The slot is fixed. A target that three well-founded attempts miss
 stays open with its best figure, its cause and the attempts.
