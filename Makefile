@@ -59,6 +59,7 @@ export CHECK_SPEF_DIR CHECK_SPARE_PLAN CHECK_SPARE_FLOP
 VIEWS_FLOW = $(FLOW_DIR)
 VIEWS_DIR = $(GRADE_DIR)/views
 HOLD_TABLE_DOC = doc/hold_table_fast.rst
+CLOCK_ARRIVALS_DOC = doc/clock_arrivals_fast.rst
 PICTURE_NAME = ttu_fast
 SIGNOFF_DIR = build/signoff/ttu-fast
 LAYOUT = $(FLOW_DIR)/final.def
@@ -82,6 +83,7 @@ OUTLINE_UTILIZATION = 60.9
 VIEWS_FLOW = $(FLOW_DIR)
 VIEWS_DIR = $(GRADE_DIR)/views
 HOLD_TABLE_DOC = doc/hold_table_compact.rst
+CLOCK_ARRIVALS_DOC = doc/clock_arrivals_compact.rst
 PICTURE_NAME = ttu_compact
 SIGNOFF_DIR = build/signoff/ttu-compact
 LAYOUT = $(FLOW_DIR)/final.def
@@ -325,6 +327,12 @@ HOLD_TABLE_DOC ?= doc/hold_table.rst
 hold-table: check-hold-table
 	{ cat $(CHECK_DIR)/hold_table.rst; echo; \
 	  echo "Copied into doc by \`\`make hold-table$(if $(filter fast,$(GRADE)), GRADE=fast)\`\` from the layout of commit $$(git rev-parse --short HEAD)."; } > $(HOLD_TABLE_DOC)
+
+# CLOCK ARRIVALS
+.PHONY: clock-arrivals
+CLOCK_ARRIVALS_DOC ?= doc/clock_arrivals.rst
+clock-arrivals: $(VIEWS_LIBERTY) scripts/clock_arrivals.py
+	$(PYTHON) scripts/clock_arrivals.py $(VIEWS_DIR) --commit "$$(git rev-parse --short HEAD)" --output $(CLOCK_ARRIVALS_DOC)
 
 # EXCEPTION ENDPOINTS
 # The plan's table of timing exceptions counts the endpoints that each one covers.
