@@ -332,7 +332,8 @@ hold-table: check-hold-table
 .PHONY: clock-arrivals
 CLOCK_ARRIVALS_DOC ?= doc/clock_arrivals.rst
 clock-arrivals: $(VIEWS_LIBERTY) scripts/clock_arrivals.py
-	$(PYTHON) scripts/clock_arrivals.py $(VIEWS_DIR) --commit "$$(git rev-parse --short HEAD)" --output $(CLOCK_ARRIVALS_DOC)
+	$(PYTHON) scripts/clock_arrivals.py $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --commit "$$(git rev-parse --short HEAD)" \
+	  --output $(CLOCK_ARRIVALS_DOC)
 
 # EXCEPTION ENDPOINTS
 # The plan's table of timing exceptions counts the endpoints that each one covers.
