@@ -709,7 +709,10 @@ ci-signoff: eco-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 	signoff run signoff/ttu_fast.toml --only lock,design,bench --out build/ci/signoff-fast
 
-ci-flow: place check-place check-place-bad check-floorplan check-floorplan-bad check-unit-placement-bad place-equiv
+# The checks of the placed layout start once it is there, since the bad cases name no layout.
+ci-flow: place
+	$(MAKE) --no-print-directory check-place check-place-bad check-floorplan check-floorplan-bad \
+	  check-unit-placement-bad place-equiv
 
 ci-early: place
 	signoff run signoff/ttu.toml -D variant=base --early $(FLOW_DIR)/10_detail_place.def --out build/ci/early
@@ -718,7 +721,8 @@ ci-early: place
 # netlists are built here first, so that the sub-makes never build them side by side.
 .PHONY: ci-compact ci-fast
 ci-compact: eco-src synth-lost
-	$(MAKE) --no-print-directory GRADE=compact place check-floorplan check-outline
+	$(MAKE) --no-print-directory GRADE=compact place
+	$(MAKE) --no-print-directory GRADE=compact check-floorplan check-outline
 	signoff run signoff/ttu_compact.toml --early build/compact/flow/10_detail_place.def --out build/ci/early-compact
 
 ci-fast: eco-src synth-fast
