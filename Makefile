@@ -80,6 +80,7 @@ SPARE_CHAIN_FLAG = --spares-on-chains
 export CHECK_SPEF_DIR CHECK_SPARE_PLAN CHECK_SPARE_FLOP CHECK_REGIONS
 CHECK_SETTINGS = --settings flow/settings.tcl --settings flow/settings_compact.tcl
 OUTLINE_UTILIZATION = 60.9
+OUTLINE_SLOT = --max-die 154.72 103.15
 VIEWS_FLOW = $(FLOW_DIR)
 VIEWS_DIR = $(GRADE_DIR)/views
 HOLD_TABLE_DOC = doc/hold_table_compact.rst
@@ -317,8 +318,13 @@ check-slvt-share:
 	@python3 scripts/slvt_share.py $(CHECK_LEFS) --def $(CHECK_DEF)
 
 check-outline:
-	@python3 scripts/outline.py $(CHECK_LEFS) $(CHECK_SETTINGS) --utilization $(OUTLINE_UTILIZATION) \
+	@python3 scripts/outline.py $(CHECK_LEFS) $(CHECK_SETTINGS) --utilization $(OUTLINE_UTILIZATION) $(OUTLINE_SLOT) \
 	  --floorplan $(FLOW_DIR)/2_scan_swap.def
+
+# The compact floorplan held to a slot 0.02 um narrower and lower than its die.
+check-outline-slot-bad:
+	@python3 scripts/outline.py $(CHECK_LEFS) $(CHECK_SETTINGS) --utilization $(OUTLINE_UTILIZATION) \
+	  --max-die 154.69 103.12 --floorplan $(FLOW_DIR)/2_scan_swap.def
 
 # HOLD TABLE
 # The committed copy in doc comes from the final layout, with the line that names its run.
@@ -326,7 +332,7 @@ check-outline:
 HOLD_TABLE_DOC ?= doc/hold_table.rst
 hold-table: check-hold-table
 	{ cat $(CHECK_DIR)/hold_table.rst; echo; \
-	  echo "Copied into doc by \`\`make hold-table$(if $(filter fast,$(GRADE)), GRADE=fast)\`\` from the layout of commit $$(git rev-parse --short HEAD)."; } > $(HOLD_TABLE_DOC)
+	  echo "Copied into doc by \`\`make hold-table$(if $(filter-out standard,$(GRADE)), GRADE=$(GRADE))\`\` from the layout of commit $$(git rev-parse --short HEAD)."; } > $(HOLD_TABLE_DOC)
 
 # CLOCK ARRIVALS
 .PHONY: clock-arrivals

@@ -21,6 +21,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--checker", default="flow/check_floorplan.py")
     parser.add_argument("--settings", action="append")
+    parser.add_argument("--max-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="largest die that the slot takes, in um")
     parser.add_argument("--utilization", type=float, default=TARGET_UTILIZATION_PCT,
                         help="starting utilization that the outline is held to, in %")
     parser.add_argument("--lef", action="append", required=True)
@@ -57,8 +59,17 @@ def main():
     die_area = (x1 - x0) * (y1 - y0)
     print("die area %.1f um2" % die_area)
 
+    # SLOT
+    if args.max_die:
+        max_width, max_height = args.max_die
+        if x1 - x0 > max_width or y1 - y0 > max_height:
+            checker.failures.append("die %.3f x %.3f um is larger than the slot's %.2f x %.2f um" % (
+                x1 - x0, y1 - y0, max_width, max_height))
+
     figure = "utilization %s %%, aspect %s, die %.3f x %.3f um = %.1f um2" % (
         utilization.group(1), aspect.group(1), x1 - x0, y1 - y0, die_area)
+    if args.max_die:
+        figure += ", slot %.2f x %.2f um" % tuple(args.max_die)
     if checker.failures:
         print("CHECK outline FAIL %s; %s" % ("; ".join(checker.failures), figure))
         return 1
