@@ -28,137 +28,141 @@ configuration shadows and status holds have a gate each
 ``u_fstat_gate``). The constraints of both modes hold every clock path to
 a 60 ps transition.
 
-Speed grades
-============
+Speed grades and layouts
+========================
 
 From release 1.4 the block comes in two speed grades that fit the same place
-on the chip. Both have the same outline (163.62 x 109.08 um), supply pins,
-signal pin positions, port budgets and scan chain count, and the same function
-(the RTL of release 1.3, STATUS bit 8 included). They differ in their clocks
-and in their layouts, so each grade has views of its own.
+on the chip, and from release 1.5 also as a compact derivative for a smaller
+slot. All three have the same function (the RTL of release 1.3, STATUS bit 8
+included), ports, port budgets and scan chain count. The two grades share
+their outline, supply pins and signal pin positions. The compact derivative
+runs at the standard grade's clocks in an outline of its own. Each layout has
+views of its own.
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade
+   * - Layout
      - Level
+     - Outline
      - sclk
      - fclk at the port
      - Views
    * - standard
      - ``ttu-eco`` (layout ``build/eco``)
+     - 163.62 x 109.08 um
      - 1.06 GHz (0.943 ns)
      - 1.1 GHz (0.909 ns)
      - ``make views``, in ``build/views/``
    * - fast
      - ``ttu-fast`` (layout ``build/fast/flow``)
+     - 163.62 x 109.08 um
      - 1.202 GHz (0.832 ns)
      - 1.247 GHz (0.802 ns)
      - ``make views GRADE=fast``, in ``build/fast/views/``
+   * - compact
+     - ``ttu-compact`` (layout ``build/compact/flow``)
+     - 154.71 x 103.14 um
+     - 1.06 GHz (0.943 ns)
+     - 1.1 GHz (0.909 ns)
+     - ``make views GRADE=compact``, in ``build/compact/views/``
 
-- Views of one grade never serve the other. The LEF of either grade holds the
-  same pins, and the Liberty, SPEF, netlists and SDC are each grade's own.
-  The hold tables are ``doc/hold_table.rst`` (standard) and
-  ``doc/hold_table_fast.rst`` (fast).
-- The port budgets are the same in both grades (SIMD inputs 420 ps, AXI
+- Views of one layout never serve another. The LEF of either grade holds the
+  same pins, the compact LEF its own, and the Liberty, SPEF, netlists and SDC
+  are each layout's own. The hold tables are ``doc/hold_table.rst``
+  (standard), ``doc/hold_table_fast.rst`` (fast) and
+  ``doc/hold_table_compact.rst`` (compact), and the clock arrival tables of
+  section Clocks come from each layout's own views.
+- The port budgets are the same in every layout (SIMD inputs 420 ps, AXI
   inputs 450 ps and outputs 500 ps, APB 4.0 ns, timestamp 4.5 ns), since the
   delays of the SIMDs, the L2 and the channel do not shrink with this block's
-  clock. tclk, pclk and ``scan_clk`` stay at 100 MHz in both.
+  clock or outline. tclk, pclk and ``scan_clk`` stay at 100 MHz in all.
 - The fast grade needs a data fabric at 1.247 GHz or faster, so that the
   drain, one 128-bit beat per fclk cycle, keeps pace with the merge, up to
   128 bits per sclk cycle. The drain keeps pace down to fclk at sclk's
   1.202 GHz, and the block's fclk port is timed at 0.802 ns only, so fclk at
   the port must stay at 1.247 GHz or below. A faster fabric crosses into fclk
-  at the chip.
+  at the chip. The compact derivative takes the standard grade's fabric.
 - Four outstanding bursts of 16 beats cover 64 fclk cycles of write-response
-  latency: 58 ns in the standard grade and 51 ns in the fast one. The L2 must
-  answer a write within 64 fclk cycles, or the drain waits on its outstanding
-  limit and the trace buffer backs up under a sustained stream.
-- The clock, pin, scan and power figures in the rest of these notes are the
-  standard grade's. The fast grade has trees of its own, so a chip that takes
-  it balances its SIMD and L2 trees to the fast grade's views (the clock arcs
-  of its timing models and the reference registers of its SDC view). Its
-  scan chains hold 1,600 to 1,601 flops, its 41 spare flops among them.
+  latency: 58 ns in the standard grade and the compact derivative and 51 ns
+  in the fast one. The L2 must answer a write within 64 fclk cycles, or the
+  drain waits on its outstanding limit and the trace buffer backs up under a
+  sustained stream.
+- The pin, scan and power figures in the rest of these notes are the
+  standard grade's, and section Compact outline gives the compact
+  derivative's. The fast grade and the compact derivative have trees of
+  their own, so a chip that takes one of them balances its SIMD and L2 trees
+  to that layout's views (section Clocks). Their scan chains hold 1,600 to
+  1,601 flops, their 41 spare flops among them.
 
-Register change of release 1.3
-==============================
+Compact outline
+---------------
 
-STATUS (offset 0x004) gains bit 8, LOST, read-only with reset value 0. It is
-1 when some LOSS_TOTALn of the same sclk status copy is not zero, so a driver
-reads one word after a trace instead of the four LOSS_TOTALn to learn whether
-the trace is complete. It clears with the counters when the next trace start
-begins, follows the copy's freshness as LOSS_TOTALn do, and ignores writes
-(interface specification, section Registers). Software that masked STATUS to
-bits 7:0 sees no change.
-
-The bit is a combinational OR of the status copy in pclk into the APB read
-data, so no register, clock, crossing or constraint was added. The new paths
-run from ``apb_psel`` and ``apb_paddr[11:2]``, and from the status copy's
-flops, into ``apb_prdata[8]``. They keep about 1 ns of setup against the APB
-budgets, and hold at the port falls from +68.5 to +40.6 ps at FF in func mode
-(run record "Metal-only ECO").
-
-Sources of the change
-=====================
-
-From release 1.3.1 the RTL in rtl/ is the base's, release 1.2's function, in
-which STATUS bit 8 reads 0. The RTL with LOST is rtl/ with the patches of
-eco/ applied in name order (``make eco-src`` writes it to
-``build/eco/src/rtl``), and the same holds for the testbench and the
-reference model. A chip simulation of the handed-off block must therefore
-take the patched copy, or the netlist of the changed layout
-(``build/eco/final.v``), and not rtl/ alone. The layouts and every hand-off
-view are those of release 1.3.
-
-Spare cells
-===========
-
-The base carries 733 spare cells in 41 groups, every input tied low, every
-output open, each group with a flop on its unit's clock (plan, section Spare
-cells). The change used 54 of them, all in the register region. Left for a
-next change:
+The compact derivative fills a slot of 154.71 x 103.14 um (15,956.8 um2,
+89.4% of the standard outline), with the long edges north and south and the
+core 3.24 um inside the east and west edges and 2.16 um inside the north and
+south edges. Every pin group keeps its edge, order and 0.096 um pitch, and
+its centre moves along its edge with the edge (0.9455), snapped to its track,
+so the SIMD ports still stand under their lanes and the AXI ports over the
+drain. Positions from ``flow/pin_positions_compact.txt``, which the LEF of
+``make views GRADE=compact`` repeats, x from the west edge on the north and
+south edges and y from the south edge on the east and west edges:
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Groups
-     - Spares left
-     - Flops left
-   * - each lane
-     - 5
-     - 85
-     - 5 sclk
-   * - merge
-     - 1
-     - 17
-     - 1 sclk
-   * - packer
-     - 2
-     - 34
-     - 2 sclk
-   * - drain
-     - 4
-     - 68
-     - 4 fclk
-   * - registers
-     - 12
-     - 186: 5 AND4x1, 10 OR4x1, 19 INVx1, 11 each of NAND2x1, NOR2x1,
-       AND2x2, OR2x2, 12 each of BUFx2, XOR2x1, AO22x1, AOI21x1, OAI21x1,
-       AOI22x1, OAI22x1, and the 12 ties
-     - 8 pclk, 2 sclk, 2 fclk
-   * - timestamp
-     - 2
-     - 34
-     - 1 tclk, 1 sclk
-   * - all
-     - 41
-     - 679
-     - 41
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Position (um)
+   * - south (198)
+     - M5
+     - ``simd0_valid``, ``simd0_event``
+     - 26.796 to 31.404
+   * - 
+     - M5
+     - ``simd1_valid``, ``simd1_event``
+     - 38.604 to 43.212
+   * - 
+     - M5
+     - ``sclk``, ``sclk_rst_n``
+     - 75.324, 75.420
+   * - 
+     - M5
+     - ``simd2_valid``, ``simd2_event``
+     - 84.972 to 89.580
+   * - 
+     - M5
+     - ``simd3_valid``, ``simd3_event``
+     - 119.004 to 123.612
+   * - north (251)
+     - M5
+     - ``tclk``, ``ts_gray``
+     - 17.196 to 21.804
+   * - 
+     - M5
+     - ``fclk``, ``fclk_rst_n``
+     - 27.756, 27.852
+   * - 
+     - M5
+     - AXI in AW, W, B order, ``axi_awvalid`` to ``axi_bresp[1]``
+     - 89.772 to 108.876
+   * - east (83)
+     - M4
+     - ``pclk``, ``pclk_rst_n``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``,
+       ``apb_pready``, ``apb_pslverr``
+     - 31.068 to 38.940
+   * - west (19)
+     - M4
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 59.196 to 60.924
 
-Spare flops are plain DFFHQNx1 outside the scan chains, so a register made
-from one is not scanned. ``make check-spares`` with ``SPARES_USED`` naming
-the used spares proves the rest still tied and open.
+The supply pins are the M9 straps of the mesh at the standard pitch, 1.6 um
+wide and running north to south: VDD on 13 straps from x = 11.84 um and VSS
+on 14 from x = 6.44 um, each net every 10.8 um. The eight SRAMs stand in one
+row along the north edge, the bank pairs back to back. Figures of the compact
+layout's sign-off, power and static drop are in run record "Release 1.5".
 
 Clocks
 ======
@@ -195,7 +199,7 @@ The four functional clocks are asynchronous to each other. The port budgets
 count from the mean clock arrival at the block's port registers, because the
 SIMD and L2 trees are balanced to ours. A chip tree must therefore deliver each
 clock to the SIMD and L2 registers that face the block later than to the
-block's clock pin, by the mean arrival in the table below.
+block's clock pin, by the mean arrival in the table of that layout below.
 
 The mean arrivals are those of the sign-off, counted from the input of the
 BUFx2 that the constraints place at every pin. The timing models carry the
@@ -203,47 +207,25 @@ earliest and latest sink arrival as clock-tree arcs. The model figures are
 read from the rising arcs of the views, for a 20 ps transition at the pin and
 with the 5% early and late derates.
 
-.. list-table::
-   :header-rows: 1
+The tables below are generated from each layout's own views by ``make
+clock-arrivals`` (with ``GRADE=fast`` and ``GRADE=compact`` for the others):
+the model ranges from its Liberty views and the mean arrivals from its own
+sign-off. A chip that takes a layout balances its trees to that layout's
+table.
 
-   * - Clock
-     - Mode
-     - Mean arrival SS (ps)
-     - Mean arrival FF (ps)
-     - Model range SS (ps)
-     - Model range FF (ps)
-   * - ``sclk``
-     - func
-     - 269
-     - 159
-     - 245 to 292
-     - 146 to 173
-   * - ``fclk``
-     - func
-     - 284
-     - 169
-     - 255 to 302
-     - 155 to 180
-   * - ``tclk``
-     - func
-     - 131
-     - 78
-     - 114 to 133
-     - 71 to 83
-   * - ``pclk``
-     - func
-     - 202
-     - 121
-     - 179 to 206
-     - 110 to 125
-   * - ``scan_clk``
-     - shift
-     - 325
-     - 196
-     - 293 to 353
-     - 178 to 216
+Standard grade (``ttu-eco``):
 
-The sign-off gives a clock skew of 30.5 ps, and the port registers of each
+.. include:: clock_arrivals.rst
+
+Fast grade (``ttu-fast``):
+
+.. include:: clock_arrivals_fast.rst
+
+Compact derivative (``ttu-compact``):
+
+.. include:: clock_arrivals_compact.rst
+
+For the standard grade, the sign-off of release 1.3 gave a clock skew of 30.5 ps, and the port registers of each
 interface lie within 10.3 ps (sclk) and 11.6 ps (fclk) of their mean at SS.
 The own clock-tree check, on the sign-off's extracted parasitics, gives the
 latest sink at 313 ps for sclk (``lane[1].u_window.head_token[5]``) and

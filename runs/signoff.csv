@@ -15,6 +15,24 @@ ttu-base,setup_slack_ns,0.060684
 ttu-base,synth_cells,32300
 ttu-base,timed_endpoints,52957
 ttu-base,wire_length_um,363655
+ttu-compact,bench_drain_beats_per_kcycle,1000
+ttu-compact,bench_loss_rate_ppm,405605
+ttu-compact,bench_merge_tokens_per_kcycle,2000
+ttu-compact,cell_area_um2,7376.68
+ttu-compact,core_area_um2,14648.1
+ttu-compact,die_area_um2,15956.8
+ttu-compact,excepted_endpoints,1420
+ttu-compact,exceptions,24
+ttu-compact,height_um,103.14
+ttu-compact,hold_slack_ns,0.00909
+ttu-compact,max_delays_ns,0.909
+ttu-compact,period_ns,0.943
+ttu-compact,power_mw,43.3056
+ttu-compact,setup_slack_ns,0.041674
+ttu-compact,synth_cells,32203
+ttu-compact,timed_endpoints,53039
+ttu-compact,width_um,154.71
+ttu-compact,wire_length_um,351733
 ttu-eco,bench_drain_beats_per_kcycle,1000
 ttu-eco,bench_loss_rate_ppm,405605
 ttu-eco,bench_merge_tokens_per_kcycle,2000
