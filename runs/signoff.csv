@@ -23,7 +23,6 @@ ttu-compact,core_area_um2,14648.1
 ttu-compact,die_area_um2,15956.8
 ttu-compact,excepted_endpoints,1420
 ttu-compact,exceptions,24
-ttu-compact,height_um,103.14
 ttu-compact,hold_slack_ns,0.00909
 ttu-compact,max_delays_ns,0.909
 ttu-compact,period_ns,0.943
@@ -31,7 +30,6 @@ ttu-compact,power_mw,43.3056
 ttu-compact,setup_slack_ns,0.041674
 ttu-compact,synth_cells,32203
 ttu-compact,timed_endpoints,53039
-ttu-compact,width_um,154.71
 ttu-compact,wire_length_um,351733
 ttu-eco,bench_drain_beats_per_kcycle,1000
 ttu-eco,bench_loss_rate_ppm,405605
