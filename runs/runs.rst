@@ -278,3 +278,37 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0 deck markers judged in each; 181 of 187 windows with seeds 1 to 4, 41 and the
        sign-off draws
      - n/a
+   * - Compact trials 1 to 5 at global route (regions, widths, density, area recovery)
+     - judged at placement and global route only
+     - +36.1 to +48.7 (fclk, global route)
+     - 0
+     - not judged
+     - 7, 3, 18, 7 and 5 overflow edges, one track each
+     - n/a
+     - lanes 0.73 to 0.78, cell area 7,336 to 7,368 at global route
+   * - Compact development layout (a6c1b0f), make signoff-compact, twice
+     - ttu-compact 28 checks PASS, goals failed on width_um and height_um (no such figure),
+       then OPEN with them as 'tool:' rows; every own check PASS
+     - +41.7 (fclk)
+     - 0
+     - +9.1 (FF)
+     - 0 router violations
+     - 0 deck markers judged
+     - 7,376.7 cells, 43.31 mW, 0.96% drop, 351.7 mm wire
+   * - Release 1.5, clean checkout (00a1716): make signoff of all four layouts
+     - ttu-base, ttu-eco and ttu-fast SIGNOFF PASS, ttu-compact SIGNOFF OPEN ('tool:' rows
+       only); every own check PASS on each; released layouts identical to 1.4's
+     - +41.7 (compact, fclk); fast +13.0; standard +60.7
+     - 0
+     - +9.1 (compact, FF)
+     - 0 router violations
+     - 0 deck markers judged in the sign-off draws
+     - compact equal to the development layout
+   * - DRC seeds 1 to 17 and 25 on the compact layout (the release layout's shapes)
+     - drc only
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 0 deck markers judged in each; 155 of 176 windows with the sign-off draws
+     - n/a
