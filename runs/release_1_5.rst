@@ -32,8 +32,8 @@ them.
      - 0
      - 231 s
    * - ``signoff run signoff/ttu_compact.toml --release --out build/signoff-release-compact -j 8``
-     - RELEASE_EXIT
-     - RELEASE_TIME
+     - 1 (goals, the two 'tool:' items)
+     - 1,937 s
    * - ``make GRADE=compact views``, ``views-check``, ``hold-table``, ``power-table``,
        ``clock-arrivals``, ``merge-loop``, ``sram-clocks``, ``exception-endpoints``, ``make
        worst-paths SIGNOFF_DIR=build/signoff/ttu-compact``
@@ -47,8 +47,8 @@ them.
      - 0
      - 105 s
    * - ``make GRADE=compact power-stopped``
-     - STOPPED_EXIT
-     - STOPPED_TIME
+     - 0
+     - 589 s
 
 Verdicts:
 
@@ -65,11 +65,16 @@ Verdicts:
   runs/signoff.csv) equal the committed ones apart from the commit they name, and the compact
   rows of runs/signoff.csv lose the two figures ``width_um`` and ``height_um`` that a goal formula
   of the development configuration had recorded.
+- ``signoff run signoff/ttu_compact.toml --release``: SIGNOFF FAIL, 29 checks passed (record 18
+  of 18, faults 3 of 3), goals failed on ``width_um`` and ``height_um`` alone: the release bars
+  admit no open item, so the 'tool:' rows that make the plain sign-off OPEN fail them here.
 - ``make GRADE=compact views-check``: ``CHECK views PASS models within 5 ps of flat in 4 cases
   (largest -1.8 ps, setup of apb_prdata[7], ss_shift); 551 signal pins of the abstract on their
   edge, layer and region, M1 to M7 obstructed``.
 - ``make GRADE=compact exception-endpoints``: 710 endpoints, as in the other layouts.
 - ``make checks-bad``: 22 bad cases, each failing with its own message.
+- ``make GRADE=compact power-stopped``: 31.733 mW over 16,716.08 to 17,307.9 ns, ``STRETCH
+  PASS``, the same as the development run of section Power.
 - CI (``bash .ci/run`` in a clean clone with an empty ``HOME``, commit 85e923a): exit 0 in 900 s,
   with the compact derivative and the fast grade placed and judged early beside the standard
   flow (``make -j3``, 4 threads each).
