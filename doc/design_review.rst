@@ -386,10 +386,11 @@ have no bench case and stay listed as unchecked.
      - Status
      - Bench run
    * - margin of the reset lengths (Resets)
-     - A pin pulse of L edges gives at least L - 1 edges of internal reset and
-       one is enough, so the floor is 2 cycles. The specified 8, 8 and 4
-       cycles leave 6 sclk, 6 fclk and 2 pclk cycles above it. The earlier
-       figures of 5 and 1 were one cycle short.
+     - A pin pulse of L edges gives at least L - 1 edges of internal reset.
+       One is enough in sclk and pclk, so their floor is 2 cycles. In fclk the
+       pin must stay low until the flops behind the gated AXI valids clear, at
+       the 3rd or 4th edge, so its floor is 4 cycles. The specified 8, 8 and
+       4 cycles leave 6 sclk, 4 fclk and 2 pclk cycles above it.
      - settled, unchecked
      - ``resets`` applies exactly the specified lengths and passes. No case
        gives a shorter pulse, so the floor and the margin are not checked.

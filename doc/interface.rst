@@ -625,7 +625,7 @@ value written, whether or not it has reached its domain yet.
    * - 0x00C
      - WRITE_OFFSET
      - ro
-     - bytes written to memory with OKAY since the trace start
+     - bytes written to memory with OKAY since the trace start (0)
    * - 0x010
      - BASE_LO
      - rw
@@ -653,20 +653,22 @@ value written, whether or not it has reached its domain yet.
    * - 0x028
      - MERGE_TOKENS
      - ro
-     - tokens popped by the merge since the trace start (wraps)
+     - tokens popped by the merge since the trace start, wrapping (0)
    * - 0x02C
      - MERGE_BUSY
      - ro
-     - sclk cycles since the trace start with a valid head and no stall (wraps)
+     - sclk cycles since the trace start with a valid head and no stall, wrapping
+       (0)
    * - 0x030
      - DRAIN_BEATS
      - ro
-     - W beats since the trace start (wraps)
+     - W beats since the trace start, wrapping (0)
    * - 0x034
      - DRAIN_READY
      - ro
-     - fclk cycles since the trace start in which a W beat of an issued burst
-       was due and ``axi_wready`` was 1 (wraps)
+     - fclk cycles since the trace start with ``axi_wready`` = 1, counted
+       from the cycle after a burst's AW handshake through the handshake of its
+       last W beat, wrapping (0)
    * - 0x040 + 8n
      - WAVE_MASKn
      - rw
@@ -678,7 +680,7 @@ value written, whether or not it has reached its domain yet.
    * - 0x060 + 4n
      - LOSS_TOTALn
      - ro
-     - events lost by SIMD n since the trace start (saturating)
+     - events lost by SIMD n since the trace start, saturating (0)
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -740,8 +742,8 @@ because the first may carry a snapshot taken before it.
 A write to an sclk configuration register after a stop therefore clears
 DRAINED until the write has been delivered and both copies are fresh again.
 CFG_BUSY is 1 out of a pclk reset until the first rounds that started after
-the reset have completed. The sclk copy holds RESTARTED = 1 out of a pclk or
-sclk reset, and STATUS shows it once the copy is fresh.
+the reset have completed. An sclk or fclk reset sets RESTARTED, and STATUS shows
+it once the sclk copy is fresh. A pclk reset alone does not set it.
 
 Configuration and status crossings
 ==================================
@@ -858,7 +860,10 @@ requests and by every trace start. It is set by ``config_loaded`` with the new
 shadow ENABLE at 0, so only a configuration round delivered after the clearing
 event counts, even one that arrives while the restart is still running. The
 reset value of the shadow does not count. After any reset, tracing therefore
-stays stopped until software writes ENABLE = 0 and then ENABLE = 1. The stop
+stays stopped until a round delivered after the reset carries ENABLE = 0 and
+a later round carries ENABLE = 1. A round in progress at an sclk reset is
+delivered after it, so an ENABLE = 1 written shortly before the reset can
+still start a trace. The stop
 of a trace is itself delivered by a round with ENABLE = 0, so a stop that
 cannot finish (MEM_FULL or AXI_ERROR) is armed and is left by the next
 ENABLE = 1.
@@ -971,8 +976,9 @@ pin rises. tclk has no reset. The synchronizers are bypassed in shift mode.
      - Ports that accept nothing
      - Minimum length
    * - ``sclk_rst_n``
-     - filters, tokenizers, windows, merge, packer, trace control,
-       timestamp conversion, sclk shadow, handshake state. The write
+     - filters, tokenizers, windows, merge, packer, merge counters,
+       LOSS_TOTALn, trace control, timestamp conversion, sclk shadow,
+       handshake state. The write
        pointer and the status snapshot are kept.
      - SIMD events are ignored
      - 8 sclk cycles
@@ -1014,10 +1020,12 @@ The lengths are enough for these reasons.
   to see a reset. A side that leaves reset starts from fixed levels and waits
   for the partner's levels.
 
-A pin pulse of 2 cycles would therefore be enough in each domain, because it
-gives at least one edge of internal reset. The specified 8 sclk, 8 fclk and
-4 pclk cycles give at least 7, 7 and 3 edges of internal reset, which leaves
-6 sclk, 6 fclk and 2 pclk cycles above that floor.
+A pin pulse of 2 cycles is therefore enough in sclk and pclk, because it
+gives at least one edge of internal reset. In fclk the pin must stay low until
+the internal reset has cleared the flops behind the gated AXI valids (below),
+which takes up to 4 fclk edges, so the fclk floor is 4 cycles. The specified
+8 sclk, 8 fclk and 4 pclk cycles give at least 7, 7 and 3 edges of internal
+reset, which leaves 6 sclk, 4 fclk and 2 pclk cycles above the floor.
 
 Effect of each reset alone
 --------------------------
@@ -1042,8 +1050,9 @@ Effect of each reset alone
 
 ``axi_awvalid`` and ``axi_wvalid`` are gated by the ``fclk_rst_n`` pin
 itself, so they fall with ARESETn without a clock edge, as the AXI reset rules
-ask of a manager. The flops behind them are cleared by the internal reset two
-or three edges later, before the pin can rise again, so they stay low after
+ask of a manager. The flops behind them are cleared at the first edge of
+internal reset, the 3rd or 4th fclk edge after the pin falls, so a pulse of
+the minimum length ends after they are cleared, and they stay low after
 ARESETn rises until the restart has completed. Other outputs follow the
 internal reset. An APB access that meets the internal
 pclk reset waits with

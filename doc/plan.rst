@@ -708,10 +708,10 @@ scan hops. The order by unit and branch keeps the hops inside a lane.
      - sclk
      - 1,596
    * - 5
-     - sclk 455, pclk 940, fclk 200
+     - tclk 48, sclk 1,547
      - 1,595
    * - 6
-     - tclk 48, sclk 1,547
+     - sclk 455, pclk 940, fclk 200
      - 1,595
    * - 7
      - fclk
