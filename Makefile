@@ -116,9 +116,10 @@ define write_stamp
 endef
 
 # SOURCES OF THE CHANGE
-# rtl/, tb/ and model/ hold the frozen base's sources, release 1.2's function. The metal-only
-# change of release 1.3 is a set of patches in eco/: each is applied with patch -p1, in name
-# order, to a copy of those folders under $(ECO_SRC), which the change's synthesis, its
+# rtl/, tb/ and model/ hold the frozen base's sources, release 1.2's function. The later
+# changes (STATUS bit 8, the reset pins in test mode) are patches in eco/: each is applied
+# with patch -p1, in name order, to a copy of those folders under $(ECO_SRC), which the
+# change's synthesis, its
 # sign-off design file and the stopped-trace observer read. The copy is made again when the
 # content of the sources or the patches changes.
 ECO_DIR ?= build/eco
