@@ -85,7 +85,8 @@
       "+test=start_reset +verilator+seed+9",
       "+test=axi_errors +verilator+seed+10",
       "+test=stop +verilator+seed+11",
-      "+test=config +verilator+seed+12"
+      "+test=config +verilator+seed+12",
+      "+test=capture_reset +verilator+seed+13"
     ]
   },
   "spec": "doc/interface.rst",
