@@ -45,24 +45,36 @@ FLOW_DIR = $(GRADE_DIR)/flow
 NETLIST = build/synth_lost/ttu.v
 else
 FLOW_DIR = $(GRADE_DIR)/flow
-NETLIST = $(GRADE_DIR)/synth/ttu.v
+NETLIST = $(GRADE_DIR)/synth_layout/ttu.v
 endif
 
 # The fast grade's layout checks read its own sign-off parasitics and spare plan, its views
 # and tables go beside the standard grade's, and its own checks simulate the released RTL.
 ifeq ($(GRADE),fast)
+METAL_DIR = $(GRADE_DIR)/eco
+ECO_CHANGES = reset
+CHECK_DEF = $(METAL_DIR)/final.def
+SCAN_NETLIST = $(METAL_DIR)/final.v
+SPARES_USED = $(abspath $(METAL_DIR))/spares_used.txt
+PICTURE_DEF = $(METAL_DIR)/final.def
+GRADE_CHECKS = check-eco-change check-eco-paths
+ECO_MAX_NETS = 40
+ECO_MAX_SPARES = 12
+ECO_MAX_OTHER_CELLS = 4
+ECO_MIN_SETUP_PS = pclk 600 sclk 200 fclk 200
+export SPARES_USED
 CHECK_SPEF_DIR = build/signoff/ttu-fast/parasitics
 CHECK_SPARE_PLAN = flow/spare_plan_fast.txt
 CHECK_SPARE_FLOP = SDFHx1
 SPARE_CHAIN_FLAG = --spares-on-chains
 export CHECK_SPEF_DIR CHECK_SPARE_PLAN CHECK_SPARE_FLOP
-VIEWS_FLOW = $(FLOW_DIR)
+VIEWS_FLOW = $(METAL_DIR)
 VIEWS_DIR = $(GRADE_DIR)/views
 HOLD_TABLE_DOC = doc/hold_table_fast.rst
 CLOCK_ARRIVALS_DOC = doc/clock_arrivals_fast.rst
 PICTURE_NAME = ttu_fast
 SIGNOFF_DIR = build/signoff/ttu-fast
-LAYOUT = $(FLOW_DIR)/final.def
+LAYOUT = $(METAL_DIR)/final.def
 POWER_DIR = $(GRADE_DIR)/power_table
 POWER_TABLE = doc/power_table_fast.rst
 POWER_LIMITS = signoff/ttu_fast.limits.toml
@@ -123,25 +135,39 @@ endef
 # sign-off design file and the stopped-trace observer read. The copy is made again when the
 # content of the sources or the patches changes.
 ECO_DIR ?= build/eco
-ECO_SRC = $(ECO_DIR)/src
+ECO_SRC = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SRC_INPUTS = $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py))
 ECO_SRC_DONE = $(ECO_SRC)/applied
 
-$(ECO_SRC)/inputs.stamp: FORCE
-	$(call write_stamp,$@,$(ECO_SRC_INPUTS))
+# The fast grade's layout keeps release 1.5's netlist, and the reset pins in test mode come
+# to it as a metal-only change, so its layout is synthesized from a copy without those
+# patches.
+METAL_PATCHES = $(filter eco/testmode_reset_%,$(ECO_PATCHES))
+LAYOUT_SRC = build/eco/src_layout
+LAYOUT_SRC_DONE = $(LAYOUT_SRC)/applied
 
-$(ECO_SRC_DONE): $(ECO_SRC)/inputs.stamp
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $@
-	@cp -r rtl tb model $(ECO_SRC)/
-	@for p in $(ECO_PATCHES); do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$p || { echo "Patch $$p does not apply"; exit 1; }; \
-	  echo "Applied $$p: $$(head -1 $$p)"; \
+# sources: folder, patches
+define patched_sources
+$(1)/inputs.stamp: FORCE
+	$$(call write_stamp,$$@,$(2) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)))
+
+$(1)/applied: $(1)/inputs.stamp
+	@rm -rf $(1)/rtl $(1)/tb $(1)/model $$@
+	@cp -r rtl tb model $(1)/
+	@for p in $(2); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(1) < $$$$p || { echo "Patch $$$$p does not apply"; exit 1; }; \
+	  echo "Applied $$$$p: $$$$(head -1 $$$$p)"; \
 	done
-	@printf '%s\n' $(ECO_PATCHES) > $@
+	@printf '%s\n' $(2) > $$@
+endef
+$(eval $(call patched_sources,$(ECO_SRC),$(ECO_PATCHES)))
+$(eval $(call patched_sources,$(LAYOUT_SRC),$(filter-out $(METAL_PATCHES),$(ECO_PATCHES))))
 
-.PHONY: eco-src
+.PHONY: eco-src layout-src
 eco-src: $(ECO_SRC_DONE)
+
+layout-src: $(LAYOUT_SRC_DONE)
 
 # SYNTHESIS
 include tools/synth.mk
@@ -212,42 +238,50 @@ gds: $(FLOW_DIR)/final.gds
 # METAL-ONLY CHANGE
 # The change starts from the base's routed database and connects spares. The touched nets
 # are then routed in a scratch design in which every other net is a fixed special net, on
-# M2 to M4 alone, and their wiring is spliced back into the changed layout, so M5 and the
-# layers above keep every shape of the base. Like the layout stages the change runs again
-# when the content of its inputs changes.
-ECO_SCRIPTS = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl flow/eco_scratch.py
+# M2 up to the change's top layer, which the route script sets, and their wiring is spliced
+# back into the changed layout, so the layers above keep every shape of the base. Like the
+# layout stages the change runs again when the content of its inputs changes. The standard
+# grade's change carries STATUS bit 8 and the reset pins in test mode, the fast grade's only
+# the second, because its netlist holds STATUS bit 8.
+ECO_SCRIPTS = flow/metal_eco.tcl flow/metal_eco_lost.tcl flow/metal_eco_reset.tcl flow/metal_eco_route.tcl \
+  flow/metal_eco_final.tcl flow/eco_scratch.py
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ECO_TOP_LAYER := $(shell sed -n 's/^set eco_top_layer //p' flow/metal_eco_route.tcl)
+
+ECO_CHANGES ?= lost reset
+METAL_DIR ?= $(ECO_DIR)
 
 # eco_session: log name, script
 define eco_session
-BASE_DIR=$(FLOW_DIR) FLOW_DIR=$(ECO_DIR) ECO_HIGH_NETS=$(ECO_DIR)/nets_high.txt \
-	  $(PNR_RUN) -log $(ECO_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
-	  || { tail -30 $(ECO_DIR)/$(1).log; rm -f $(ECO_DIR)/metal_eco.stamp; exit 1; }
+BASE_DIR=$(FLOW_DIR) FLOW_DIR=$(METAL_DIR) ECO_HIGH_NETS=$(METAL_DIR)/nets_high.txt ECO_CHANGES="$(ECO_CHANGES)" \
+	  $(PNR_RUN) -log $(METAL_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(METAL_DIR)/$(1).log; rm -f $(METAL_DIR)/metal_eco.stamp; exit 1; }
 endef
 
-$(ECO_DIR)/metal_eco.stamp: $(FLOW_DIR)/final.def FORCE
+$(METAL_DIR)/metal_eco.stamp: $(FLOW_DIR)/final.def FORCE
 	$(call write_stamp,$@,$(LAYOUT_COMMON) $(ECO_SCRIPTS) $(TIMED_COMMON) $(FLOW_DIR)/final.def)
 
-$(ECO_DIR)/final.def: $(ECO_DIR)/metal_eco.stamp
+$(METAL_DIR)/final.def: $(METAL_DIR)/metal_eco.stamp
 	@echo "Metal-only change"
 	@start=$$(date +%s); \
-	  python3 flow/eco_scratch.py high --changed $(FLOW_DIR)/final.def --out $(ECO_DIR)/nets_high.txt || exit 1; \
+	  python3 flow/eco_scratch.py high --changed $(FLOW_DIR)/final.def --top-layer $(ECO_TOP_LAYER) \
+	    --out $(METAL_DIR)/nets_high.txt || exit 1; \
 	  $(call eco_session,metal_eco); \
-	  python3 flow/eco_scratch.py scratch --changed $(ECO_DIR)/eco_changed.def --touched $(ECO_DIR)/nets_touched.txt \
-	    --lef $(TECH_LEF) --out $(ECO_DIR)/eco_scratch.def || exit 1; \
+	  python3 flow/eco_scratch.py scratch --changed $(METAL_DIR)/eco_changed.def --touched $(METAL_DIR)/nets_touched.txt \
+	    --lef $(TECH_LEF) --out $(METAL_DIR)/eco_scratch.def || exit 1; \
 	  $(call eco_session,metal_eco_route); \
-	  python3 flow/eco_scratch.py splice --changed $(ECO_DIR)/eco_changed.def --touched $(ECO_DIR)/nets_touched.txt \
-	    --routed $(ECO_DIR)/eco_scratch_routed.def --out $(ECO_DIR)/eco_routed.def || exit 1; \
+	  python3 flow/eco_scratch.py splice --changed $(METAL_DIR)/eco_changed.def --touched $(METAL_DIR)/nets_touched.txt \
+	    --routed $(METAL_DIR)/eco_scratch_routed.def --out $(METAL_DIR)/eco_routed.def || exit 1; \
 	  $(call eco_session,metal_eco_final); \
 	  echo "Metal-only change took $$(( $$(date +%s) - $$start )) s"
 
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.v: $(ECO_DIR)/final.def
+$(METAL_DIR)/final.odb $(METAL_DIR)/final.v: $(METAL_DIR)/final.def
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
-	FLOW_DIR=$(ECO_DIR) $(PYTHON) flow/gds.py > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+$(METAL_DIR)/final.gds: $(METAL_DIR)/final.def flow/gds.py
+	FLOW_DIR=$(METAL_DIR) $(PYTHON) flow/gds.py > $(METAL_DIR)/gds.log 2>&1 || { tail -20 $(METAL_DIR)/gds.log; exit 1; }
 
 .PHONY: metal-eco
-metal-eco: $(ECO_DIR)/final.gds
+metal-eco: $(METAL_DIR)/final.gds
 
 # PICTURES
 # The placed picture colours every cell by its unit, the routed one shows the cells
@@ -263,8 +297,10 @@ $(FLOW_DIR)/ttu_placed.png: $(FLOW_DIR)/10_detail_place.odb flow/layout_picture.
 	  $(PICTURE_LEFS) --width $(PICTURE_WIDTH) --out $@ > $(FLOW_DIR)/picture_placed.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture_placed.log; exit 1; }
 
-$(FLOW_DIR)/ttu_layout.png: $(FLOW_DIR)/final.def flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py --kind routed --def $(FLOW_DIR)/final.def \
+PICTURE_DEF ?= $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/ttu_layout.png: $(PICTURE_DEF) flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --kind routed --def $(PICTURE_DEF) \
 	  $(PICTURE_LEFS) --width $(PICTURE_WIDTH) --out $@ > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
@@ -308,7 +344,8 @@ LAYOUT_CHECKS = clock-tree clock-slew hold-table gray-skew unit-placement spares
 .PHONY: check-spare-chains-bad check-scan-spares-bad
 .PHONY: checks check-slvt-share check-outline $(foreach name,$(LAYOUT_CHECKS) slvt-share outline parasitics-base parasitics-eco,check-$(name)-bad)
 .PHONY: $(addprefix check-,$(LAYOUT_CHECKS))
-checks: $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-outline check-floorplan check-scan-shift check-xprop
+checks: $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-outline check-floorplan check-scan-shift check-xprop \
+  $(GRADE_CHECKS)
 
 $(addprefix check-,$(LAYOUT_CHECKS)): check-%:
 	@mkdir -p $(CHECK_DIR)
@@ -609,8 +646,8 @@ signoff: final gds picture metal-eco eco-src synth-lost fast-layout compact-layo
 # FAST GRADE
 # Its layout is built in its own folders, from the released RTL synthesized at its periods.
 .PHONY: fast-layout signoff-fast
-fast-layout: eco-src
-	@$(MAKE) --no-print-directory GRADE=fast final gds picture
+fast-layout: eco-src layout-src
+	@$(MAKE) --no-print-directory GRADE=fast final gds metal-eco picture
 
 signoff-fast: fast-layout
 	signoff run signoff/ttu_fast.toml $(SIGNOFF_FLAGS) > build/signoff-fast.log 2>&1; fast=$$?; tail -40 build/signoff-fast.log; \
@@ -663,10 +700,10 @@ ECO_CHECKS = $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-scan-sh
 # BOUNDS OF THE CHANGE
 # The plan, section Metal-only change, gives them. The sign-off's goals bound the wire and
 # vias added, this check the nets, spares and other cells, and the paths through the nets.
-ECO_MAX_NETS = 240
-ECO_MAX_SPARES = 60
-ECO_MAX_OTHER_CELLS = 1
-ECO_MIN_SETUP_PS = 600
+ECO_MAX_NETS ?= 240
+ECO_MAX_SPARES ?= 70
+ECO_MAX_OTHER_CELLS ?= 4
+ECO_MIN_SETUP_PS ?= pclk 600 sclk 300 fclk 300
 ECO_MIN_HOLD_PS = 10
 ECO_NETS = $(CHECK_DIR)/eco_nets.txt
 export ECO_MIN_SETUP_PS ECO_MIN_HOLD_PS

@@ -1577,16 +1577,44 @@ which connects spares of the register groups:
   data ahead of the prdata[8] port buffer, so the port's own net keeps its
   wires.
 
+Release 1.6 adds the reset pins in test mode to the same change (below).
+
 The touched nets are routed again in a scratch design in which every other
-net is a fixed special net, on M2 to M4 alone, and their wiring is spliced
-back into the layout. A routed database cannot take a lower top layer, since
-the router then routes every net above it anew, and an ordinary incremental
-route of the touched nets on a trial base put 27 of them on M7. A touched net whose base wiring reaches above
-M4 would change those layers as well, so such an input is taken from the
-nearest copy behind its buffers and inverters that stays on M4 and below,
-through a spare inverter where the copy is inverted. The change therefore
-alters M1 to M4 and V1 to V3, and the sign-off's frozen check holds V4 to V8
-and M5 to M9 with the base's cells, pins and outline.
+net is a fixed special net, on M2 up to the change's top layer, and their
+wiring is spliced back into the layout. A routed database cannot take a lower
+top layer, since the router then routes every net above it anew. A touched
+net whose base wiring reaches above the top layer would change those layers as
+well, so such an input is taken from the nearest copy behind its buffers and
+inverters that stays within the change's layers, through a spare inverter
+where the copy is inverted.
+
+The top layer is M7. In release 1.3 it was M4, but the pclk reset pin reaches
+its synchronizer only on a net with wires up to M7 (and the fclk pin on one
+with a segment on M5), and the new reset term must join that net, so M5 to M7
+change in any case. With M7 no signal net of the base lies above the change's
+layers. The change therefore alters M1 to M7 and V1 to V6, and the sign-off's
+frozen check holds V7, V8, M8 and M9, which carry only the supply grid, with
+the base's cells, pins and outline.
+
+Reset pins in test mode
+-----------------------
+
+While ``scan_mode`` is 1 each reset pin must act directly on its domain. On
+the base each synchronizer's QN and a copy of NOT ``scan_mode`` meet in an AND2,
+whose output is the active-high internal reset. The change moves that output
+to a new net and drives the old net with an OR2 of it and a NOR2 of the same
+copy of NOT ``scan_mode`` and the pin, taken where the synchronizer's first
+stage sees it. In func mode the NOR2 is 0 and the reset is the synchronizer's
+as before. While ``scan_mode`` is 1 the AND2 is 0 and the reset follows the
+pin. The three domains take six spares of the lane, merge and packer groups
+(``build/eco/spares_used.txt``), since the synchronizers sit outside the
+register region.
+
+The fast grade's layout takes the same reset term as a metal-only change of
+its own, on its layout of release 1.5, and the compact derivative is laid out
+anew from the netlist of the current RTL. A new layout of the fast grade missed
+hold in shift mode on an AXI input path whose func-mode setup left no room to
+trade (run record "Release 1.6").
 
 Bounds
 ------
@@ -1606,8 +1634,8 @@ and ``make check-eco-paths``).
      - a change in metal only
    * - nets rerouted
      - at most 240
-     - the 128 status bits, the tree and the decode, with room for a few
-       inputs taken behind buffers
+     - the 128 status bits, the tree and the decode, about 15 nets of the reset
+       term, with room for a few inputs taken behind buffers
    * - wire added
      - at most 5,000 um
      - 1.4% of the base's 363,655 um, so that the wire and its coupling stay
@@ -1616,17 +1644,27 @@ and ``make check-eco-paths``).
      - at most 4,000
      - about 30 for each rerouted net at most
    * - spares used
-     - at most 60
-     - the register groups' 48 AND4 and a decode of a dozen gates
+     - at most 70
+     - the register groups' AND4 and a decode of a dozen gates for STATUS bit 8,
+       six gates of the reset term, and room for a few inverters
    * - other cells reconnected
-     - at most 1
-     - only the prdata[8] port buffer moves to the new read data net
+     - at most 4
+     - the prdata[8] port buffer, and the three reset AND2 gates, whose outputs
+       move to new nets
    * - setup through the changed nets at SS
-     - at least 600 ps
-     - the APB read path keeps most of its 745 ps in the base
+     - pclk at least 600 ps, sclk and fclk at least 300 ps
+     - the APB read path keeps most of its 745 ps in the base. The reset paths
+       behind the synchronizers keep 409 ps (sclk) and 436 ps (fclk) in the base
+       and lose about 30 ps to the OR2 and its wire
    * - hold through the changed nets at FF
      - at least 10 ps
      - the block's hold margin of 9 ps in its own ECO, plus a picosecond
+
+The fast grade's change carries the reset term alone, so its own checks bound
+it at 40 nets, 12 spares and 4 other cells (its four reset AND2 gates), and
+its reset paths at 200 ps of setup at SS, where its layout of release 1.5
+keeps 307 ps (sclk) and 290 ps (fclk). The sign-off's goals hold its cells
+as they are.
 
 Reference model
 ===============

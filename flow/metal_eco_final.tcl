@@ -36,9 +36,18 @@ puts [format "METAL_ECO: touched nets %.1f um of wire after the change" [expr {d
 load_modes
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 reread_modes
-set port_pin [get_ports {apb_prdata[8]}]
-puts "METAL_ECO: paths into apb_prdata\[8\] after the change"
-report_checks -path_delay max -to $port_pin -format full_clock_expanded -fields {cap slew fanout} -digits 1
-report_checks -path_delay min -to $port_pin -digits 1
+if {"lost" in $::env(ECO_CHANGES)} {
+  puts "METAL_ECO: paths into apb_prdata\[8\] after the change"
+  report_checks -path_delay max -to [get_ports {apb_prdata[8]}] -format full_clock_expanded \
+    -fields {cap slew fanout} -digits 1
+  report_checks -path_delay min -to [get_ports {apb_prdata[8]}] -digits 1
+}
 report_checks -path_delay max -through [get_nets eco_*] -digits 1
+if {"reset" in $::env(ECO_CHANGES)} {
+  foreach domain {sclk fclk pclk} {
+    puts "METAL_ECO: paths from the $domain reset synchronizer after the change"
+    report_checks -path_delay max -from [get_cells u_${domain}_reset.stage2*] -digits 1
+    report_checks -path_delay min -from [get_cells u_${domain}_reset.stage2*] -digits 1
+  }
+}
 report_check_types -max_slew -max_capacitance -violators -scenes ss

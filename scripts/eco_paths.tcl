@@ -2,18 +2,19 @@ set check_name eco_paths
 source scripts/layout_session.tcl
 
 # BOUNDS
-# The paths of the change run in pclk from the status copy to the read data port.
-set min_setup_ps [setting ECO_MIN_SETUP_PS 2000]
+# The read path of STATUS runs in pclk, the reset terms in the domain of each synchronizer.
+# A setup bound is given for each clock that a changed path ends on.
+set min_setup_ps [setting ECO_MIN_SETUP_PS {pclk 2000}]
 set min_hold_ps [setting ECO_MIN_HOLD_PS 20]
 set net_list [setting ECO_NETS build/checks_eco/eco_nets.txt]
 
-proc worst_path {delay scene nets} {
-  set paths [find_timing_paths -path_delay $delay -scenes $scene -through $nets \
+proc worst_hold {scene nets} {
+  set paths [find_timing_paths -path_delay min -scenes $scene -through $nets \
     -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
-    check_result FAIL "no $delay path through the changed nets at [string toupper $scene]"
+    check_result FAIL "no hold path through the changed nets at [string toupper $scene]"
   }
-  set path [lindex $paths 0]
+  set path [lindex [lsort -real -index 0 [lmap path $paths {list [sta::time_sta_ui [$path slack]] $path}]] 0 1]
   return [list [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
 }
 
@@ -47,9 +48,34 @@ run_check {
     -format summary -digits 1
   report_checks -path_delay min -scenes ff -through $nets -group_path_count 3 -endpoint_path_count 1 \
     -format summary -digits 1
-  lassign [worst_path max ss $nets] setup setup_end
-  lassign [worst_path min ff $nets] hold hold_end
-  set figure [format "setup %.1f ps at SS (%s, at least %d), hold %.1f ps at FF (%s, at least %d), %d nets" \
-    $setup $setup_end $min_setup_ps $hold $hold_end $min_hold_ps [llength $nets]]
-  check_result [expr {$setup >= $min_setup_ps && $hold >= $min_hold_ps ? "PASS" : "FAIL"}] $figure
+  # SETUP BY CLOCK
+  set verdict PASS
+  set figures {}
+  set seen {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -through $nets -group_path_count 1 \
+                  -endpoint_path_count 1] {
+    set clock [get_name [get_property $path endpoint_clock]]
+    set slack [sta::time_sta_ui [$path slack]]
+    if {![dict exists $min_setup_ps $clock]} {
+      check_result FAIL "a changed path ends on $clock, which has no setup bound"
+    }
+    set bound [dict get $min_setup_ps $clock]
+    if {$slack < $bound} {
+      set verdict FAIL
+    }
+    dict set seen $clock 1
+    lappend figures [format "%s %.1f ps (%s, at least %d)" $clock $slack [get_full_name [$path pin]] $bound]
+  }
+  foreach clock [dict keys $min_setup_ps] {
+    if {![dict exists $seen $clock]} {
+      check_result FAIL "no setup path through the changed nets ends on $clock at SS"
+    }
+  }
+  lassign [worst_hold ff $nets] hold hold_end
+  if {$hold < $min_hold_ps} {
+    set verdict FAIL
+  }
+  set figure [format "setup at SS %s, hold %.1f ps at FF (%s, at least %d), %d nets" \
+    [join $figures ", "] $hold $hold_end $min_hold_ps [llength $nets]]
+  check_result $verdict $figure
 }

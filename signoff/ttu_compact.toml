@@ -34,3 +34,10 @@ fails = "bench:run/test=overload,verilator+seed+3"
 [[fault]]
 patch = "tests/faults/lost_sticky.patch"
 fails = "bench:run/test=overload,verilator+seed+3"
+
+# FAULT OF THE RESET PINS IN TEST MODE
+# The synchronizers held off in test mode, as before release 1.6, must fail the bench's
+# capture_reset run.
+[[fault]]
+patch = "tests/faults/testmode_reset_held.patch"
+fails = "bench:run/test=capture_reset,verilator+seed+13"

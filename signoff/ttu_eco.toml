@@ -8,8 +8,8 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "STATUS bit 8 is carried by spare cells of the base in metal only"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "STATUS bit 8 and the reset pins in test mode are carried by spare cells of the base on M1 to M7 and V1 to V6 only"
 
 # GOALS OF THE CHANGE
 # The plan, section Metal-only change, gives the bounds. The base holds 363,655 um of
@@ -60,3 +60,10 @@ fails = "bench:run/test=overload,verilator+seed+3"
 [[fault]]
 patch = "tests/faults/lost_sticky.patch"
 fails = "bench:run/test=overload,verilator+seed+3"
+
+# FAULT OF THE RESET PINS IN TEST MODE
+# The synchronizers held off in test mode, as before release 1.6, must fail the bench's
+# capture_reset run.
+[[fault]]
+patch = "tests/faults/testmode_reset_held.patch"
+fails = "bench:run/test=capture_reset,verilator+seed+13"

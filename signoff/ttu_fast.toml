@@ -1,13 +1,37 @@
 # The fast speed grade: the released function, STATUS bit 8 included, in a layout of its own
-# at sclk 0.832 ns and fclk 0.802 ns, on the standard grade's outline and pins.
+# at sclk 0.832 ns and fclk 0.802 ns, on the standard grade's outline and pins. The reset pins
+# in test mode come to it as a metal-only change on its layout of release 1.5.
 include = ["signoff/ttu_fast.limits.toml", "signoff/ttu_block.toml"]
 name = "ttu-fast"
 design = "designs/ttu_fast.json"
 
 [files]
 synth = "build/fast/synth/ttu.v"
-def = "build/fast/flow/final.def"
-gds = "build/fast/flow/final.gds"
+def = "build/fast/eco/final.def"
+gds = "build/fast/eco/final.gds"
+
+[frozen]
+start = "build/fast/flow/final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the reset pins in test mode are carried by spare cells of the fast layout on M1 to M7 and V1 to V6 only"
+
+# GOALS OF THE CHANGE
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # MODES
 [[mode]]
@@ -34,3 +58,10 @@ fails = "bench:run/test=overload,verilator+seed+3"
 [[fault]]
 patch = "tests/faults/lost_sticky.patch"
 fails = "bench:run/test=overload,verilator+seed+3"
+
+# FAULT OF THE RESET PINS IN TEST MODE
+# The synchronizers held off in test mode, as before release 1.6, must fail the bench's
+# capture_reset run.
+[[fault]]
+patch = "tests/faults/testmode_reset_held.patch"
+fails = "bench:run/test=capture_reset,verilator+seed+13"
