@@ -301,7 +301,11 @@ Resets
   itself, so they fall with ARESETn without a clock edge. They stay low after
   the pin rises until the restart that follows the reset has completed. The
   other AXI outputs follow the internal reset.
-- tclk has no reset. In shift mode the synchronizers are bypassed.
+- tclk has no reset. While ``scan_mode`` is 1 the synchronizers are bypassed,
+  so each reset pin acts directly on its domain and the tester can reset each
+  domain between shifts. The base layout does not carry this (interface
+  specification, section Release history): there the reset pins do nothing
+  while ``scan_mode`` is 1.
 - In func mode the constraints bound every path from a reset pin at 909 ps,
   ignoring clock latency, and check no hold. This covers the first flop of
   each synchronizer and the gate from ``fclk_rst_n`` to the two AXI valids,
@@ -503,8 +507,9 @@ This gives these chains in the scan stitching stage of release 1.2
 - Each ``scan_out`` is driven by an AND2 of its chain end and ``scan_mode``,
   so it reads 0 in func mode and needs no exception there. The chip may read
   the scan outputs in shift mode only.
-- In shift mode a test mux at each functional clock root selects
-  ``scan_clk``, and the reset synchronizers are bypassed.
+- While ``scan_mode`` is 1 a test mux at each functional clock root selects
+  ``scan_clk``, and each reset pin acts directly on its domain. In shift mode
+  the tester holds the three reset pins at 1.
 
 Clock gates in shift mode
 -------------------------

@@ -965,7 +965,8 @@ Each reset port is active low and asserted asynchronously. Both edges pass a
 two-flop synchronizer without asynchronous clear, and every flop that needs a
 reset takes the synchronous reset of its domain. The internal reset therefore
 starts 2 or 3 rising edges after the pin falls and ends 2 or 3 edges after the
-pin rises. tclk has no reset. The synchronizers are bypassed in shift mode.
+pin rises. tclk has no reset. While ``scan_mode`` is 1 the synchronizers are
+bypassed, and each pin acts directly on its domain (section Clocks and modes).
 
 .. list-table::
    :header-rows: 1
@@ -1302,10 +1303,18 @@ Release history
    * - Release
      - Change of function
    * - 1.0 to 1.2
-     - the function of this specification without STATUS bit 8, which reads 0
+     - the function of this specification without STATUS bit 8, which reads 0,
+       and with every internal reset held off while ``scan_mode`` is 1, so that
+       the reset pins do nothing in test mode
    * - 1.3
      - STATUS bit 8, LOST (section Registers). The layout carries it as a
        metal-only change on a base of release 1.2's function
    * - 1.3.1
      - the function of release 1.3. The base layout keeps release 1.2's
        function, and LOST comes only with the metal-only change on it
+   * - 1.6
+     - each reset pin acts directly on its domain while ``scan_mode`` is 1
+       (section Clocks and modes). The layout with the metal-only change, the
+       fast grade and the compact derivative carry it. The base layout keeps
+       release 1.2's function, in which the three reset pins do nothing in
+       test mode
