@@ -85,8 +85,7 @@
       "+test=start_reset +verilator+seed+9",
       "+test=axi_errors +verilator+seed+10",
       "+test=stop +verilator+seed+11",
-      "+test=config +verilator+seed+12",
-      "+test=capture_reset +verilator+seed+13"
+      "+test=config,capture_reset +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

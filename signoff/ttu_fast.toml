@@ -61,7 +61,7 @@ fails = "bench:run/test=overload,verilator+seed+3"
 
 # FAULT OF THE RESET PINS IN TEST MODE
 # The synchronizers held off in test mode, as before release 1.6, must fail the bench's
-# capture_reset run.
+# run of config and capture_reset.
 [[fault]]
 patch = "tests/faults/testmode_reset_held.patch"
-fails = "bench:run/test=capture_reset,verilator+seed+13"
+fails = "bench:run/test=config,capture_reset,verilator+seed+12"
