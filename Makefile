@@ -61,7 +61,7 @@ GRADE_CHECKS = check-eco-change check-eco-paths
 ECO_MAX_NETS = 40
 ECO_MAX_SPARES = 12
 ECO_MAX_OTHER_CELLS = 4
-ECO_MIN_SETUP_PS = pclk 600 sclk 200 fclk 200
+ECO_MIN_SETUP_PS = pclk 600 sclk 30 fclk 30
 export SPARES_USED
 CHECK_SPEF_DIR = build/signoff/ttu-fast/parasitics
 CHECK_SPARE_PLAN = flow/spare_plan_fast.txt
@@ -646,7 +646,7 @@ signoff: final gds picture metal-eco eco-src synth-lost fast-layout compact-layo
 # FAST GRADE
 # Its layout is built in its own folders, from the released RTL synthesized at its periods.
 .PHONY: fast-layout signoff-fast
-fast-layout: eco-src layout-src
+fast-layout: eco-src layout-src synth-fast
 	@$(MAKE) --no-print-directory GRADE=fast final gds metal-eco picture
 
 signoff-fast: fast-layout
@@ -667,10 +667,11 @@ signoff-compact: compact-layout
 	  [ $$compact -eq 0 ] && [ $$compact_checks -eq 0 ]
 
 # RELEASE COMPARISON
-# Each released layout of this build against the same layout of an earlier build, named by
+# Each kept layout of this build against the same layout of an earlier build, named by
 # RELEASE_BEFORE: final.def and final.v byte for byte, and the GDS shape for shape, since
-# two streams of one database differ in their dates.
-RELEASE_LAYOUTS = flow eco fast/flow
+# two streams of one database differ in their dates. The base and the fast grade's layout
+# under its metal-only change are kept.
+RELEASE_LAYOUTS = flow fast/flow
 RELEASE_BEFORE ?=
 
 .PHONY: compare-release
@@ -703,7 +704,7 @@ ECO_CHECKS = $(addprefix check-,$(LAYOUT_CHECKS)) check-slvt-share check-scan-sh
 ECO_MAX_NETS ?= 240
 ECO_MAX_SPARES ?= 70
 ECO_MAX_OTHER_CELLS ?= 4
-ECO_MIN_SETUP_PS ?= pclk 600 sclk 300 fclk 300
+ECO_MIN_SETUP_PS ?= pclk 600 sclk 100 fclk 100
 ECO_MIN_HOLD_PS = 10
 ECO_NETS = $(CHECK_DIR)/eco_nets.txt
 export ECO_MIN_SETUP_PS ECO_MIN_HOLD_PS
@@ -769,7 +770,7 @@ ci-compact: eco-src synth-lost
 	$(MAKE) --no-print-directory GRADE=compact check-floorplan check-outline
 	signoff run signoff/ttu_compact.toml --early build/compact/flow/10_detail_place.def --out build/ci/early-compact
 
-ci-fast: eco-src synth-fast
+ci-fast: eco-src layout-src synth-fast synth-fast-layout
 	$(MAKE) --no-print-directory GRADE=fast place
 	signoff run signoff/ttu_fast.toml --early build/fast/flow/10_detail_place.def --out build/ci/early-fast
 

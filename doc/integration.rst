@@ -33,8 +33,9 @@ Speed grades and layouts
 
 From release 1.4 the block comes in two speed grades that fit the same place
 on the chip, and from release 1.5 also as a compact derivative for a smaller
-slot. All three have the same function (the RTL of release 1.3, STATUS bit 8
-included), ports, port budgets and scan chain count. The two grades share
+slot. All three have the same function (STATUS bit 8 included, and from
+release 1.6 the reset pins acting in test mode), ports, port budgets and scan
+chain count. The two grades share
 their outline, supply pins and signal pin positions. The compact derivative
 runs at the standard grade's clocks in an outline of its own. Each layout has
 views of its own.
@@ -55,7 +56,7 @@ views of its own.
      - 1.1 GHz (0.909 ns)
      - ``make views``, in ``build/views/``
    * - fast
-     - ``ttu-fast`` (layout ``build/fast/flow``)
+     - ``ttu-fast`` (layout ``build/fast/eco``)
      - 163.62 x 109.08 um
      - 1.202 GHz (0.832 ns)
      - 1.247 GHz (0.802 ns)

@@ -1652,19 +1652,24 @@ and ``make check-eco-paths``).
      - the prdata[8] port buffer, and the three reset AND2 gates, whose outputs
        move to new nets
    * - setup through the changed nets at SS
-     - pclk at least 600 ps, sclk and fclk at least 300 ps
+     - pclk at least 600 ps, sclk and fclk at least 100 ps
      - the APB read path keeps most of its 745 ps in the base. The reset paths
-       behind the synchronizers keep 409 ps (sclk) and 436 ps (fclk) in the base
-       and lose about 30 ps to the OR2 and its wire
+       behind the synchronizers keep 193 ps (sclk) and 246 ps (fclk) in the base,
+       into gated configuration registers, and the OR2 on a spare 15 to 25 um
+       away with its wires takes 50 to 75 ps of that
    * - hold through the changed nets at FF
      - at least 10 ps
      - the block's hold margin of 9 ps in its own ECO, plus a picosecond
 
 The fast grade's change carries the reset term alone, so its own checks bound
-it at 40 nets, 12 spares and 4 other cells (its four reset AND2 gates), and
-its reset paths at 200 ps of setup at SS, where its layout of release 1.5
-keeps 307 ps (sclk) and 290 ps (fclk). The sign-off's goals hold its cells
-as they are.
+it at 40 nets, 12 spares and 4 other cells (its four reset AND2 gates). Its
+layout of release 1.5 keeps 106 ps of setup at SS from the sclk synchronizer
+into the enable of the sclk configuration gate, 142 ps from the fclk
+synchronizer and 84 ps from the fclk pin to the AXI valids. The OR2s and the
+longer pin net take 18 to 67 ps of these, and the bound of 30 ps in sclk and
+fclk (600 ps in pclk) keeps each changed path at twice the layout's worst
+setup slack of 15 ps or more. The sign-off's goals hold its cells as they
+are.
 
 Reference model
 ===============
