@@ -2,20 +2,21 @@
 # The base netlist comes from the frozen RTL in rtl/, which carries release 1.2's function
 # (STATUS bit 8 reads 0). The netlist of the change comes from the patched copy of that RTL
 # under $(ECO_SRC) (Makefile, section Sources of the change), and the metal-only change is
-# proved against it. The fast grade's layout comes from the copy without the patches that
-# its metal-only change carries, and its change is proved against the fast netlist of the
-# full copy.
+# proved against it. The layouts of the fast grade and of the compact derivative come from
+# the copy without the patches that their metal-only changes carry, and each change is
+# proved against the netlist of the full copy at its grade.
 THREADS ?= 8
 SYNTH_DIR = build/synth
 SYNTH_LOST_DIR = build/synth_lost
 SYNTH_FAST_DIR = build/fast/synth
 SYNTH_FAST_LAYOUT_DIR = build/fast/synth_layout
+SYNTH_LOST_LAYOUT_DIR = build/synth_lost_layout
 SYNTH_NETLIST = $(SYNTH_DIR)/ttu.v
 SYNTH_LOST_NETLIST = $(SYNTH_LOST_DIR)/ttu.v
 SYNTH_FAST_NETLIST = $(SYNTH_FAST_DIR)/ttu.v
 SYNTH_COMMON = tools/synth.tcl constraints/ttu_func.sdc
 
-.PHONY: synth synth-lost synth-fast synth-fast-layout synth-equiv synth-lost-equiv synth-fast-equiv place-equiv
+.PHONY: synth synth-lost synth-lost-layout synth-fast synth-fast-layout synth-equiv synth-lost-equiv synth-fast-equiv place-equiv
 
 synth: $(SYNTH_NETLIST)
 
@@ -24,6 +25,8 @@ synth-lost: $(SYNTH_LOST_NETLIST)
 synth-fast: $(SYNTH_FAST_NETLIST)
 
 synth-fast-layout: $(SYNTH_FAST_LAYOUT_DIR)/ttu.v
+
+synth-lost-layout: $(SYNTH_LOST_LAYOUT_DIR)/ttu.v
 
 # synthesis of one netlist: folder, RTL folder, speed grade, further inputs
 # An SDC line that gatesyn cannot run is only its warning SDC-002, so the log must have none.
@@ -38,6 +41,7 @@ $(eval $(call synth_netlist,$(SYNTH_DIR),rtl,standard,$(wildcard rtl/*.sv)))
 $(eval $(call synth_netlist,$(SYNTH_LOST_DIR),$(ECO_SRC)/rtl,standard,$(ECO_SRC_DONE)))
 $(eval $(call synth_netlist,$(SYNTH_FAST_DIR),$(ECO_SRC)/rtl,fast,$(ECO_SRC_DONE)))
 $(eval $(call synth_netlist,$(SYNTH_FAST_LAYOUT_DIR),$(LAYOUT_SRC)/rtl,fast,$(LAYOUT_SRC_DONE)))
+$(eval $(call synth_netlist,$(SYNTH_LOST_LAYOUT_DIR),$(LAYOUT_SRC)/rtl,standard,$(LAYOUT_SRC_DONE)))
 
 # EQUIVALENCE WITH THE RTL
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
