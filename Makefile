@@ -42,7 +42,7 @@ FLOW_DIR ?= $(GRADE_DIR)/flow
 NETLIST ?= $(GRADE_DIR)/synth/ttu.v
 else ifeq ($(GRADE),compact)
 FLOW_DIR = $(GRADE_DIR)/flow
-NETLIST = build/synth_lost/ttu.v
+NETLIST = build/synth_lost_layout/ttu.v
 else
 FLOW_DIR = $(GRADE_DIR)/flow
 NETLIST = $(GRADE_DIR)/synth_layout/ttu.v
@@ -84,6 +84,18 @@ XPROP_RTL = $(ECO_SRC)/rtl
 endif
 # The compact derivative's checks read its own parasitics, spare plan, regions and outline.
 ifeq ($(GRADE),compact)
+METAL_DIR = $(GRADE_DIR)/eco
+ECO_CHANGES = reset
+CHECK_DEF = $(METAL_DIR)/final.def
+SCAN_NETLIST = $(METAL_DIR)/final.v
+SPARES_USED = $(abspath $(METAL_DIR))/spares_used.txt
+PICTURE_DEF = $(METAL_DIR)/final.def
+GRADE_CHECKS = check-eco-change check-eco-paths
+ECO_MAX_NETS = 40
+ECO_MAX_SPARES = 12
+ECO_MAX_OTHER_CELLS = 4
+ECO_MIN_SETUP_PS = pclk 600 sclk 30 fclk 30
+export SPARES_USED
 CHECK_SPEF_DIR = build/signoff/ttu-compact/parasitics
 CHECK_SPARE_PLAN = flow/spare_plan_fast.txt
 CHECK_SPARE_FLOP = SDFHx1
@@ -93,13 +105,13 @@ export CHECK_SPEF_DIR CHECK_SPARE_PLAN CHECK_SPARE_FLOP CHECK_REGIONS
 CHECK_SETTINGS = --settings flow/settings.tcl --settings flow/settings_compact.tcl
 OUTLINE_UTILIZATION = 60.9
 OUTLINE_SLOT = --max-die 154.72 103.15
-VIEWS_FLOW = $(FLOW_DIR)
+VIEWS_FLOW = $(METAL_DIR)
 VIEWS_DIR = $(GRADE_DIR)/views
 HOLD_TABLE_DOC = doc/hold_table_compact.rst
 CLOCK_ARRIVALS_DOC = doc/clock_arrivals_compact.rst
 PICTURE_NAME = ttu_compact
 SIGNOFF_DIR = build/signoff/ttu-compact
-LAYOUT = $(FLOW_DIR)/final.def
+LAYOUT = $(METAL_DIR)/final.def
 POWER_DIR = $(GRADE_DIR)/power_table
 POWER_TABLE = doc/power_table_compact.rst
 POWER_LIMITS = signoff/ttu_compact.limits.toml
@@ -140,9 +152,9 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SRC_INPUTS = $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py))
 ECO_SRC_DONE = $(ECO_SRC)/applied
 
-# The fast grade's layout keeps release 1.5's netlist, and the reset pins in test mode come
-# to it as a metal-only change, so its layout is synthesized from a copy without those
-# patches.
+# The layouts of the fast grade and the compact derivative keep release 1.5's netlists, and
+# the reset pins in test mode come to them as metal-only changes, so they are synthesized
+# from a copy without those patches.
 METAL_PATCHES = $(filter eco/testmode_reset_%,$(ECO_PATCHES))
 LAYOUT_SRC = build/eco/src_layout
 LAYOUT_SRC_DONE = $(LAYOUT_SRC)/applied
@@ -241,8 +253,8 @@ gds: $(FLOW_DIR)/final.gds
 # M2 up to the change's top layer, which the route script sets, and their wiring is spliced
 # back into the changed layout, so the layers above keep every shape of the base. Like the
 # layout stages the change runs again when the content of its inputs changes. The standard
-# grade's change carries STATUS bit 8 and the reset pins in test mode, the fast grade's only
-# the second, because its netlist holds STATUS bit 8.
+# grade's change carries STATUS bit 8 and the reset pins in test mode, those of the fast
+# grade and the compact derivative only the second, because their netlists hold STATUS bit 8.
 ECO_SCRIPTS = flow/metal_eco.tcl flow/metal_eco_lost.tcl flow/metal_eco_reset.tcl flow/metal_eco_route.tcl \
   flow/metal_eco_final.tcl flow/eco_scratch.py
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -608,7 +620,7 @@ BAD_CASES = clock-tree:over.the.limit:.sclk/ss.insertion gray-skew:CHECK.gray_sk
   outline:CHECK.outline.FAIL xprop:CHECK.xprop.FAIL scan-shift:CHECK.scan_shift.FAIL \
   parasitics-base:CHECK.clock_tree.FAIL.parasitics.do.not.belong \
   parasitics-eco:CHECK.clock_tree.FAIL.parasitics.do.not.belong \
-  eco-change:CHECK.eco_change.FAIL.2.cells.other.than.spares eco-paths:CHECK.eco_paths.FAIL.setup
+  eco-change:CHECK.eco_change.FAIL.5.cells.other.than.spares eco-paths:CHECK.eco_paths.FAIL.setup
 BAD_LOGS = $(CHECK_DIR)/bad_cases
 
 checks-bad: check-unit-placement-bad check-place-bad check-floorplan-bad check-spares-bad check-spare-chains-bad check-scan-spares-bad
@@ -655,10 +667,11 @@ signoff-fast: fast-layout
 	  [ $$fast -eq 0 ] && [ $$fast_checks -eq 0 ]
 
 # COMPACT DERIVATIVE
-# The released function at the standard clocks in the smaller slot, in build/compact/.
+# The released function at the standard clocks in the smaller slot, in build/compact/: the
+# layout of release 1.5 and, as in the fast grade, the reset pins in test mode in metal.
 .PHONY: compact-layout signoff-compact
-compact-layout: eco-src synth-lost
-	@$(MAKE) --no-print-directory GRADE=compact final gds picture
+compact-layout: eco-src layout-src synth-lost synth-lost-layout
+	@$(MAKE) --no-print-directory GRADE=compact final gds metal-eco picture
 
 signoff-compact: compact-layout
 	signoff run signoff/ttu_compact.toml $(SIGNOFF_FLAGS) > build/signoff-compact.log 2>&1; compact=$$?; \
@@ -669,9 +682,9 @@ signoff-compact: compact-layout
 # RELEASE COMPARISON
 # Each kept layout of this build against the same layout of an earlier build, named by
 # RELEASE_BEFORE: final.def and final.v byte for byte, and the GDS shape for shape, since
-# two streams of one database differ in their dates. The base and the fast grade's layout
-# under its metal-only change are kept.
-RELEASE_LAYOUTS = flow fast/flow
+# two streams of one database differ in their dates. The base and the layouts of the fast
+# grade and the compact derivative under their metal-only changes are kept.
+RELEASE_LAYOUTS = flow fast/flow compact/flow
 RELEASE_BEFORE ?=
 
 .PHONY: compare-release
@@ -765,7 +778,7 @@ ci-early: place
 # The compact derivative and the fast grade through placement, each judged early on it. The
 # netlists are built here first, so that the sub-makes never build them side by side.
 .PHONY: ci-compact ci-fast
-ci-compact: eco-src synth-lost
+ci-compact: eco-src layout-src synth-lost synth-lost-layout
 	$(MAKE) --no-print-directory GRADE=compact place
 	$(MAKE) --no-print-directory GRADE=compact check-floorplan check-outline
 	signoff run signoff/ttu_compact.toml --early build/compact/flow/10_detail_place.def --out build/ci/early-compact

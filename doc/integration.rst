@@ -14,8 +14,15 @@ own checks in ``build/checks_eco`` and its layout in ``build/eco`` (run record
 "Release 1.3"), unless a line names release 1.2. Release 1.3.1 (commit 062f2af, run record
 "Release 1.3.1") rebuilt both layouts byte for byte, so these figures hold for it too.
 
-Release 1.3 changes one register bit, and only in metal (section Register
-change of release 1.3). The ports, their function apart from STATUS bit 8,
+Release 1.6 changes the handed-off layout again in metal only: while
+``scan_mode`` is 1 each reset pin now acts directly on its domain (section
+Resets). Its clock arrival, hold and power tables are generated from the
+release 1.6 run, and the README gives its sign-off figures. The other figures
+below are those of release 1.3, whose layout differs from 1.6's on the 220
+rerouted nets of the change.
+
+Release 1.3 changes one register bit, and only in metal (interface
+specification, section Registers, and plan, section Metal-only change). The ports, their function apart from STATUS bit 8,
 the outline, the supply pins and every signal pin position are those of
 release 1.2, and the LEF is unchanged (section Hand-off views).
 

@@ -966,7 +966,9 @@ two-flop synchronizer without asynchronous clear, and every flop that needs a
 reset takes the synchronous reset of its domain. The internal reset therefore
 starts 2 or 3 rising edges after the pin falls and ends 2 or 3 edges after the
 pin rises. tclk has no reset. While ``scan_mode`` is 1 the synchronizers are
-bypassed, and each pin acts directly on its domain (section Clocks and modes).
+bypassed, and each pin acts directly on its domain (section Clocks and modes):
+the internal reset follows the pin without a clock edge, and the flops that
+take it clear at the next rising edge of ``scan_clk``.
 
 .. list-table::
    :header-rows: 1

@@ -1610,11 +1610,13 @@ pin. The three domains take six spares of the lane, merge and packer groups
 (``build/eco/spares_used.txt``), since the synchronizers sit outside the
 register region.
 
-The fast grade's layout takes the same reset term as a metal-only change of
-its own, on its layout of release 1.5, and the compact derivative is laid out
-anew from the netlist of the current RTL. A new layout of the fast grade missed
-hold in shift mode on an AXI input path whose func-mode setup left no room to
-trade (run record "Release 1.6").
+The fast grade and the compact derivative take the same reset term as
+metal-only changes of their own, on their layouts of release 1.5. A new
+layout of the fast grade missed hold in shift mode on an AXI input path whose
+func-mode setup left no room to trade, and in a new compact layout synthesis
+built the reset mux with a consensus term through which the pin reaches every
+register of its domain in func mode as well, which the sign-off's crossings
+check fails (run record "Release 1.6").
 
 Bounds
 ------
@@ -1661,15 +1663,15 @@ and ``make check-eco-paths``).
      - at least 10 ps
      - the block's hold margin of 9 ps in its own ECO, plus a picosecond
 
-The fast grade's change carries the reset term alone, so its own checks bound
-it at 40 nets, 12 spares and 4 other cells (its four reset AND2 gates). Its
-layout of release 1.5 keeps 106 ps of setup at SS from the sclk synchronizer
-into the enable of the sclk configuration gate, 142 ps from the fclk
-synchronizer and 84 ps from the fclk pin to the AXI valids. The OR2s and the
-longer pin net take 18 to 67 ps of these, and the bound of 30 ps in sclk and
-fclk (600 ps in pclk) keeps each changed path at twice the layout's worst
-setup slack of 15 ps or more. The sign-off's goals hold its cells as they
-are.
+The changes of the fast grade and the compact derivative carry the reset term
+alone, so their own checks bound each at 40 nets, 12 spares and 4 other cells
+(the reset AND2 gates). The fast layout of release 1.5 keeps 106 ps of setup
+at SS from the sclk synchronizer into the enable of the sclk configuration
+gate, 142 ps from the fclk synchronizer and 84 ps from the fclk pin to the AXI
+valids. The OR2s and the longer pin net take 18 to 67 ps of these, and the
+bound of 30 ps in sclk and fclk (600 ps in pclk) keeps each changed path at
+twice the fast layout's worst setup slack of 15 ps or more. COMPACT_PATHS The
+sign-off's goals hold the cells of both as they are.
 
 Reference model
 ===============

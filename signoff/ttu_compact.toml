@@ -1,13 +1,37 @@
 # The compact derivative: the released function, STATUS bit 8 included, at the standard
-# grade's clocks in a slot of 89.4% of the standard area, on a layout of its own.
+# grade's clocks in a slot of 89.4% of the standard area, on a layout of its own. The reset
+# pins in test mode come to it as a metal-only change on its layout of release 1.5.
 include = ["signoff/ttu_compact.limits.toml", "signoff/ttu_block.toml"]
 name = "ttu-compact"
 design = "designs/ttu_eco.json"
 
 [files]
 synth = "build/synth_lost/ttu.v"
-def = "build/compact/flow/final.def"
-gds = "build/compact/flow/final.gds"
+def = "build/compact/eco/final.def"
+gds = "build/compact/eco/final.gds"
+
+[frozen]
+start = "build/compact/flow/final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the reset pins in test mode are carried by spare cells of the compact layout on M1 to M7 and V1 to V6 only"
+
+# GOALS OF THE CHANGE
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # MODES
 [[mode]]
