@@ -1670,8 +1670,10 @@ at SS from the sclk synchronizer into the enable of the sclk configuration
 gate, 142 ps from the fclk synchronizer and 84 ps from the fclk pin to the AXI
 valids. The OR2s and the longer pin net take 18 to 67 ps of these, and the
 bound of 30 ps in sclk and fclk (600 ps in pclk) keeps each changed path at
-twice the fast layout's worst setup slack of 15 ps or more. COMPACT_PATHS The
-sign-off's goals hold the cells of both as they are.
+twice the fast layout's worst setup slack of 15 ps or more. The compact layout of release 1.5 keeps 176 ps
+(sclk) and 158 ps (fclk) on its reset paths, and 132 and 96 ps with its
+change, under the same bounds. The sign-off's goals hold the cells of both as
+they are.
 
 Reference model
 ===============

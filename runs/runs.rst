@@ -312,3 +312,47 @@ for hold, both modes, on extracted wires where the stage is routed.
      - n/a
      - 0 deck markers judged in each; 155 of 176 windows with the sign-off draws
      - n/a
+   * - Release 1.6 development: metal-only change of the reset pins on the base (M1 to M7), new
+       fast layout, new compact layout
+     - ttu-eco 29 checks PASS, failed design (13 bench runs) and record; fast new layout hold
+       -1.8 ps (shift, FF, sign-off slack)
+     - +60.3 (eco); fast new +7.2
+     - 0
+     - +8.7 (eco); fast new -1.8
+     - 0 router violations
+     - 0 deck markers judged
+     - 220 nets, 56 spares, 3,536.5 um and 1,511 vias added
+   * - Fast layout of 1.5 with the reset term in metal (b1d1135), full sign-off
+     - 27 passed; size, equiv and gatesim found no fast netlist (then PASS), record
+     - +15.1 (fclk)
+     - 0
+     - +7.5
+     - 0 router violations
+     - 0 deck markers judged
+     - 25 nets, 8 spares
+   * - Clean run 10d234b, make signoff of all four layouts
+     - ttu-base, ttu-eco, ttu-fast SIGNOFF PASS; ttu-compact (new layout) FAIL on crossings;
+       checks-bad failed on a stale expected message
+     - +60.3 (eco); fast +15.1; compact new +49.9
+     - 0
+     - +8.7 (eco); fast +7.5
+     - 0 router violations
+     - 0 deck markers judged in the sign-off draws
+     - base and fast layouts identical to 1.5's
+   * - Compact layout of 1.5 with the reset term in metal (ac84993), full sign-off
+     - 29 passed, record failed (excepted endpoints), goals OPEN on the 'tool:' items; every own
+       check PASS
+     - +43.7
+     - 0
+     - +9.0
+     - 0 router violations
+     - 0 deck markers judged
+     - 23 nets, 8 spares, 7,376.7 cells, 43.31 mW
+   * - DRC seeds 2 to 11 on the changed standard layout
+     - drc only
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 0 deck markers judged in each; 61 of the change's 71 windows with the sign-off draws
+     - n/a

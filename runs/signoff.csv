@@ -37,31 +37,31 @@ ttu-eco,bench_merge_tokens_per_kcycle,2000
 ttu-eco,cell_area_um2,7389.61
 ttu-eco,core_area_um2,16462
 ttu-eco,die_area_um2,17847.7
-ttu-eco,excepted_endpoints,1420
+ttu-eco,excepted_endpoints,1426
 ttu-eco,exceptions,24
-ttu-eco,hold_slack_ns,0.008693
+ttu-eco,hold_slack_ns,0.008692
 ttu-eco,max_delays_ns,0.909
 ttu-eco,period_ns,0.943
-ttu-eco,power_mw,43.4127
-ttu-eco,setup_slack_ns,0.060685
-ttu-eco,synth_cells,32203
-ttu-eco,timed_endpoints,52957
-ttu-eco,vias_added,2727
-ttu-eco,wire_added_um,3580.79
-ttu-eco,wire_length_um,367236
+ttu-eco,power_mw,43.4148
+ttu-eco,setup_slack_ns,0.060333
+ttu-eco,synth_cells,32590
+ttu-eco,timed_endpoints,52960
+ttu-eco,vias_added,1511
+ttu-eco,wire_added_um,3536.45
+ttu-eco,wire_length_um,367191
 ttu-fast,bench_drain_beats_per_kcycle,1000
 ttu-fast,bench_loss_rate_ppm,409127
 ttu-fast,bench_merge_tokens_per_kcycle,2000
 ttu-fast,cell_area_um2,7445.07
 ttu-fast,core_area_um2,16462
 ttu-fast,die_area_um2,17847.7
-ttu-fast,excepted_endpoints,1420
+ttu-fast,excepted_endpoints,1428
 ttu-fast,exceptions,24
-ttu-fast,hold_slack_ns,0.006629
+ttu-fast,hold_slack_ns,0.007459
 ttu-fast,max_delays_ns,0.802
 ttu-fast,period_ns,0.832
-ttu-fast,power_mw,48.8569
-ttu-fast,setup_slack_ns,0.013046
-ttu-fast,synth_cells,32233
-ttu-fast,timed_endpoints,53039
-ttu-fast,wire_length_um,361730
+ttu-fast,power_mw,48.8585
+ttu-fast,setup_slack_ns,0.015097
+ttu-fast,synth_cells,32556
+ttu-fast,timed_endpoints,53043
+ttu-fast,wire_length_um,362256
