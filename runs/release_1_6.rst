@@ -294,5 +294,12 @@ its seed. The change on the base touches 71 windows with its 220 nets (``scripts
 --die 163.62 109.08 --grid 17 11 --def build/eco/final.def --nets eco_nets.txt``). The sign-off
 draws of the development and clean runs and seeds 2 to 11 (``signoff run signoff/ttu.toml --only
 drc --seed N -j 2``, 13 to 16 minutes each) all ended PASS with 0 judged markers and judged 61 of
-them. The changes of the fast grade and of the compact derivative touch 68 and 57 windows, with
-their long pin nets; their sign-off draws judged 12 and 15 of them.
+them; seed 12 added none of them. The changes of the fast grade and of the compact derivative
+touch 68 and 57 windows, with their long pin nets. Their sign-off draws and seed 2 of each (PASS,
+0 judged markers) judged 23 and 22 of them.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of ac84993 with an empty ``HOME``: exit 0 in 488 s, with the
+fast grade and the compact derivative placed from their layout netlists and judged early.

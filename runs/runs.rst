@@ -348,11 +348,13 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0 router violations
      - 0 deck markers judged
      - 23 nets, 8 spares, 7,376.7 cells, 43.31 mW
-   * - DRC seeds 2 to 11 on the changed standard layout
+   * - DRC seeds 2 to 12 on the changed standard layout, seed 2 on the changed fast and compact
+       layouts
      - drc only
      - not timed
      - n/a
      - not timed
      - n/a
-     - 0 deck markers judged in each; 61 of the change's 71 windows with the sign-off draws
+     - 0 deck markers judged in each; 61 of the standard change's 71 windows, 23 of the fast
+       change's 68 and 22 of the compact change's 57, with the sign-off draws
      - n/a
