@@ -17,9 +17,10 @@ own checks in ``build/checks_eco`` and its layout in ``build/eco`` (run record
 Release 1.6 changes the handed-off layout again in metal only: while
 ``scan_mode`` is 1 each reset pin now acts directly on its domain (section
 Resets). Its clock arrival, hold and power tables are generated from the
-release 1.6 run, and the README gives its sign-off figures. The other figures
-below are those of release 1.3, whose layout differs from 1.6's on the 220
-rerouted nets of the change.
+release 1.6 run, the hold margin in section Hand-off views is that run's, and
+the README gives its sign-off figures. The other figures below are those of
+release 1.3, whose layout differs from 1.6's on the 220 rerouted nets of the
+change.
 
 Release 1.3 changes one register bit, and only in metal (interface
 specification, section Registers, and plan, section Metal-only change). The ports, their function apart from STATUS bit 8,
@@ -592,11 +593,12 @@ The layout flow rebuilds that database from a clean checkout.
 - Every signal pin of the LEF matches the routed layout, lies on the edge,
   layer and region that the floorplan sets, and stands where it stood in
   release 1.1.
-- The block keeps +8.7 ps of hold at FF on its internal paths, in func and
-  in shift mode alike (sign-off of release 1.3, a scan hop inside lane 3's
-  window; +6.6 ps in release 1.2, +8.6 ps in release 1.1). We did not time it flat inside a
-  chip, so that margin is all there is for any hold that chip-level flat
-  timing reads worse than the block alone.
+- The handed-off layouts keep +8.7 ps (standard grade, with the metal-only change), +7.5 ps
+  (fast grade) and +9.0 ps (compact derivative) of hold, the sign-off's least hold slack over
+  both modes and both corners (sign-off of the clean release 1.6 run at commit ac39342; +8.7 ps
+  in release 1.3, +6.6 ps in release 1.2). No layout has been timed flat inside a chip, so that
+  margin is all there is for any hold that chip-level flat timing reads worse than the block
+  alone.
 
 Pins
 ====

@@ -278,13 +278,64 @@ Verdicts:
 - The run's layouts equal the development tree's: ``build/eco/final.def`` and
   ``build/fast/eco/final.def`` are the same bytes.
 
-Not run at the final commit: the clean ``make signoff`` with the compact derivative in its
-metal-only form, its comparison in a clean run, and the compact release bars. The generated
-tables of ``ttu-eco`` and ``ttu-fast`` (hold, power, clock arrivals) and runs/signoff.csv's rows
-of ``ttu-base``, ``ttu-eco`` and ``ttu-fast`` come from this run; the compact rows of
-runs/signoff.csv are release 1.5's. The compact tables come from the development tree at
-ac84993 (``make GRADE=compact views hold-table power-table clock-arrivals``, and
-``views-check``: ``CHECK views PASS models within 5 ps of flat in 4 cases``).
+This run did not sign off the compact derivative in its metal-only form, which came after it;
+the clean run at ac39342 below did.
+
+Clean run at ac39342
+--------------------
+
+Commit ac39342, whose build files equal those of ac84993 (the commits between change only
+documents), in a fresh clone with a build folder of its own, an empty ``HOME`` and the default
+8 threads. ``make compare-release`` read the rebuild of release 1.5 (commit 00a1716: base, fast
+and compact layouts) in a clone of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Exit
+     - Time
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - 0
+     - 6,446 s
+   * - ``make compare-release RELEASE_BEFORE=<rebuild of 00a1716>``
+     - 0
+     - 472 s
+   * - ``make views views-check hold-table power-table clock-arrivals``, the same with
+       ``GRADE=fast`` and ``GRADE=compact``
+     - 0
+     - 73 s, 77 s, 68 s
+   * - ``make checks-bad``
+     - 0
+     - 57 s
+   * - ``make check-eco-change-bad``, ``make check-eco-paths-bad``
+     - each fails on its bad input, as it must
+     - 18 s
+   * - ``signoff run signoff/ttu_compact.toml --release``
+     - 1 (goals, the two 'tool:' rows)
+     - 1,323 s
+
+Verdicts (excerpt ``runs/excerpts/signoff_release_1_6_ac39342.txt``):
+
+- ``ttu-base`` SIGNOFF PASS (28 checks), ``ttu-eco`` SIGNOFF PASS (30: frozen, goals 10 of 10,
+  faults 4 of 4 among them), ``ttu-fast`` SIGNOFF PASS (30: frozen, goals, faults 4 of 4 among
+  them), each with the figures of the run at 10d234b to the last digit of runs/signoff.csv.
+- ``ttu-compact`` SIGNOFF OPEN: 29 checks passed (crossings, frozen, faults 4 of 4, bench,
+  gatesim and mutants among them), goals 9 of 11, open on the two 'tool:' rows ``width_um`` and
+  ``height_um`` alone. Setup +43.7 ps, hold +9.0 ps, 43.31 mW, 7,376.7 um2 of cells, 352.2 mm of
+  wire, 1,428 excepted endpoints, now in runs/signoff.csv.
+- Own checks: 44 lines, every one PASS, on the four layouts; eco_change and eco_paths of the
+  three changes among them (ttu-eco 220 nets, 56 spares; fast 25 and 8; compact 23 and 8).
+- ``make compare-release``: ``final.def`` and ``final.v`` of ``build/flow``, ``build/fast/flow``
+  and ``build/compact/flow`` identical to release 1.5's, each GDS ``GDS SAME``.
+- ``views-check``: ``CHECK views PASS models within 5 ps of flat in 4 cases`` on each layout
+  (largest -1.6, -1.6 and -1.8 ps).
+- ``make checks-bad``: every bad case failed with its expected message.
+- The compact release bars: SIGNOFF FAIL on goals alone, whose two 'tool:' rows the bars count
+  as failed; 30 checks passed, record 18 of 18 against the rows that the run had written.
+
+The generated tables (hold, power, clock arrivals) of the three handed-off layouts and
+runs/signoff.csv come from this run.
 
 DRC windows
 -----------

@@ -21,16 +21,16 @@ ttu-compact,bench_merge_tokens_per_kcycle,2000
 ttu-compact,cell_area_um2,7376.68
 ttu-compact,core_area_um2,14648.1
 ttu-compact,die_area_um2,15956.8
-ttu-compact,excepted_endpoints,1420
+ttu-compact,excepted_endpoints,1428
 ttu-compact,exceptions,24
-ttu-compact,hold_slack_ns,0.00909
+ttu-compact,hold_slack_ns,0.009023
 ttu-compact,max_delays_ns,0.909
 ttu-compact,period_ns,0.943
-ttu-compact,power_mw,43.3056
-ttu-compact,setup_slack_ns,0.041674
-ttu-compact,synth_cells,32203
-ttu-compact,timed_endpoints,53039
-ttu-compact,wire_length_um,351733
+ttu-compact,power_mw,43.3075
+ttu-compact,setup_slack_ns,0.043694
+ttu-compact,synth_cells,32590
+ttu-compact,timed_endpoints,53043
+ttu-compact,wire_length_um,352154
 ttu-eco,bench_drain_beats_per_kcycle,1000
 ttu-eco,bench_loss_rate_ppm,405605
 ttu-eco,bench_merge_tokens_per_kcycle,2000
