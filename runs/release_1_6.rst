@@ -347,10 +347,19 @@ draws of the development and clean runs and seeds 2 to 11 (``signoff run signoff
 drc --seed N -j 2``, 13 to 16 minutes each) all ended PASS with 0 judged markers and judged 61 of
 them; seed 12 added none of them. The changes of the fast grade and of the compact derivative
 touch 68 and 57 windows, with their long pin nets. Their sign-off draws and seed 2 of each (PASS,
-0 judged markers) judged 23 and 22 of them.
+0 judged markers) judged 23 and 22 of them; seeds 3 to 14 of each (``signoff run
+signoff/ttu_fast.toml --only drc --seed N -j 2`` and the same for ``ttu_compact.toml``, 12 to 16
+minutes each, two at a time, on the development tree's changed layouts, whose DEF equals the
+clean run's at ac39342 byte for byte and whose GDS has the same shapes) all ended PASS with 0
+judged markers and bring them to 58 of 68 (fast, ``scripts/drc_windows.py --die 163.62 109.08
+--grid 17 11 --def build/fast/eco/final.def --nets build/fast/eco/nets_touched.txt``) and 50 of
+57 (compact, ``--die 154.71 103.14 --grid 16 11``). The fast change's unjudged windows are
+columns 3, 4, 7, 8 and 11 in rows 1, 5 to 7, 9 and 10; the compact change's are columns 3 to 6
+and 13 in rows 3, 5 and 8 to 10.
 
 CI
 --
 
 ``bash .ci/run`` in a clean clone of ac84993 with an empty ``HOME``: exit 0 in 488 s, with the
 fast grade and the compact derivative placed from their layout netlists and judged early.
+The same in a clean clone of 809c062, the commit that records the clean run: exit 0 in 550 s.

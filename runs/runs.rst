@@ -358,3 +358,22 @@ for hold, both modes, on extracted wires where the stage is routed.
      - 0 deck markers judged in each; 61 of the standard change's 71 windows, 23 of the fast
        change's 68 and 22 of the compact change's 57, with the sign-off draws
      - n/a
+   * - Clean run ac39342, make signoff of all four layouts, compare-release, views, checks-bad,
+       compact release bars
+     - ttu-base, ttu-eco, ttu-fast SIGNOFF PASS; ttu-compact OPEN on the two 'tool:' goals
+       alone; every own check PASS; release bars fail on goals alone
+     - +60.3 (eco); fast +15.1; compact +43.7
+     - 0
+     - +8.7 (eco); fast +7.5; compact +9.0
+     - 0 router violations
+     - 0 deck markers judged in the sign-off draws
+     - base, fast and compact layouts identical to 1.5's
+   * - DRC seeds 3 to 14 on the changed fast and compact layouts
+     - drc only
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 0 deck markers judged in each; 58 of the fast change's 68 windows and 50 of the compact
+       change's 57, with seed 2 and the sign-off draws
+     - n/a
